@@ -1,0 +1,44 @@
+include = "signoff/rtu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rtu/results/asap7/rtu/base/1_2_yosys.v"
+odb = "build/rtu/results/asap7/rtu/base/6_final.odb"
+gds = "build/rtu/results/asap7/rtu/base/6_final.gds"
+
+[[macro]]
+name = "rtu_lane"
+lef = "build/views/rtu_lane.lef"
+gds = "build/rtu_lane/results/asap7/rtu_lane/base/6_final.gds"
+lib = { slow = "build/views/rtu_lane_slow.lib", fast = "build/views/rtu_lane_fast.lib", typical = "build/views/rtu_lane_typical.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rtu_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rtu_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtu_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["isect_ray_data[21]", "isect_ray_data[22]", "isect_ray_data[23]"]
+reason = "reserved field of isect_ray_data, driven low"
