@@ -49,11 +49,23 @@
     "data": [
       "tests/cases/*.mem"
     ],
-    "seconds": 40,
     "plusargs": [
-      "+test=workload +case=tests/cases/workload.mem"
+      "+test=workload",
+      "+test=restart",
+      "+test=instance",
+      "+test=stalls",
+      "+test=reset",
+      "+test=gating",
+      "+test=bist",
+      "+test=bist +inject=all",
+      "+test=special",
+      "+test=limit",
+      "+test=deadlock",
+      "+test=counters"
     ],
-    "instance": "dut.u_lane0"
+    "instance": "dut.u_lane0",
+    "timescale": "1ns/1ps",
+    "seconds": 40
   },
   "spec": "doc/spec.rst",
   "model": "model/traversal.py",

@@ -1,0 +1,1721 @@
+`timescale 1ns/1ps
+
+module rtu_tb;
+  import rtu_pkg::*;
+
+  localparam int VECTOR_WORDS = 1 << 20;
+  localparam int MAX_RAYS = 8192;
+  localparam int TAGS = LANES * SLOTS;
+  localparam int HEADER_WORDS = 8;
+  localparam int RAY_WORDS = 16;
+  localparam int NODE_WORDS = 20;
+  localparam int PRIM_WORDS = 2;
+  localparam logic [31:0] MAGIC = 32'h5254_5531;
+  localparam int MAX_ERRORS = 5;
+  localparam int WINDOW_RAYS = 192;
+  localparam int LATENCY_LIMIT = 10;
+  localparam int MARCH_LIMIT = 6000;
+  localparam int STALL_LIMIT = 6000;
+  localparam int RESET_SETTLE = 3;
+
+  // bench phases of a ray
+  localparam int IDLE = 0;
+  localparam int QUEUED = 1;
+  localparam int SENT = 2;
+  localparam int BOUND = 3;
+  localparam int ENDED = 4;
+  localparam int DONE = 5;
+
+  // ready behaviour of the outside
+  localparam int READY_FULL = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STALLS = 2;
+
+  // ready channels
+  localparam int CH_HIT = 0;
+  localparam int CH_NC = 1;
+  localparam int CH_ISECT = 2;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic sh_in_valid = 1'b0;
+  logic sh_in_ready;
+  logic [SH_IN_W-1:0] sh_in_data = '0;
+  logic hit_valid;
+  logic hit_ready = 1'b0;
+  logic [HIT_W-1:0] hit_data;
+  logic nc_req_valid;
+  logic nc_req_ready = 1'b0;
+  logic [NC_REQ_W-1:0] nc_req_data;
+  logic isect_ray_valid;
+  logic isect_ray_ready = 1'b0;
+  logic [ISECT_RAY_W-1:0] isect_ray_data;
+  logic node_res_valid = 1'b0;
+  logic node_res_ready;
+  logic [NODE_RES_W-1:0] node_res_data = '0;
+  logic obj_ray_valid = 1'b0;
+  logic obj_ray_ready;
+  logic [OBJ_RAY_W-1:0] obj_ray_data = '0;
+
+  rtu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .sh_in_valid(sh_in_valid),
+    .sh_in_ready(sh_in_ready),
+    .sh_in_data(sh_in_data),
+    .hit_valid(hit_valid),
+    .hit_ready(hit_ready),
+    .hit_data(hit_data),
+    .nc_req_valid(nc_req_valid),
+    .nc_req_ready(nc_req_ready),
+    .nc_req_data(nc_req_data),
+    .isect_ray_valid(isect_ray_valid),
+    .isect_ray_ready(isect_ray_ready),
+    .isect_ray_data(isect_ray_data),
+    .node_res_valid(node_res_valid),
+    .node_res_ready(node_res_ready),
+    .node_res_data(node_res_data),
+    .obj_ray_valid(obj_ray_valid),
+    .obj_ray_ready(obj_ray_ready),
+    .obj_ray_data(obj_ray_data)
+  );
+
+  // run settings
+  string test_name = "workload";
+  string case_path = "";
+  string inject = "";
+  int seed = 1;
+  bit verbose = 1'b0;
+  int ray_limit = 0;
+  real period_ns = 1.111;
+
+  // outside behaviour, set by each test
+  int ready_mode = READY_FULL;
+  int ready_percent = 100;
+  int hit_ready_percent = 100;
+  int sh_gap_percent = 0;
+  int res_gap_percent = 0;
+  int obj_gap_percent = 0;
+  int latency_min = 1;
+  int latency_max = 1;
+  int obj_delay_min = 1;
+  int obj_delay_max = 1;
+  int capacity = 0;
+  int malformed_percent = 0;
+  int uncull_percent = 0;
+  int nested_percent = 0;
+
+  // vector file
+  logic [31:0] vectors [VECTOR_WORDS];
+  int ray_count = 0;
+  int node_count = 0;
+  int prim_count = 0;
+  int node_base = 0;
+  int prim_base = 0;
+  logic [PTR_W-1:0] case_root = '0;
+  logic [RESTART_W-1:0] case_limit = '0;
+  int case_depth = 0;
+
+  // bench state of each ray of the file
+  int ray_phase [MAX_RAYS];
+  int ray_tag [MAX_RAYS];
+  bit ray_shared [MAX_RAYS];
+  bit ray_found [MAX_RAYS];
+  logic [DIST_W-1:0] ray_best_t [MAX_RAYS];
+  logic [PRIM_W-1:0] ray_best_prim [MAX_RAYS];
+  logic [INST_W-1:0] ray_best_inst [MAX_RAYS];
+  int ray_steps [MAX_RAYS];
+  int id_ray [1 << RAY_ID_W];
+  int unbound [$];
+
+  // bench state of each tag
+  int tag_ray [TAGS];
+  bit tag_busy [TAGS];
+  bit tag_result_pending [TAGS];
+  bit tag_await_object [TAGS];
+  int tag_entry [TAGS];
+  longint tag_armed [TAGS];
+  bit tag_nc_seen [TAGS];
+  bit tag_isect_seen [TAGS];
+  longint tag_hold [TAGS];
+  bit lane_admitted [LANES];
+
+  // shader
+  typedef struct {
+    logic [SH_IN_W-1:0] data;
+    int ray;
+  } packet_t;
+
+  packet_t packets [$];
+  packet_t sh_shown;
+  bit sh_shown_valid = 1'b0;
+
+  // node cache and intersection pipeline
+  typedef struct {
+    longint due;
+    logic [NODE_RES_W-1:0] data;
+    int tag;
+    bit injected;
+    int entry;
+    bit nested;
+  } result_t;
+
+  result_t results [$];
+  result_t res_shown;
+  bit res_shown_valid = 1'b0;
+  logic [NC_REQ_W-1:0] nc_waiting [$];
+  logic [ISECT_RAY_W-1:0] isect_waiting [$];
+  int nc_count = 0;
+  int isect_count = 0;
+  int returned_count = 0;
+
+  // instance transform unit
+  typedef struct {
+    longint due;
+    logic [OBJ_RAY_W-1:0] data;
+    int tag;
+    bit injected;
+    int entry;
+  } object_t;
+
+  object_t objects [$];
+  object_t obj_shown;
+  bit obj_shown_valid = 1'b0;
+
+  // ready drive and stall patterns
+  bit ready_next [3];
+  int run_left [3];
+  int stall_left [3];
+  int stall_count [3];
+
+  // status records
+  logic [HIT_W-1:0] status_record = '0;
+  int status_answers = 0;
+  longint status_sent [$];
+  longint status_record_sent = 0;
+  longint bist_accept_cycle = 0;
+  int expected_drops = 0;
+  int expected_format_errors = 0;
+  int injected_accepted = 0;
+
+  // counters and measurements
+  longint cycle = 0;
+  longint last_low_cycle = -100;
+  longint reset_start_cycle = -100;
+  longint last_progress = 0;
+  longint cycle_limit = 400000;
+  bit reset_seen = 1'b0;
+  int errors = 0;
+  int rays_active = 0;
+  int rays_queued = 0;
+  int records_total = 0;
+  int steps_total = 0;
+  bit window_on = 1'b0;
+  longint window_cycles = 0;
+  longint window_steps = 0;
+  real window_start_ns = 0.0;
+  real window_end_ns = 0.0;
+  bit latency_probe = 1'b0;
+  int latency_worst = 0;
+  int latency_samples = 0;
+  bit quiet_check = 1'b0;
+
+  // failures
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void stop(string message);
+    errors++;
+    $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+    $finish;
+  endfunction
+
+  // vector file access
+
+  function automatic logic [31:0] ray_word(int r, int k);
+    return vectors[HEADER_WORDS + RAY_WORDS * r + k];
+  endfunction
+
+  function automatic logic [31:0] node_word(int e, int k);
+    return vectors[node_base + NODE_WORDS * e + k];
+  endfunction
+
+  function automatic logic [31:0] prim_word(int q, int k);
+    return vectors[prim_base + PRIM_WORDS * q + k];
+  endfunction
+
+  function automatic logic [RAY_ID_W-1:0] ray_id(int r);
+    logic [31:0] word;
+    word = ray_word(r, 0);
+    return word[RAY_ID_W-1:0];
+  endfunction
+
+  function automatic logic [FLAGS_W-1:0] ray_flags(int r);
+    logic [31:0] word;
+    word = ray_word(r, 1);
+    return word[FLAGS_W-1:0];
+  endfunction
+
+  function automatic bit same_key(int a, int b);
+    for (int k = 2; k < 8; k++) begin
+      if (ray_word(a, k) != ray_word(b, k)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    int words;
+    $readmemh(case_path, vectors);
+    if (vectors[0] !== MAGIC) begin
+      stop($sformatf("%s is not a vector file (word 0 is %h)", case_path, vectors[0]));
+    end
+    ray_count = vectors[1];
+    node_count = vectors[2];
+    prim_count = vectors[3];
+    case_root = vectors[4][PTR_W-1:0];
+    case_limit = vectors[5][RESTART_W-1:0];
+    case_depth = vectors[6];
+    node_base = HEADER_WORDS + RAY_WORDS * ray_count;
+    prim_base = node_base + NODE_WORDS * node_count;
+    words = prim_base + PRIM_WORDS * prim_count;
+    if (ray_count < 1 || ray_count > MAX_RAYS || words > VECTOR_WORDS) begin
+      stop($sformatf("%s holds %0d rays and %0d words, beyond the bench", case_path, ray_count, words));
+    end
+    if (vectors[words - 1] === 32'hxxxx_xxxx) begin
+      stop($sformatf("%s is shorter than its header says", case_path));
+    end
+    if (ray_limit > 0 && ray_limit < ray_count) begin
+      ray_count = ray_limit;
+    end
+    if (case_limit != 0 && case_depth != STACK_DEPTH) begin
+      stop($sformatf("%s was checked at STACK_DEPTH %0d with a restart limit, the design has %0d", case_path,
+                     case_depth, STACK_DEPTH));
+    end
+
+    // rays that share an identifier or a world ray are never in flight together
+    for (int r = 0; r < ray_count; r++) begin
+      ray_shared[r] = 1'b0;
+      ray_phase[r] = IDLE;
+    end
+    for (int a = 0; a < ray_count; a++) begin
+      for (int b = a + 1; b < ray_count; b++) begin
+        if (ray_id(a) == ray_id(b) || same_key(a, b)) begin
+          ray_shared[a] = 1'b1;
+          ray_shared[b] = 1'b1;
+        end
+      end
+    end
+    $display("case %s: %0d rays, %0d node entries, %0d primitives, ROOT %h, RESTART_LIMIT %0d", case_path,
+             ray_count, node_count, prim_count, case_root, case_limit);
+  endtask
+
+  function automatic bit ray_conflicts(int r);
+    if (!ray_shared[r]) begin
+      return 1'b0;
+    end
+    for (int s = 0; s < ray_count; s++) begin
+      if (s != r && ray_phase[s] >= SENT && ray_phase[s] <= ENDED) begin
+        if (ray_id(s) == ray_id(r) || same_key(s, r)) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // packets
+
+  function automatic logic [SH_IN_W-1:0] ray_packet(int r);
+    logic [SH_IN_W-1:0] data;
+    data = '0;
+    data[3:0] = KIND_RAY;
+    data[15:4] = ray_flags(r);
+    data[31:16] = ray_id(r);
+    for (int k = 0; k < 8; k++) begin
+      data[32 + 32 * k +: 32] = ray_word(r, 2 + k);
+    end
+    return data;
+  endfunction
+
+  function automatic logic [SH_IN_W-1:0] config_packet(logic [3:0] index, logic [31:0] value);
+    logic [SH_IN_W-1:0] data;
+    data = '0;
+    data[3:0] = KIND_CONFIG;
+    data[7:4] = index;
+    data[63:32] = value;
+    return data;
+  endfunction
+
+  function automatic logic [SH_IN_W-1:0] kind_packet(logic [3:0] kind);
+    logic [SH_IN_W-1:0] data;
+    data = '0;
+    data[3:0] = kind;
+    return data;
+  endfunction
+
+  function automatic logic [OBJ_RAY_W-1:0] object_ray(int tag, int e);
+    logic [OBJ_RAY_W-1:0] data;
+    data = '0;
+    data[7:0] = tag[7:0];
+    for (int k = 0; k < 6; k++) begin
+      data[32 + 32 * k +: 32] = node_word(e, 5 + k);
+    end
+    return data;
+  endfunction
+
+  function automatic int latency(int low, int high);
+    return low + $urandom_range(high - low);
+  endfunction
+
+  // intersection model
+
+  function automatic void run_step(logic [NC_REQ_W-1:0] nc, logic [ISECT_RAY_W-1:0] ray);
+    int tag;
+    int r;
+    int e;
+    int found_at;
+    bit object;
+    bit cull;
+    logic [PTR_W-1:0] node;
+    logic [LEVEL_W-1:0] level;
+    logic [INST_W-1:0] instance_id;
+    logic [DIST_W-1:0] tmin;
+    logic [DIST_W-1:0] tmax;
+    logic [NODE_RES_W-1:0] data;
+    logic [31:0] word;
+    logic [31:0] other;
+    logic [31:0] entry [NODE_WORDS];
+    result_t result;
+
+    tag = nc[7:0];
+    node = nc[32:8];
+    level = nc[38:33];
+    object = nc[39];
+    instance_id = object ? nc[59:40] : INST_NONE;
+    tmin = ray[247:216];
+    tmax = ray[279:248];
+    r = tag_ray[tag];
+    if (ray[20] != object) begin
+      fail($sformatf("tag %0d: object-space bit %0d on nc_req, %0d on isect_ray", tag, object, ray[20]));
+    end
+    if (ray[23:21] != 3'd0) begin
+      fail($sformatf("tag %0d: isect_ray reserved bits %b", tag, ray[23:21]));
+    end
+    if (tag_await_object[tag]) begin
+      fail($sformatf("tag %0d: step before its object ray was taken", tag));
+    end
+
+    // which ray
+    if (!object && (r < 0 || !world_matches(r, ray))) begin
+      found_at = -1;
+      for (int i = 0; i < unbound.size(); i++) begin
+        if (world_matches(unbound[i], ray)) begin
+          found_at = i;
+        end
+      end
+      if (found_at < 0) begin
+        fail($sformatf("tag %0d: world ray on isect_ray belongs to no ray sent", tag));
+        return;
+      end
+      if (r >= 0) begin
+        ray_phase[r] = ENDED;
+      end
+      r = unbound[found_at];
+      unbound.delete(found_at);
+      ray_phase[r] = BOUND;
+      ray_tag[r] = tag;
+      tag_ray[tag] = r;
+      tag_entry[tag] = -1;
+      lane_admitted[tag / SLOTS] = 1'b1;
+      if (node != case_root || level != 0) begin
+        fail($sformatf("tag %0d ray %0d: first step to node %h level %0d, not ROOT at level 0", tag,
+                       ray_id(r), node, level));
+      end
+    end
+    if (r < 0) begin
+      fail($sformatf("tag %0d: object-space step with no ray on the tag", tag));
+      return;
+    end
+
+    // ray fields
+    if (object) begin
+      e = tag_entry[tag];
+      if (e < 0) begin
+        fail($sformatf("tag %0d ray %0d: object-space step outside an instance", tag, ray_id(r)));
+        return;
+      end
+      word = node_word(e, 4);
+      if (instance_id != word[INST_W-1:0]) begin
+        fail($sformatf("tag %0d ray %0d: instance %h on nc_req, the ray is in %h", tag, ray_id(r), instance_id,
+                       word[INST_W-1:0]));
+      end
+      for (int k = 0; k < 6; k++) begin
+        if (ray[24 + 32 * k +: 32] != node_word(e, 5 + k)) begin
+          fail($sformatf("tag %0d ray %0d: object ray word %0d is %h, expected %h", tag, ray_id(r), k,
+                         ray[24 + 32 * k +: 32], node_word(e, 5 + k)));
+        end
+      end
+    end else begin
+      tag_entry[tag] = -1;
+      if (nc[59:40] != INST_NONE) begin
+        fail($sformatf("tag %0d: world step with instance %h", tag, nc[59:40]));
+      end
+    end
+    if (ray[19:8] != ray_flags(r) || nc[63:60] != ray_flags(r)[11:8]) begin
+      fail($sformatf("tag %0d ray %0d: flags %h and hints %h, expected %h", tag, ray_id(r), ray[19:8],
+                     nc[63:60], ray_flags(r)));
+    end
+    if (tmin != clean_dist(ray_word(r, 8))) begin
+      fail($sformatf("tag %0d ray %0d: tmin %h, expected the cleaned %h", tag, ray_id(r), tmin,
+                     clean_dist(ray_word(r, 8))));
+    end
+    if (tmax != ray_best_t[r]) begin
+      fail($sformatf("tag %0d ray %0d: tmax %h, expected the closest t %h", tag, ray_id(r), tmax,
+                     ray_best_t[r]));
+    end
+
+    // node entry of this ray
+    e = -1;
+    for (int i = ray_word(r, 14); i < ray_word(r, 14) + ray_word(r, 15); i++) begin
+      word = node_word(i, 0);
+      other = node_word(i, 1);
+      if (word[PTR_W-1:0] == node && other[INST_W-1:0] == instance_id) begin
+        e = i;
+        break;
+      end
+    end
+    if (e < 0) begin
+      fail($sformatf("tag %0d ray %0d: no node entry for node %h in context %h", tag, ray_id(r), node,
+                     instance_id));
+      return;
+    end
+    ray_steps[r]++;
+    steps_total++;
+    for (int k = 0; k < NODE_WORDS; k++) begin
+      entry[k] = node_word(e, k);
+    end
+
+    // result
+    data = '0;
+    data[7:0] = tag[7:0];
+    result.entry = -1;
+    result.nested = 1'b0;
+    case (entry[2])
+      0: begin
+        data[9:8] = RES_INTERNAL;
+        cull = $urandom_range(99) >= uncull_percent;
+        for (int i = 0; i < CHILDREN; i++) begin
+          word = entry[5 + i];
+          data[10 + i] = entry[3][i] && (!cull || clean_dist(entry[11 + i]) < tmax);
+          data[32 + 64 * i +: 32] = entry[11 + i];
+          data[64 + 64 * i +: PTR_W] = word[PTR_W-1:0];
+        end
+      end
+      1: begin
+        found_at = -1;
+        for (int q = entry[3]; q < entry[3] + entry[4]; q++) begin
+          word = clean_dist(prim_word(q, 0));
+          if (word >= tmin && word < tmax && (found_at < 0 || word < clean_dist(prim_word(found_at, 0)))) begin
+            found_at = q;
+          end
+        end
+        if (found_at < 0 && object && $urandom_range(99) < nested_percent) begin
+          data[9:8] = RES_INSTANCE;
+          data[64 +: PTR_W] = node;
+          data[96 +: INST_W] = instance_id;
+          result.nested = 1'b1;
+        end else if (found_at < 0) begin
+          data[9:8] = RES_LEAF_MISS;
+        end else begin
+          other = prim_word(found_at, 1);
+          data[9:8] = RES_LEAF_HIT;
+          data[63:32] = prim_word(found_at, 0);
+          data[64 +: PRIM_W] = other[PRIM_W-1:0];
+          ray_found[r] = 1'b1;
+          ray_best_t[r] = clean_dist(prim_word(found_at, 0));
+          ray_best_prim[r] = other[PRIM_W-1:0];
+          ray_best_inst[r] = instance_id;
+        end
+      end
+      3: begin
+        data[9:8] = RES_INSTANCE;
+        data[64 +: PTR_W] = entry[3][PTR_W-1:0];
+        data[96 +: INST_W] = entry[4][INST_W-1:0];
+        result.entry = e;
+        result.nested = object;
+      end
+      default: begin
+        fail($sformatf("node entry %0d has kind %0d", e, entry[2]));
+      end
+    endcase
+
+    // reserved bits for the format-error count
+    if (malformed_percent > 0 && $urandom_range(99) < malformed_percent) begin
+      if ($urandom_range(1) == 0) begin
+        data[16 + $urandom_range(15)] = 1'b1;
+      end else begin
+        data[32 + 64 * $urandom_range(CHILDREN - 1) + 57 + $urandom_range(6)] = 1'b1;
+      end
+      expected_format_errors++;
+    end
+
+    result.due = cycle + latency(latency_min, latency_max);
+    result.data = data;
+    result.tag = tag;
+    result.injected = 1'b0;
+    results.push_back(result);
+    tag_result_pending[tag] = 1'b1;
+  endfunction
+
+  function automatic bit world_matches(int r, logic [ISECT_RAY_W-1:0] ray);
+    for (int k = 0; k < 6; k++) begin
+      if (ray[24 + 32 * k +: 32] != ray_word(r, 2 + k)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // steps pair in order across nc_req and isect_ray
+  function automatic void start_half(int tag);
+    if (tag_busy[tag]) begin
+      fail($sformatf("tag %0d: a second step while one is in flight", tag));
+    end
+    tag_busy[tag] = 1'b1;
+  endfunction
+
+  function automatic void take_nc(logic [NC_REQ_W-1:0] nc);
+    nc_count++;
+    if (isect_waiting.size() > 0) begin
+      if (isect_waiting[0][7:0] != nc[7:0]) begin
+        fail($sformatf("nc_req tag %0d pairs with isect_ray tag %0d", nc[7:0], isect_waiting[0][7:0]));
+      end
+      run_step(nc, isect_waiting.pop_front());
+    end else begin
+      start_half(nc[7:0]);
+      nc_waiting.push_back(nc);
+    end
+  endfunction
+
+  function automatic void take_isect(logic [ISECT_RAY_W-1:0] ray);
+    isect_count++;
+    if (nc_waiting.size() > 0) begin
+      if (nc_waiting[0][7:0] != ray[7:0]) begin
+        fail($sformatf("isect_ray tag %0d pairs with nc_req tag %0d", ray[7:0], nc_waiting[0][7:0]));
+      end
+      run_step(nc_waiting.pop_front(), ray);
+    end else begin
+      start_half(ray[7:0]);
+      isect_waiting.push_back(ray);
+    end
+  endfunction
+
+  // hit and status records
+
+  function automatic void take_record(logic [HIT_W-1:0] record);
+    int r;
+    logic [31:0] expected;
+    logic [31:0] prim;
+    logic [31:0] inst;
+    if (record[1:0] == REC_STATUS) begin
+      if (status_sent.size() == 0) begin
+        fail("status record with no status read");
+        return;
+      end
+      status_record = record;
+      status_record_sent = status_sent.pop_front();
+      status_answers++;
+      return;
+    end
+    if (record[1:0] != REC_HIT) begin
+      fail($sformatf("record of kind %0d", record[1:0]));
+      return;
+    end
+    r = id_ray[record[19:4]];
+    if (r < 0) begin
+      fail($sformatf("hit record for ray %0d, which is not in flight", record[19:4]));
+      return;
+    end
+    if (ray_phase[r] == SENT) begin
+      fail($sformatf("hit record for ray %0d before any step", record[19:4]));
+      foreach (unbound[i]) begin
+        if (unbound[i] == r) begin
+          unbound.delete(i);
+          break;
+        end
+      end
+    end
+    if (ray_phase[r] == BOUND) begin
+      if (tag_result_pending[ray_tag[r]] || tag_await_object[ray_tag[r]]) begin
+        fail($sformatf("hit record for ray %0d while its step is in flight", record[19:4]));
+      end
+      tag_ray[ray_tag[r]] = -1;
+      tag_entry[ray_tag[r]] = -1;
+      tag_armed[ray_tag[r]] = -1;
+    end
+
+    // against the steps returned to this ray
+    if (record[2] != ray_found[r] || record[51:20] != ray_best_t[r] || record[75:52] != ray_best_prim[r] ||
+        record[95:76] != ray_best_inst[r]) begin
+      fail($sformatf("ray %0d: record found %0d t %h prim %h inst %h, the hits returned give %0d %h %h %h",
+                     record[19:4], record[2], record[51:20], record[75:52], record[95:76], ray_found[r],
+                     ray_best_t[r], ray_best_prim[r], ray_best_inst[r]));
+    end
+
+    // against the file
+    expected = ray_word(r, 10);
+    if (record[3] != expected[1]) begin
+      fail($sformatf("ray %0d: incomplete %0d, expected %0d", record[19:4], record[3], expected[1]));
+    end
+    if (record[2] != expected[0]) begin
+      fail($sformatf("ray %0d: found %0d, expected %0d", record[19:4], record[2], expected[0]));
+    end
+    prim = ray_word(r, 12);
+    inst = ray_word(r, 13);
+    if (!expected[1] && (record[51:20] != ray_word(r, 11) || record[75:52] != prim[PRIM_W-1:0] ||
+                         record[95:76] != inst[INST_W-1:0])) begin
+      fail($sformatf("ray %0d: t %h prim %h inst %h, expected %h %h %h", record[19:4], record[51:20],
+                     record[75:52], record[95:76], ray_word(r, 11), prim[PRIM_W-1:0], inst[INST_W-1:0]));
+    end
+    ray_phase[r] = DONE;
+    id_ray[record[19:4]] = -1;
+    rays_active--;
+    records_total++;
+  endfunction
+
+  // shader packet accepted
+  function automatic void take_packet(packet_t packet);
+    int r;
+    r = packet.ray;
+    case (packet.data[3:0])
+      KIND_RAY: begin
+        if (r >= 0) begin
+          ray_phase[r] = SENT;
+          ray_found[r] = 1'b0;
+          ray_best_t[r] = clean_dist(ray_word(r, 9));
+          ray_best_prim[r] = '0;
+          ray_best_inst[r] = INST_NONE;
+          ray_steps[r] = 0;
+          id_ray[ray_id(r)] = r;
+          unbound.push_back(r);
+          rays_active++;
+          rays_queued--;
+        end
+      end
+      KIND_STATUS: begin
+        status_sent.push_back(cycle);
+      end
+      KIND_BIST: begin
+        bist_accept_cycle = cycle;
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  function automatic void take_result(result_t result);
+    returned_count++;
+    if (result.injected) begin
+      injected_accepted++;
+      if (tag_hold[result.tag] > cycle + 20) begin
+        tag_hold[result.tag] = cycle + 20;
+      end
+      return;
+    end
+    tag_busy[result.tag] = 1'b0;
+    tag_result_pending[result.tag] = 1'b0;
+    if (result.data[9:8] == RES_INSTANCE) begin
+      object_t item;
+      if (result.nested) begin
+        expected_drops++;
+        return;
+      end
+      item.due = cycle + latency(obj_delay_min, obj_delay_max);
+      item.data = object_ray(result.tag, result.entry);
+      if (malformed_percent > 0 && $urandom_range(99) < malformed_percent) begin
+        item.data[8 + $urandom_range(23)] = 1'b1;
+        expected_format_errors++;
+      end
+      item.tag = result.tag;
+      item.injected = 1'b0;
+      item.entry = result.entry;
+      objects.push_back(item);
+      tag_await_object[result.tag] = 1'b1;
+    end else if (latency_probe) begin
+      tag_armed[result.tag] = cycle;
+      tag_nc_seen[result.tag] = 1'b0;
+      tag_isect_seen[result.tag] = 1'b0;
+    end
+  endfunction
+
+  function automatic void take_object(object_t item);
+    if (item.injected) begin
+      injected_accepted++;
+      if (tag_hold[item.tag] > cycle + 20) begin
+        tag_hold[item.tag] = cycle + 20;
+      end
+      return;
+    end
+    tag_await_object[item.tag] = 1'b0;
+    tag_entry[item.tag] = item.entry;
+  endfunction
+
+  // outside models in reset
+  function automatic void reset_models();
+    results.delete();
+    objects.delete();
+    nc_waiting.delete();
+    isect_waiting.delete();
+    packets.delete();
+    status_sent.delete();
+    unbound.delete();
+    res_shown_valid = 1'b0;
+    obj_shown_valid = 1'b0;
+    sh_shown_valid = 1'b0;
+    nc_count = 0;
+    isect_count = 0;
+    returned_count = 0;
+    expected_drops = 0;
+    expected_format_errors = 0;
+    for (int t = 0; t < TAGS; t++) begin
+      tag_ray[t] = -1;
+      tag_busy[t] = 1'b0;
+      tag_result_pending[t] = 1'b0;
+      tag_await_object[t] = 1'b0;
+      tag_entry[t] = -1;
+      tag_armed[t] = -1;
+      tag_hold[t] = 0;
+    end
+    for (int r = 0; r < ray_count; r++) begin
+      if (ray_phase[r] != DONE) begin
+        ray_phase[r] = IDLE;
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      lane_admitted[k] = 1'b0;
+    end
+    for (int i = 0; i < (1 << RAY_ID_W); i++) begin
+      id_ray[i] = -1;
+    end
+    rays_active = 0;
+    rays_queued = 0;
+  endfunction
+
+  // next drives
+
+  function automatic int pick_result();
+    int due [$];
+    foreach (results[i]) begin
+      if (results[i].due <= cycle && (results[i].injected || tag_hold[results[i].tag] <= cycle)) begin
+        due.push_back(i);
+      end
+    end
+    if (due.size() == 0) begin
+      return -1;
+    end
+    return due[$urandom_range(due.size() - 1)];
+  endfunction
+
+  function automatic int pick_object();
+    int due [$];
+    foreach (objects[i]) begin
+      if (objects[i].due <= cycle && (objects[i].injected || tag_hold[objects[i].tag] <= cycle)) begin
+        due.push_back(i);
+      end
+    end
+    if (due.size() == 0) begin
+      return -1;
+    end
+    return due[$urandom_range(due.size() - 1)];
+  endfunction
+
+  function automatic bit pattern_ready(int channel);
+    if (stall_left[channel] > 0) begin
+      stall_left[channel]--;
+      return 1'b0;
+    end
+    if (run_left[channel] > 0) begin
+      run_left[channel]--;
+      return 1'b1;
+    end
+    stall_count[channel]++;
+    stall_left[channel] = stall_count[channel] % 3;
+    run_left[channel] = 1 + $urandom_range(3);
+    return 1'b0;
+  endfunction
+
+  function automatic bit choose_ready(int channel, int percent);
+    case (ready_mode)
+      READY_RANDOM: return $urandom_range(99) < percent;
+      READY_STALLS: return pattern_ready(channel);
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void choose_drives();
+    int i;
+    int occupancy;
+    if (!sh_shown_valid && packets.size() > 0 && $urandom_range(99) >= sh_gap_percent) begin
+      if (packets[0].ray < 0 || !ray_conflicts(packets[0].ray)) begin
+        sh_shown = packets.pop_front();
+        sh_shown_valid = 1'b1;
+      end
+    end
+    if (!res_shown_valid && $urandom_range(99) >= res_gap_percent) begin
+      i = pick_result();
+      if (i >= 0) begin
+        res_shown = results[i];
+        results.delete(i);
+        res_shown_valid = 1'b1;
+      end
+    end
+    if (!obj_shown_valid && $urandom_range(99) >= obj_gap_percent) begin
+      i = pick_object();
+      if (i >= 0) begin
+        obj_shown = objects[i];
+        objects.delete(i);
+        obj_shown_valid = 1'b1;
+      end
+    end
+    ready_next[CH_HIT] = choose_ready(CH_HIT, hit_ready_percent);
+    ready_next[CH_NC] = choose_ready(CH_NC, ready_percent);
+    ready_next[CH_ISECT] = choose_ready(CH_ISECT, ready_percent);
+
+    // the outside leaves reset with the unit, so it takes nothing left over from before
+    if (cycle - last_low_cycle < RESET_SETTLE) begin
+      for (int c = 0; c < 3; c++) begin
+        ready_next[c] = 1'b0;
+      end
+    end
+
+    // a full pipeline takes only the second half of a step it has started
+    if (capacity > 0) begin
+      occupancy = (nc_count > isect_count ? nc_count : isect_count) - returned_count;
+      ready_next[CH_NC] = nc_count < isect_count || occupancy < capacity;
+      ready_next[CH_ISECT] = isect_count < nc_count || occupancy < capacity;
+    end
+  endfunction
+
+  // clock and drive
+
+  // Inputs change a quarter period after the falling edge, once the test
+  // sequence has queued its work for the cycle, so that an access can start
+  // in the first cycle after a reset and no clock edge inside the unit races
+  // with them.
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    if (rst_n && reset_seen) begin
+      choose_drives();
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        ready_next[c] = 1'b0;
+      end
+    end
+    sh_in_valid = sh_shown_valid && rst_n;
+    sh_in_data = sh_shown_valid ? sh_shown.data : '0;
+    node_res_valid = res_shown_valid && rst_n;
+    node_res_data = res_shown_valid ? res_shown.data : '0;
+    obj_ray_valid = obj_shown_valid && rst_n;
+    obj_ray_data = obj_shown_valid ? obj_shown.data : '0;
+    hit_ready = ready_next[CH_HIT];
+    nc_req_ready = ready_next[CH_NC];
+    isect_ray_ready = ready_next[CH_ISECT];
+  end
+
+  always @(posedge clk) begin
+    bit sh_fire;
+    bit hit_fire;
+    bit nc_fire;
+    bit isect_fire;
+    bit res_fire;
+    bit obj_fire;
+
+    cycle++;
+    sh_fire = sh_in_valid && sh_in_ready;
+    hit_fire = hit_valid && hit_ready;
+    nc_fire = nc_req_valid && nc_req_ready;
+    isect_fire = isect_ray_valid && isect_ray_ready;
+    res_fire = node_res_valid && node_res_ready;
+    obj_fire = obj_ray_valid && obj_ray_ready;
+
+    // no port takes a transfer while the logic behind it is in reset
+    if (reset_seen && cycle - last_low_cycle <= RESET_SETTLE) begin
+      if (sh_in_ready !== 1'b0 || node_res_ready !== 1'b0 || obj_ray_ready !== 1'b0) begin
+        fail($sformatf("ready high %0d cycles after rst_n was sampled low (sh_in %b node_res %b obj_ray %b)",
+                       cycle - last_low_cycle, sh_in_ready, node_res_ready, obj_ray_ready));
+      end
+    end
+
+    // outputs are empty from the edge after the top registers were reset
+    if (reset_seen && cycle >= reset_start_cycle + 3 && cycle - last_low_cycle <= RESET_SETTLE) begin
+      if (hit_valid !== 1'b0 || nc_req_valid !== 1'b0 || isect_ray_valid !== 1'b0) begin
+        fail($sformatf("valid high %0d cycles after rst_n was sampled low (hit %b nc_req %b isect_ray %b)",
+                       cycle - reset_start_cycle, hit_valid, nc_req_valid, isect_ray_valid));
+      end
+    end
+
+    if (!rst_n) begin
+      if (cycle - last_low_cycle > 1) begin
+        reset_start_cycle = cycle;
+      end
+      reset_seen = 1'b1;
+      last_low_cycle = cycle;
+      reset_models();
+    end else if (reset_seen) begin
+      if (sh_fire || hit_fire || nc_fire || isect_fire || res_fire || obj_fire) begin
+        last_progress = cycle;
+      end
+      if (quiet_check && (hit_valid || nc_req_valid || isect_ray_valid)) begin
+        fail($sformatf("output valid while the unit should be idle (hit %b nc_req %b isect_ray %b)", hit_valid,
+                       nc_req_valid, isect_ray_valid));
+      end
+
+      // result-to-request latency without contention, to the cycle in which both halves have been valid
+      if (nc_req_valid && tag_armed[nc_req_data[7:0]] >= 0) begin
+        tag_nc_seen[nc_req_data[7:0]] = 1'b1;
+      end
+      if (isect_ray_valid && tag_armed[isect_ray_data[7:0]] >= 0) begin
+        tag_isect_seen[isect_ray_data[7:0]] = 1'b1;
+      end
+      for (int t = 0; t < (latency_probe ? TAGS : 0); t++) begin
+        if (tag_armed[t] >= 0 && tag_nc_seen[t] && tag_isect_seen[t]) begin
+          latency_samples++;
+          if (int'(cycle - tag_armed[t]) > latency_worst) begin
+            latency_worst = int'(cycle - tag_armed[t]);
+          end
+          tag_armed[t] = -1;
+        end
+      end
+
+      // steady-state window
+      if (window_on && rays_active >= WINDOW_RAYS) begin
+        if (window_cycles == 0) begin
+          window_start_ns = $realtime;
+        end
+        window_cycles++;
+        window_end_ns = $realtime;
+        if (nc_fire) begin
+          window_steps++;
+        end
+      end
+
+      if (verbose) begin
+        if (sh_fire) $display("%0d sh_in %h", cycle, sh_in_data);
+        if (nc_fire) $display("%0d nc_req %h", cycle, nc_req_data);
+        if (isect_fire) $display("%0d isect_ray %h", cycle, isect_ray_data);
+        if (res_fire) $display("%0d node_res %h", cycle, node_res_data);
+        if (obj_fire) $display("%0d obj_ray %h", cycle, obj_ray_data);
+        if (hit_fire) $display("%0d hit %h", cycle, hit_data);
+      end
+      if (res_fire) begin
+        res_shown_valid = 1'b0;
+        take_result(res_shown);
+      end
+      if (obj_fire) begin
+        obj_shown_valid = 1'b0;
+        take_object(obj_shown);
+      end
+      if (sh_fire) begin
+        sh_shown_valid = 1'b0;
+        take_packet(sh_shown);
+      end
+      if (nc_fire) begin
+        take_nc(nc_req_data);
+      end
+      if (isect_fire) begin
+        take_isect(isect_ray_data);
+      end
+      if (hit_fire) begin
+        take_record(hit_data);
+      end
+    end
+
+    // watchdog
+    if (cycle > cycle_limit) begin
+      stop($sformatf("watchdog: %0d cycles in test %s", cycle, test_name));
+    end
+    if (cycle - last_progress > STALL_LIMIT) begin
+      stop($sformatf("watchdog: no transfer for %0d cycles, %0d rays in flight, %0d queued", STALL_LIMIT,
+                     rays_active, rays_queued));
+    end
+  end
+
+  // output protocol
+  logic protocol_on;
+  assign protocol_on = reset_seen && rst_n && cycle - last_low_cycle > RESET_SETTLE + 1;
+
+  assert property (@(posedge clk) disable iff (!protocol_on)
+                   hit_valid && !hit_ready |=> hit_valid && $stable(hit_data))
+  else fail("hit_valid dropped or hit_data changed before hit_ready");
+
+  assert property (@(posedge clk) disable iff (!protocol_on)
+                   nc_req_valid && !nc_req_ready |=> nc_req_valid && $stable(nc_req_data))
+  else fail("nc_req_valid dropped or nc_req_data changed before nc_req_ready");
+
+  assert property (@(posedge clk) disable iff (!protocol_on)
+                   isect_ray_valid && !isect_ray_ready |=> isect_ray_valid && $stable(isect_ray_data))
+  else fail("isect_ray_valid dropped or isect_ray_data changed before isect_ray_ready");
+
+  assert property (@(posedge clk) disable iff (!protocol_on)
+                   !$isunknown({sh_in_ready, hit_valid, nc_req_valid, isect_ray_valid, node_res_ready, obj_ray_ready}))
+  else fail("control output unknown");
+
+  // sequence helpers
+
+  task automatic tick(int n);
+    repeat (n) begin
+      @(negedge clk);
+      last_progress = cycle;
+    end
+  endtask
+
+  task automatic apply_reset(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    last_progress = cycle;
+  endtask
+
+  task automatic push(logic [SH_IN_W-1:0] data, int r);
+    packet_t packet;
+    packet.data = data;
+    packet.ray = r;
+    packets.push_back(packet);
+  endtask
+
+  task automatic push_ray(int r);
+    if (ray_phase[r] != IDLE && ray_phase[r] != DONE) begin
+      stop($sformatf("ray %0d pushed while in flight", r));
+    end
+    ray_phase[r] = QUEUED;
+    rays_queued++;
+    push(ray_packet(r), r);
+  endtask
+
+  task automatic configure();
+    push(config_packet(REG_ROOT, 32'(case_root)), -1);
+    push(config_packet(REG_RESTART_LIMIT, 32'(case_limit)), -1);
+  endtask
+
+  task automatic wait_packets();
+    while (packets.size() > 0 || sh_shown_valid) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_rays();
+    while (packets.size() > 0 || sh_shown_valid || rays_active > 0 || rays_queued > 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic read_status(output logic [HIT_W-1:0] record);
+    int answers;
+    answers = status_answers + 1 + status_sent.size();
+    push(kind_packet(KIND_STATUS), -1);
+    while (status_answers < answers) begin
+      @(negedge clk);
+    end
+    record = status_record;
+  endtask
+
+  // quiet status at the end of a phase
+  task automatic check_status(bit bist_done, logic [MACROS-1:0] bist_fail);
+    logic [HIT_W-1:0] record;
+    logic [COUNT_W-1:0] drops;
+    logic [COUNT_W-1:0] format_errors;
+    read_status(record);
+    if (record[2] != bist_done || record[3] != 1'b0 || record[17:4] != bist_fail) begin
+      fail($sformatf("status: bist done %0d busy %0d fail %b, expected %0d 0 %b", record[2], record[3],
+                     record[17:4], bist_done, bist_fail));
+    end
+    if (record[26:18] != 0) begin
+      fail($sformatf("status: %0d rays in flight when none are", record[26:18]));
+    end
+    drops = expected_drops > 16'hffff ? 16'hffff : 16'(expected_drops);
+    format_errors = expected_format_errors > 16'hffff ? 16'hffff : 16'(expected_format_errors);
+    if (record[42:27] != drops || record[58:43] != format_errors) begin
+      fail($sformatf("status: %0d dropped and %0d format errors, expected %0d and %0d", record[42:27],
+                     record[58:43], drops, format_errors));
+    end
+    if (record[66:59] != case_limit || record[91:67] != case_root || record[95:92] != 4'd0) begin
+      fail($sformatf("status: RESTART_LIMIT %0d ROOT %h top bits %h, expected %0d %h 0", record[66:59],
+                     record[91:67], record[95:92], case_limit, case_root));
+    end
+  endtask
+
+  task automatic finish_run(bit bist_done, logic [MACROS-1:0] bist_fail);
+    wait_rays();
+    tick(8);
+    if (results.size() > 0 || objects.size() > 0 || res_shown_valid || obj_shown_valid) begin
+      fail($sformatf("%0d results and %0d object rays still held by the outside", results.size(),
+                     objects.size()));
+    end
+    if (nc_waiting.size() > 0 || isect_waiting.size() > 0) begin
+      fail($sformatf("%0d nc_req and %0d isect_ray halves without their pair", nc_waiting.size(),
+                     isect_waiting.size()));
+    end
+    for (int r = 0; r < ray_count; r++) begin
+      if (ray_phase[r] != IDLE && ray_phase[r] != DONE) begin
+        fail($sformatf("ray %0d has no hit record", ray_id(r)));
+      end
+    end
+    quiet_check = 1'b1;
+    tick(40);
+    quiet_check = 1'b0;
+    check_status(bist_done, bist_fail);
+    $display("%0d rays, %0d steps, %0d cycles", records_total, steps_total, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  task automatic push_all();
+    for (int r = 0; r < ray_count; r++) begin
+      push_ray(r);
+    end
+  endtask
+
+  task automatic start(int reset_length);
+    apply_reset(reset_length);
+    configure();
+  endtask
+
+  // tests
+
+  function automatic bit enters_instance(int r);
+    for (int i = ray_word(r, 14); i < ray_word(r, 14) + ray_word(r, 15); i++) begin
+      if (node_word(i, 2) == 3) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic test_workload();
+    bit alone [MAX_RAYS];
+    int count;
+    start(4);
+    ready_mode = READY_FULL;
+    latency_min = 20;
+    latency_max = 60;
+    obj_delay_min = 4;
+    obj_delay_max = 20;
+
+    // single rays for the latency, some of them through an instance so that world steps after it are timed
+    latency_probe = 1'b1;
+    count = 0;
+    for (int r = 0; r < ray_count; r++) begin
+      alone[r] = count < 4 && (enters_instance(r) || r >= ray_count - 4);
+      if (alone[r]) begin
+        push_ray(r);
+        wait_rays();
+        count++;
+      end
+    end
+    latency_probe = 1'b0;
+    if (latency_samples == 0) begin
+      fail("no result was followed by a request on its tag");
+    end
+    $display("latency over %0d results", latency_samples);
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    if (latency_worst > LATENCY_LIMIT) begin
+      fail($sformatf("result-to-request latency %0d cycles, limit %0d", latency_worst, LATENCY_LIMIT));
+    end
+
+    // sustained workload
+    window_on = 1'b1;
+    for (int r = 0; r < ray_count; r++) begin
+      if (!alone[r]) begin
+        push_ray(r);
+      end
+    end
+    wait_rays();
+    window_on = 1'b0;
+    if (window_cycles == 0) begin
+      fail($sformatf("never %0d rays in flight", WINDOW_RAYS));
+    end else begin
+      $display("FIGURE steps_per_cycle %0.4f", real'(window_steps) / real'(window_cycles));
+      $display("FIGURE workload_start_ns %0.3f", window_start_ns);
+      $display("FIGURE workload_end_ns %0.3f", window_end_ns);
+      $display("window of %0d cycles with %0d steps", window_cycles, window_steps);
+    end
+
+    // idle with the clock running
+    quiet_check = 1'b1;
+    tick(40);
+    $display("FIGURE idle_start_ns %0.3f", $realtime);
+    tick(600);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+    quiet_check = 1'b0;
+    finish_run(1'b0, '0);
+  endtask
+
+  task automatic test_traffic();
+    start(4);
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    hit_ready_percent = 70;
+    sh_gap_percent = 20;
+    res_gap_percent = 20;
+    obj_gap_percent = 20;
+    latency_min = 1;
+    latency_max = 40;
+    obj_delay_min = 1;
+    obj_delay_max = 12;
+    uncull_percent = 30;
+    push_all();
+    finish_run(1'b0, '0);
+  endtask
+
+  task automatic test_special();
+    logic [HIT_W-1:0] record;
+    start(4);
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    hit_ready_percent = 85;
+    res_gap_percent = 10;
+    latency_min = 1;
+    latency_max = 30;
+    obj_delay_min = 1;
+    obj_delay_max = 8;
+    malformed_percent = 10;
+    uncull_percent = 30;
+
+    // reserved kinds and an unknown register
+    push(kind_packet(4'd4), -1);
+    push(kind_packet(4'd15), -1);
+    push(config_packet(4'd7, 32'hffff_ffff), -1);
+    expected_format_errors += 2;
+    push_all();
+    finish_run(1'b0, '0);
+  endtask
+
+  task automatic test_stalls();
+    start(4);
+    ready_mode = READY_STALLS;
+    for (int c = 0; c < 3; c++) begin
+      stall_count[c] = c;
+      run_left[c] = c;
+      stall_left[c] = 0;
+    end
+    res_gap_percent = 30;
+    obj_gap_percent = 30;
+    latency_min = 1;
+    latency_max = 24;
+    obj_delay_min = 1;
+    obj_delay_max = 6;
+    uncull_percent = 30;
+    push_all();
+    finish_run(1'b0, '0);
+  endtask
+
+  task automatic test_deadlock();
+    start(4);
+    capacity = 16;
+    hit_ready_percent = 30;
+    ready_mode = READY_RANDOM;
+    latency_min = 4;
+    latency_max = 12;
+    obj_delay_min = 1;
+    obj_delay_max = 4;
+    push_all();
+    finish_run(1'b0, '0);
+  endtask
+
+  // results and object rays for tags with no ray waiting for them
+  task automatic inject_result(int tag);
+    result_t result;
+    result.due = cycle;
+    result.data = '0;
+    result.data[7:0] = tag[7:0];
+    result.data[9:8] = RES_LEAF_MISS;
+    result.tag = tag;
+    result.injected = 1'b1;
+    result.entry = -1;
+    result.nested = 1'b0;
+    results.push_front(result);
+    expected_drops++;
+  endtask
+
+  task automatic inject_object(int tag);
+    object_t item;
+    item.due = cycle;
+    item.data = '0;
+    item.data[7:0] = tag[7:0];
+    item.tag = tag;
+    item.injected = 1'b1;
+    item.entry = -1;
+    objects.push_front(item);
+    expected_drops++;
+  endtask
+
+  task automatic reset_in_traffic(int length, int records);
+    int target;
+    int wait_cycles;
+    target = records_total + records;
+    wait_cycles = 0;
+    while (records_total < target || results.size() == 0 || (objects.size() == 0 && wait_cycles < 4000)) begin
+      @(negedge clk);
+      wait_cycles += records_total >= target;
+    end
+    $display("reset of %0d cycles at %0.3f ns with %0d rays in flight, %0d results and %0d object rays outside",
+             length, $realtime, rays_active, results.size(), objects.size());
+    apply_reset(length);
+  endtask
+
+  task automatic test_reset();
+    int injected;
+    int tag;
+    start(1);
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    hit_ready_percent = 80;
+    res_gap_percent = 10;
+    latency_min = 10;
+    latency_max = 40;
+    obj_delay_min = 4;
+    obj_delay_max = 30;
+
+    // reset in mid-traffic, then an access in the first cycle after it
+    push_all();
+    reset_in_traffic(3, ray_count / 4);
+    configure();
+    inject_result(TAGS - 1);
+    inject_object(TAGS - 2);
+    push_all();
+    reset_in_traffic(1, ray_count / 3);
+    configure();
+    inject_result(TAGS - 3);
+    push_all();
+    wait_rays();
+
+    // a result for a slot that waits for its object ray, and an object ray for one that waits for a result
+    obj_delay_min = 60;
+    obj_delay_max = 80;
+    latency_min = 30;
+    latency_max = 50;
+    injected = 0;
+    for (int r = 0; r < ray_count; r++) begin
+      push_ray(r);
+    end
+    while (injected < 8 && rays_active + rays_queued > 0) begin
+      @(negedge clk);
+      tag = $urandom_range(TAGS - 1);
+      if (tag_ray[tag] >= 0 && tag_hold[tag] <= cycle) begin
+        if (tag_await_object[tag] && !(obj_shown_valid && obj_shown.tag == tag)) begin
+          inject_result(tag);
+          tag_hold[tag] = cycle + 100000;
+          injected++;
+        end else if (tag_result_pending[tag] && !(res_shown_valid && res_shown.tag == tag)) begin
+          inject_object(tag);
+          tag_hold[tag] = cycle + 100000;
+          injected++;
+        end
+      end
+    end
+    $display("%0d transfers injected for slots that were not waiting for them", injected);
+    finish_run(1'b0, '0);
+  endtask
+
+  // both status counters driven past saturation
+  task automatic test_counters();
+    logic [HIT_W-1:0] record;
+    int drops;
+    int format_errors;
+    start(4);
+    drops = 0;
+    format_errors = 0;
+    while (drops < 1000 || format_errors < 1000) begin
+      if (results.size() < 4 && drops < 1000) begin
+        inject_result((drops % LANES) * SLOTS + (drops / LANES) % SLOTS);
+        drops++;
+      end
+      if (packets.size() < 4 && format_errors < 1000) begin
+        push(kind_packet(4'(4 + format_errors % 12)), -1);
+        expected_format_errors++;
+        format_errors++;
+      end
+      @(negedge clk);
+    end
+    while (results.size() > 0 || res_shown_valid || packets.size() > 0 || sh_shown_valid) begin
+      @(negedge clk);
+    end
+    tick(20);
+    check_status(1'b0, '0);
+    while (drops <= 32'hffff || format_errors <= 32'hffff) begin
+      if (results.size() < 4 && drops <= 32'hffff) begin
+        inject_result((drops % LANES) * SLOTS + (drops / LANES) % SLOTS);
+        drops++;
+      end
+      if (packets.size() < 4 && format_errors <= 32'hffff) begin
+        push(kind_packet(4'(4 + format_errors % 12)), -1);
+        expected_format_errors++;
+        format_errors++;
+      end
+      @(negedge clk);
+    end
+    push_all();
+    finish_run(1'b0, '0);
+  endtask
+
+  task automatic test_gating();
+    int lanes;
+    int rounds;
+    int group;
+    start(4);
+    ready_mode = READY_FULL;
+    latency_min = 2;
+    latency_max = 6;
+    obj_delay_min = 1;
+    obj_delay_max = 3;
+
+    // one ray at a time into lanes idle since long
+    rounds = 0;
+    lanes = 0;
+    while (lanes < LANES && rounds < 4 * LANES) begin
+      tick(100);
+      push_ray(rounds % ray_count);
+      wait_rays();
+      rounds++;
+      lanes = 0;
+      for (int k = 0; k < LANES; k++) begin
+        lanes += lane_admitted[k];
+      end
+    end
+    if (lanes < LANES) begin
+      fail($sformatf("only %0d lanes took a ray after %0d rounds", lanes, rounds));
+    end
+
+    // groups of rays after every idle gap around the gate hold time
+    group = ray_count < LANES ? ray_count : LANES;
+    for (int gap = 0; gap <= 16; gap++) begin
+      tick(gap);
+      for (int k = 0; k < group; k++) begin
+        push_ray((gap * group + k) % ray_count);
+      end
+      wait_rays();
+    end
+    finish_run(1'b0, '0);
+  endtask
+
+  // status reads back to back until one reports the end of the march
+  task automatic run_bist(output int cycles, output logic [MACROS-1:0] failed);
+    int seen;
+    bit first;
+    bit finished;
+    first = 1'b1;
+    finished = 1'b0;
+    push(kind_packet(KIND_BIST), -1);
+    seen = status_answers;
+    while (!finished) begin
+      if (packets.size() == 0) begin
+        push(kind_packet(KIND_STATUS), -1);
+      end
+      @(negedge clk);
+      if (status_answers > seen) begin
+        seen = status_answers;
+        if (first && !status_record[3]) begin
+          fail("status read after BIST start does not report it busy");
+        end
+        first = 1'b0;
+        if (!status_record[3] && status_record[2]) begin
+          finished = 1'b1;
+          cycles = int'(status_record_sent - bist_accept_cycle);
+          failed = status_record[17:4];
+        end
+      end
+    end
+    while (packets.size() > 0 || sh_shown_valid || status_sent.size() > 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic test_bist();
+    logic [HIT_W-1:0] record;
+    logic [MACROS-1:0] failed;
+    int cycles;
+    int first;
+    start(4);
+    ready_mode = READY_FULL;
+    latency_min = 1;
+    latency_max = 20;
+
+    read_status(record);
+    if (record[3:2] != 2'b00 || record[17:4] != '0) begin
+      fail($sformatf("status after reset: bist done %0d busy %0d fail %b", record[2], record[3], record[17:4]));
+    end
+
+    if (inject == "") begin
+      run_bist(cycles, failed);
+      $display("FIGURE march_cycles %0d", cycles);
+      if (cycles > MARCH_LIMIT) begin
+        fail($sformatf("march test took %0d cycles, limit %0d", cycles, MARCH_LIMIT));
+      end
+      if (failed != '0) begin
+        fail($sformatf("BIST fails macros %b with no fault", failed));
+      end
+
+      // rays after BIST, then BIST start with rays in flight
+      push_all();
+      wait_rays();
+      first = ray_count / 2;
+      for (int r = 0; r < first; r++) begin
+        push_ray(r);
+      end
+      push(kind_packet(KIND_BIST), -1);
+      read_status(record);
+      if (!record[3]) begin
+        fail("status read behind BIST start does not report it busy");
+      end
+      if (rays_active > 0) begin
+        fail($sformatf("BIST started with %0d rays in flight", rays_active));
+      end
+      for (int r = first; r < ray_count; r++) begin
+        push_ray(r);
+      end
+      wait_rays();
+      forever begin
+        read_status(record);
+        if (!record[3]) begin
+          break;
+        end
+      end
+      if (record[17:4] != '0) begin
+        fail($sformatf("BIST with rays waiting fails macros %b", record[17:4]));
+      end
+
+      // reset in the middle of a march stops it and clears its flags
+      push(kind_packet(KIND_BIST), -1);
+      wait_packets();
+      tick(1000);
+      apply_reset(1);
+      configure();
+      read_status(record);
+      if (record[3:2] != 2'b00 || record[17:4] != '0) begin
+        fail($sformatf("status after a reset during BIST: done %0d busy %0d fail %b", record[2], record[3],
+                       record[17:4]));
+      end
+      push_all();
+      wait_rays();
+      run_bist(cycles, failed);
+      if (failed != '0) begin
+        fail($sformatf("BIST after a reset during BIST fails macros %b", failed));
+      end
+    end else begin
+      for (int m = 0; m < MACROS; m++) begin
+        if (inject == "all" || inject.atoi() == m) begin
+          rtu_fault_pkg::fault_macro = m;
+          rtu_fault_pkg::fault_address = $urandom_range(m < 2 ? 255 : 63);
+          rtu_fault_pkg::fault_bit = $urandom_range(m < 2 ? 127 : 255);
+          rtu_fault_pkg::fault_value = 1'($urandom_range(1));
+          run_bist(cycles, failed);
+          if (failed != MACROS'(1) << m) begin
+            fail($sformatf("stuck bit %0d at word %0d of macro %0d gives BIST fail %b", rtu_fault_pkg::fault_bit,
+                           rtu_fault_pkg::fault_address, m, failed));
+          end
+        end
+      end
+      rtu_fault_pkg::fault_macro = -1;
+      run_bist(cycles, failed);
+      if (failed != '0) begin
+        fail($sformatf("BIST after the faults were removed fails macros %b", failed));
+      end
+    end
+    finish_run(1'b1, '0);
+  endtask
+
+  // run
+
+  initial begin
+    string default_case;
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("BENCH FAIL: no +period_ns");
+      $finish;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rays=%d", ray_limit));
+    void'($value$plusargs("inject=%s", inject));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    case (test_name)
+      "workload": default_case = "workload";
+      "restart": default_case = "restart";
+      "instance": default_case = "instance";
+      "stalls": default_case = "instance";
+      "reset": default_case = "workload";
+      "gating": default_case = "small";
+      "bist": default_case = "small";
+      "special": default_case = "special";
+      "limit": default_case = "limit";
+      "deadlock": default_case = "workload";
+      default: default_case = "small";
+    endcase
+    if (!$value$plusargs("case=%s", case_path)) begin
+      case_path = {"tests/cases/", default_case, ".mem"};
+    end
+    for (int c = 0; c < 3; c++) begin
+      ready_next[c] = 1'b0;
+      run_left[c] = 0;
+      stall_left[c] = 0;
+      stall_count[c] = 0;
+    end
+    reset_models();
+    if (test_name == "deadlock" && ray_limit == 0) begin
+      ray_limit = TAGS;
+    end
+    if (test_name == "reset" && ray_limit == 0) begin
+      ray_limit = 400;
+    end
+    load_case();
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    fork
+      forever begin
+        #(high_ns);
+        clk = 1'b1;
+        #(period_ns - high_ns);
+        clk = 1'b0;
+      end
+    join_none
+    case (test_name)
+      "workload": test_workload();
+      "restart": test_traffic();
+      "instance": begin
+        nested_percent = 20;
+        test_traffic();
+      end
+      "limit": test_traffic();
+      "special": test_special();
+      "stalls": test_stalls();
+      "reset": test_reset();
+      "gating": test_gating();
+      "bist": test_bist();
+      "deadlock": test_deadlock();
+      "counters": test_counters();
+      default: stop($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
