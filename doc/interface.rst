@@ -92,8 +92,8 @@ Tags
 
 A ray is known inside the unit and on the outside channels by an 8-bit tag.
 Bits 7:6 give the lane and bits 5:0 the slot in that lane. The unit assigns
-the tag when it accepts the ray and frees it when the hit record has left
-through ``hit_data``. The shader's own 16-bit ray identifier travels with the
+the tag when it accepts the ray and frees it when the hit record enters the
+two-entry output buffer of ``hit_data``. The shader's own 16-bit ray identifier travels with the
 ray and returns in its hit record, so the shader never sees tags.
 
 Shader packets

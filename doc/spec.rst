@@ -417,10 +417,13 @@ starts with an empty stack.
 A single cycle of ``rst_n`` low is enough, and is the minimum length: the
 reset moves through the pipeline as a pulse, the lane gates are open for the
 edge at which the lane copies are low, and no handshake needs a second cycle.
-A longer reset holds every stage low for its length. Ready outputs rise again
-in the second cycle after the lane registers leave reset, so a transfer
-presented in the first cycle after ``rst_n`` rises waits until then. A
-transfer accepted at edge 0 or 1 is discarded by the reset.
+A longer reset holds every stage low for its length. The ready outputs and
+output valids are gated by a register loaded from ``rst_n`` and both reset
+stages, so they are high again from the cycle after edge n+2, where n is the
+number of edges at which ``rst_n`` was low. The first transfer is accepted at
+edge n+3 at the earliest (edge 4 after the minimum reset), and a transfer
+presented in the first cycle after ``rst_n`` rises waits until then. Only a
+transfer accepted at edge 0 can meet the reset, and it is discarded.
 
 The outside units are reset with ``rst_n``. A result or object ray from
 before a reset that still arrives for a slot that is not waiting for one is

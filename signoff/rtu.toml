@@ -40,5 +40,5 @@ reason = "scan flip-flops are swapped in and stitched after synthesis"
 
 [[allow]]
 what = "constant_output"
-names = ["isect_ray_data[21]", "isect_ray_data[22]", "isect_ray_data[23]"]
-reason = "reserved field of isect_ray_data, driven low"
+names = ["isect_ray_data[21]", "isect_ray_data[22]", "isect_ray_data[23]", "hit_data[1]"]
+reason = "reserved field of isect_ray_data, and the upper bit of the record kind, which has two values so far"

@@ -1,0 +1,96 @@
+module rtu_obj_steer
+  import rtu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [LANES-1:0]      lane_rst_n,
+  input  logic                  ports_open,
+  input  logic                  obj_ray_valid,
+  output logic                  obj_ray_ready,
+  input  logic [OBJ_RAY_W-1:0]  obj_ray_data,
+  input  logic [LANES-1:0]      obj_credit,
+  output logic [LANES-1:0]      obj_valid,
+  output logic [SLOT_W-1:0]     obj_slot,
+  output logic [VEC_W-1:0]      obj_ray,
+  output logic                  format_error,
+  output logic [LANES-1:0]      lane_active
+);
+
+  localparam int OBJECT_W = 1 + TAG_W + VEC_W;
+  localparam logic [1:0] OBJ_CREDITS = 2'd2;
+
+  logic [OBJECT_W-1:0]    port_entry;
+  logic [OBJECT_W-1:0]    skid_entry;
+  logic [OBJECT_W-1:0]    candidate;
+  logic [OBJECT_W-LANE_W-1:0] sent_entry;
+  logic                  skid_valid;
+  logic                  accept;
+  logic                  candidate_valid;
+  logic [LANE_W-1:0]     candidate_lane;
+  logic                  candidate_sent;
+  logic [LANES-1:0]      send;
+  logic [LANES-1:0][1:0] credits;
+  logic                  sent_error;
+
+  assign port_entry = {obj_ray_data[7:0], |obj_ray_data[31:8], obj_ray_data[223:32]};
+
+  // input register, with a skid entry while the lane has no credit
+  assign obj_ray_ready = !skid_valid && ports_open;
+  assign accept = obj_ray_valid && obj_ray_ready;
+  assign candidate_valid = skid_valid || accept;
+  assign candidate = skid_valid ? skid_entry : port_entry;
+  assign candidate_lane = candidate[OBJECT_W-1 -: LANE_W];
+  assign candidate_sent = candidate_valid && credits[candidate_lane] != 2'd0;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      send[lane] = candidate_sent && candidate_lane == LANE_W'(lane);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= candidate_valid && !candidate_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      skid_entry <= port_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (candidate_valid) begin
+      sent_entry <= candidate[OBJECT_W-LANE_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lane_rst_n[lane]) begin
+        obj_valid[lane] <= 1'b0;
+        credits[lane] <= OBJ_CREDITS;
+      end else begin
+        obj_valid[lane] <= send[lane];
+        if (send[lane] != obj_credit[lane]) begin
+          credits[lane] <= send[lane] ? credits[lane] - 2'd1 : credits[lane] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // object-ray bus, shared by the lanes except for valid
+  assign {obj_slot, sent_error, obj_ray} = sent_entry;
+  assign format_error = sent_error && |obj_valid;
+
+  // the gate request uses the candidate lane without its credit, to keep the port path short
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_active[lane] = (candidate_valid && candidate_lane == LANE_W'(lane)) || credits[lane] != OBJ_CREDITS;
+    end
+  end
+
+endmodule

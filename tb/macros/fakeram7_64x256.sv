@@ -1,0 +1,22 @@
+module fakeram7_64x256 (
+   output reg [255:0] rd_out,
+   input [5:0] addr_in,
+   input we_in,
+   input [255:0] wd_in,
+   input clk,
+   input ce_in
+);
+
+  reg [255:0] memory [0:63];
+
+  // read before write: a write returns the word it replaces
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
