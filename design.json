@@ -4,7 +4,8 @@
     "rtl/rtu_pkg.sv",
     "rtl/rtu_clock_gate.sv",
     "rtl/rtu_fifo2.sv",
-    "rtl/rtu_credit_buffer.sv",
+    "rtl/rtu_port_buffer.sv",
+    "rtl/rtu_first_one.sv",
     "rtl/rtu_sram_64x256.sv",
     "rtl/rtu_sram_256x128.sv",
     "rtl/rtu_child_sort.sv",

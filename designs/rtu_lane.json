@@ -2,7 +2,8 @@
   "top": "rtu_lane",
   "files": [
     "rtl/rtu_pkg.sv",
-    "rtl/rtu_credit_buffer.sv",
+    "rtl/rtu_port_buffer.sv",
+    "rtl/rtu_first_one.sv",
     "rtl/rtu_sram_64x256.sv",
     "rtl/rtu_child_sort.sv",
     "rtl/rtu_trail.sv",

@@ -126,6 +126,7 @@ module rtu
   // clock gate requests
   logic [LANES-1:0]                admit_active;
   logic [LANES-1:0]                result_active;
+  logic [LANES-1:0]                result_held;
   logic [LANES-1:0]                object_active;
   logic [LANES-1:0]                step_active;
   logic [LANES-1:0]                hit_active;
@@ -240,7 +241,8 @@ module rtu
     .res_dist(res_dist),
     .res_ptr(res_ptr),
     .format_error(result_error),
-    .lane_active(result_active)
+    .lane_active(result_active),
+    .lane_held(result_held)
   );
 
   rtu_obj_steer u_obj_steer (
@@ -252,6 +254,7 @@ module rtu
     .obj_ray_ready(obj_ray_ready),
     .obj_ray_data(obj_ray_data),
     .obj_credit(obj_credit),
+    .result_held(result_held),
     .obj_valid(obj_valid),
     .obj_slot(obj_slot),
     .obj_ray(obj_ray),

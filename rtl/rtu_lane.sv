@@ -74,6 +74,8 @@ module rtu_lane
   assign scan_out = '0;
 
   // input buffers
+  logic                       arrival_instance;
+  logic [SLOT_W-1:0]          arrival_slot;
   logic                       result_load;
   logic [SLOT_W-1:0]          queue_slot;
   logic                       result_valid;
@@ -97,47 +99,49 @@ module rtu_lane
   logic                       lane_holding;
 
   rtu_lane_in u_in (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .res_valid    (res_valid),
-    .res_slot     (res_slot),
-    .res_kind     (res_kind),
-    .res_mask     (res_mask),
-    .res_dist     (res_dist),
-    .res_ptr      (res_ptr),
-    .res_credit   (res_credit),
-    .adm_valid    (adm_valid),
-    .adm_reload   (adm_reload),
-    .adm_slot     (adm_slot),
-    .adm_ray_id   (adm_ray_id),
-    .adm_flags    (adm_flags),
-    .adm_ray      (adm_ray),
-    .adm_credit   (adm_credit),
-    .obj_valid    (obj_valid),
-    .obj_slot     (obj_slot),
-    .obj_ray      (obj_ray),
-    .obj_credit   (obj_credit),
-    .result_load  (result_load),
-    .queue_slot   (queue_slot),
-    .result_valid (result_valid),
-    .result_slot  (result_slot),
-    .result_kind  (result_kind),
-    .result_mask  (result_mask),
-    .result_dist  (result_dist),
-    .result_ptr   (result_ptr),
-    .result_take  (result_take),
-    .admit_valid  (admit_valid),
-    .admit_reload (admit_reload),
-    .admit_slot   (admit_slot),
-    .admit_ray_id (admit_ray_id),
-    .admit_flags  (admit_flags),
-    .admit_ray    (admit_ray),
-    .admit_take   (admit_take),
-    .object_valid (object_valid),
-    .object_slot  (object_slot),
-    .object_ray   (object_ray),
-    .object_take  (object_take),
-    .holding      (lane_holding)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .res_valid        (res_valid),
+    .res_slot         (res_slot),
+    .res_kind         (res_kind),
+    .res_mask         (res_mask),
+    .res_dist         (res_dist),
+    .res_ptr          (res_ptr),
+    .res_credit       (res_credit),
+    .adm_valid        (adm_valid),
+    .adm_reload       (adm_reload),
+    .adm_slot         (adm_slot),
+    .adm_ray_id       (adm_ray_id),
+    .adm_flags        (adm_flags),
+    .adm_ray          (adm_ray),
+    .adm_credit       (adm_credit),
+    .obj_valid        (obj_valid),
+    .obj_slot         (obj_slot),
+    .obj_ray          (obj_ray),
+    .obj_credit       (obj_credit),
+    .arrival_instance (arrival_instance),
+    .arrival_slot     (arrival_slot),
+    .result_load      (result_load),
+    .queue_slot       (queue_slot),
+    .result_valid     (result_valid),
+    .result_slot      (result_slot),
+    .result_kind      (result_kind),
+    .result_mask      (result_mask),
+    .result_dist      (result_dist),
+    .result_ptr       (result_ptr),
+    .result_take      (result_take),
+    .admit_valid      (admit_valid),
+    .admit_reload     (admit_reload),
+    .admit_slot       (admit_slot),
+    .admit_ray_id     (admit_ray_id),
+    .admit_flags      (admit_flags),
+    .admit_ray        (admit_ray),
+    .admit_take       (admit_take),
+    .object_valid     (object_valid),
+    .object_slot      (object_slot),
+    .object_ray       (object_ray),
+    .object_take      (object_take),
+    .holding          (lane_holding)
   );
 
   // BIST port registers and read compare
@@ -194,7 +198,7 @@ module rtu_lane
   end
 
   // ray table
-  logic                   wr_trav;
+  logic                   wr_traversal;
   logic                   wr_hit;
   logic                   wr_init;
   logic [SLOT_W-1:0]      wr_slot;
@@ -236,6 +240,8 @@ module rtu_lane
   logic [LEVEL_W-1:0]     proc_inst_level;
   logic [RESTART_W-1:0]   proc_restart;
   logic [DIST_W-1:0]      proc_closest_t;
+  logic                   proc_terminate;
+  logic [INST_W-1:0]      proc_inst;
   logic [DIST_W-1:0]      head_closest_t;
   logic [SLOT_W-1:0]      table_slot;
   logic [PTR_W-1:0]       table_node;
@@ -246,7 +252,6 @@ module rtu_lane
   logic [FLAGS_W-1:0]     table_flags;
   logic [DIST_W-1:0]      table_tmin;
   logic [DIST_W-1:0]      table_closest_t;
-  logic [SLOT_W-1:0]      proc_slot;
   logic                   record_found;
   logic                   record_incomplete;
   logic [RAY_ID_W-1:0]    record_ray_id;
@@ -257,6 +262,8 @@ module rtu_lane
   logic                   admit_inside;
   logic                   object_waiting_obj;
   logic                   object_waiting_res;
+  logic                   object_expected;
+  logic                   result_done;
   logic [SLOTS-1:0]       ready_slots;
   logic [SLOTS-1:0]       done_slots;
   logic                   occupied;
@@ -264,7 +271,7 @@ module rtu_lane
   rtu_ray_table u_table (
     .clk                (clk),
     .rst_n              (rst_n),
-    .wr_trav            (wr_trav),
+    .wr_traversal       (wr_traversal),
     .wr_hit             (wr_hit),
     .wr_init            (wr_init),
     .wr_slot            (wr_slot),
@@ -296,8 +303,12 @@ module rtu_lane
     .admit_slot         (admit_slot),
     .object_write       (object_write),
     .object_slot        (object_slot),
+    .arrival_instance   (arrival_instance),
+    .arrival_slot       (arrival_slot),
+    .result_done        (result_done),
     .issue_select       (issue_select),
     .release_select     (release_select),
+    .proc_slot          (queue_slot),
     .proc_wait_res      (proc_wait_res),
     .proc_inside        (proc_inside),
     .proc_level         (proc_level),
@@ -308,6 +319,8 @@ module rtu_lane
     .proc_inst_level    (proc_inst_level),
     .proc_restart       (proc_restart),
     .proc_closest_t     (proc_closest_t),
+    .proc_terminate     (proc_terminate),
+    .proc_inst          (proc_inst),
     .step_slot          (table_slot),
     .step_node          (table_node),
     .step_level         (table_level),
@@ -317,7 +330,6 @@ module rtu_lane
     .step_flags         (table_flags),
     .step_tmin          (table_tmin),
     .step_closest_t     (table_closest_t),
-    .proc_slot          (proc_slot),
     .record_found       (record_found),
     .record_incomplete  (record_incomplete),
     .record_ray_id      (record_ray_id),
@@ -328,6 +340,7 @@ module rtu_lane
     .admit_inside       (admit_inside),
     .object_waiting_obj (object_waiting_obj),
     .object_waiting_res (object_waiting_res),
+    .object_expected    (object_expected),
     .ready_slots        (ready_slots),
     .done_slots         (done_slots),
     .occupied           (occupied)
@@ -381,27 +394,27 @@ module rtu_lane
   );
 
   rtu_trail u_trail_logic (
-    .clk              (clk),
-    .load_word        (load_select),
-    .fresh            (fresh),
-    .rd_data          (trail_rdata),
-    .load_select      (load_decide),
-    .level            (level),
-    .count            (child_count),
-    .pop_level        (top_level),
-    .position         (position),
-    .exhausted        (exhausted),
-    .push_count       (push_count),
-    .child_level      (child_level),
-    .deepest          (deepest),
-    .pop_child_level  (pop_child_level),
-    .restart_found    (restart_found),
-    .load_write       (load_write),
-    .descend          (descend),
-    .pop              (pop),
-    .restart          (restart),
-    .pop_last         (top_last),
-    .wr_data          (trail_wdata)
+    .clk             (clk),
+    .load_word       (load_select),
+    .fresh           (fresh),
+    .rd_data         (trail_rdata),
+    .load_select     (load_decide),
+    .level           (level),
+    .count           (child_count),
+    .pop_level       (top_level),
+    .position        (position),
+    .exhausted       (exhausted),
+    .push_count      (push_count),
+    .child_level     (child_level),
+    .deepest         (deepest),
+    .pop_child_level (pop_child_level),
+    .restart_found   (restart_found),
+    .load_write      (load_write),
+    .descend         (descend),
+    .pop             (pop),
+    .restart         (restart),
+    .pop_last        (top_last),
+    .wr_data         (trail_wdata)
   );
 
   rtu_ring_stack u_stack_logic (
@@ -429,9 +442,9 @@ module rtu_lane
   );
 
   // control
-  logic              trav_ce;
-  logic              trav_we;
-  logic [SLOT_W-1:0] trav_addr;
+  logic              stack_trail_ce;
+  logic              stack_trail_we;
+  logic [SLOT_W-1:0] stack_trail_addr;
   logic              ray_ce;
   logic              ray_we;
   logic [SLOT_W-1:0] ray_addr;
@@ -447,7 +460,6 @@ module rtu_lane
     .lane_holding       (lane_holding),
     .bist_active        (bist_active),
     .result_load        (result_load),
-    .queue_slot         (queue_slot),
     .result_valid       (result_valid),
     .result_slot        (result_slot),
     .result_kind        (result_kind),
@@ -476,6 +488,8 @@ module rtu_lane
     .proc_inst_level    (proc_inst_level),
     .proc_restart       (proc_restart),
     .proc_closest_t     (proc_closest_t),
+    .proc_terminate     (proc_terminate),
+    .proc_inst          (proc_inst),
     .head_closest_t     (head_closest_t),
     .table_slot         (table_slot),
     .table_node         (table_node),
@@ -486,7 +500,6 @@ module rtu_lane
     .table_flags        (table_flags),
     .table_tmin         (table_tmin),
     .table_closest_t    (table_closest_t),
-    .proc_slot          (proc_slot),
     .record_found       (record_found),
     .record_incomplete  (record_incomplete),
     .record_ray_id      (record_ray_id),
@@ -497,10 +510,11 @@ module rtu_lane
     .admit_inside       (admit_inside),
     .object_waiting_obj (object_waiting_obj),
     .object_waiting_res (object_waiting_res),
+    .object_expected    (object_expected),
     .ready_slots        (ready_slots),
     .done_slots         (done_slots),
     .occupied           (occupied),
-    .wr_trav            (wr_trav),
+    .wr_traversal       (wr_traversal),
     .wr_hit             (wr_hit),
     .wr_init            (wr_init),
     .wr_slot            (wr_slot),
@@ -527,6 +541,7 @@ module rtu_lane
     .pipe_to_wait_obj   (pipe_to_wait_obj),
     .pipe_to_done       (pipe_to_done),
     .pipe_leave         (pipe_leave),
+    .result_done        (result_done),
     .admit_write        (admit_write),
     .reload_write       (reload_write),
     .object_write       (object_write),
@@ -559,9 +574,9 @@ module rtu_lane
     .push_overflow      (push_overflow),
     .pop_sp             (pop_sp),
     .pop_fill           (pop_fill),
-    .trav_ce            (trav_ce),
-    .trav_we            (trav_we),
-    .trav_addr          (trav_addr),
+    .stack_trail_ce     (stack_trail_ce),
+    .stack_trail_we     (stack_trail_we),
+    .stack_trail_addr   (stack_trail_addr),
     .ray_ce             (ray_ce),
     .ray_we             (ray_we),
     .ray_addr           (ray_addr),
@@ -593,9 +608,9 @@ module rtu_lane
   // SRAMs
   rtu_sram_64x256 u_stack (
     .clk       (clk),
-    .ce        (trav_ce),
-    .we        (trav_we),
-    .addr      (trav_addr),
+    .ce        (stack_trail_ce),
+    .we        (stack_trail_we),
+    .addr      (stack_trail_addr),
     .wdata     (stack_wdata),
     .bist_en   (bist_active),
     .bist_we   (bist_write),
@@ -606,9 +621,9 @@ module rtu_lane
 
   rtu_sram_64x256 u_trail (
     .clk       (clk),
-    .ce        (trav_ce),
-    .we        (trav_we),
-    .addr      (trav_addr),
+    .ce        (stack_trail_ce),
+    .we        (stack_trail_we),
+    .addr      (stack_trail_addr),
     .wdata     (trail_wdata),
     .bist_en   (bist_active),
     .bist_we   (bist_write),

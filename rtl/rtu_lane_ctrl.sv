@@ -15,7 +15,6 @@ module rtu_lane_ctrl
   input  logic                      bist_active,
 
   input  logic                      result_load,
-  input  logic [SLOT_W-1:0]         queue_slot,
   input  logic                      result_valid,
   input  logic [SLOT_W-1:0]         result_slot,
   input  logic [1:0]                result_kind,
@@ -47,6 +46,8 @@ module rtu_lane_ctrl
   input  logic [LEVEL_W-1:0]        proc_inst_level,
   input  logic [RESTART_W-1:0]      proc_restart,
   input  logic [DIST_W-1:0]         proc_closest_t,
+  input  logic                      proc_terminate,
+  input  logic [INST_W-1:0]         proc_inst,
   output logic [DIST_W-1:0]         head_closest_t,
 
   output logic [SLOT_W-1:0]         table_slot,
@@ -59,7 +60,6 @@ module rtu_lane_ctrl
   input  logic [DIST_W-1:0]         table_tmin,
   input  logic [DIST_W-1:0]         table_closest_t,
 
-  output logic [SLOT_W-1:0]         proc_slot,
   input  logic                      record_found,
   input  logic                      record_incomplete,
   input  logic [RAY_ID_W-1:0]       record_ray_id,
@@ -71,11 +71,12 @@ module rtu_lane_ctrl
   input  logic                      admit_inside,
   input  logic                      object_waiting_obj,
   input  logic                      object_waiting_res,
+  input  logic                      object_expected,
   input  logic [SLOTS-1:0]          ready_slots,
   input  logic [SLOTS-1:0]          done_slots,
   input  logic                      occupied,
 
-  output logic                      wr_trav,
+  output logic                      wr_traversal,
   output logic                      wr_hit,
   output logic                      wr_init,
   output logic [SLOT_W-1:0]         wr_slot,
@@ -103,6 +104,7 @@ module rtu_lane_ctrl
   output logic                      pipe_to_wait_obj,
   output logic                      pipe_to_done,
   output logic                      pipe_leave,
+  output logic                      result_done,
   output logic                      admit_write,
   output logic                      reload_write,
   output logic                      object_write,
@@ -138,9 +140,9 @@ module rtu_lane_ctrl
   input  logic [INDEX_W-1:0]        pop_sp,
   input  logic [FILL_W-1:0]         pop_fill,
 
-  output logic                      trav_ce,
-  output logic                      trav_we,
-  output logic [SLOT_W-1:0]         trav_addr,
+  output logic                      stack_trail_ce,
+  output logic                      stack_trail_we,
+  output logic [SLOT_W-1:0]         stack_trail_addr,
   output logic                      ray_ce,
   output logic                      ray_we,
   output logic [SLOT_W-1:0]         ray_addr,
@@ -192,15 +194,15 @@ module rtu_lane_ctrl
     end
   end
 
-  // pipeline valids: compare, select, decide, then two cycles to the write-back
-  logic v1;
-  logic v2;
-  logic v3;
-  logic wb1;
-  logic wb2;
-  logic d1;
-  logic d2;
-  logic d3;
+  // pipeline valids
+  logic stage1_valid;
+  logic stage2_valid;
+  logic stage3_valid;
+  logic hold_valid;
+  logic write_valid;
+  logic stage1_drop;
+  logic stage2_drop;
+  logic stage3_drop;
   logic take;
   logic result_drop;
 
@@ -209,134 +211,146 @@ module rtu_lane_ctrl
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      v1 <= 1'b0;
-      v2 <= 1'b0;
-      v3 <= 1'b0;
-      wb1 <= 1'b0;
-      wb2 <= 1'b0;
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+      hold_valid <= 1'b0;
+      write_valid <= 1'b0;
     end else begin
-      v1 <= take;
-      v2 <= v1;
-      v3 <= v2;
-      wb1 <= v3 && !d3;
-      wb2 <= wb1;
+      stage1_valid <= take;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+      hold_valid <= stage3_valid && !stage3_drop;
+      write_valid <= hold_valid;
     end
   end
 
   // ray-table fields read when the result enters the head register, ahead of the sort
-  logic                 s0_wait_res;
-  logic                 s0_inside;
-  logic [LEVEL_W-1:0]   s0_level;
-  logic [INDEX_W-1:0]   s0_sp;
-  logic [FILL_W-1:0]    s0_fill;
-  logic                 s0_dropped;
-  logic                 s0_fresh;
-  logic [LEVEL_W-1:0]   s0_inst_level;
-  logic [RESTART_W-1:0] s0_restart;
+  logic                 head_wait_res;
+  logic                 head_inside;
+  logic [LEVEL_W-1:0]   head_level;
+  logic [INDEX_W-1:0]   head_sp;
+  logic [FILL_W-1:0]    head_fill;
+  logic                 head_dropped;
+  logic                 head_fresh;
+  logic [LEVEL_W-1:0]   head_inst_level;
+  logic [RESTART_W-1:0] head_restart;
+  logic                 head_terminate;
+  logic [INST_W-1:0]    head_inst;
 
   always_ff @(posedge clk) begin
     if (result_load) begin
-      s0_wait_res <= proc_wait_res;
-      s0_inside <= proc_inside;
-      s0_level <= proc_level;
-      s0_sp <= proc_sp;
-      s0_fill <= proc_fill;
-      s0_dropped <= proc_dropped;
-      s0_fresh <= proc_fresh;
-      s0_inst_level <= proc_inst_level;
-      s0_restart <= proc_restart;
+      head_wait_res <= proc_wait_res;
+      head_inside <= proc_inside;
+      head_level <= proc_level;
+      head_sp <= proc_sp;
+      head_fill <= proc_fill;
+      head_dropped <= proc_dropped;
+      head_fresh <= proc_fresh;
+      head_inst_level <= proc_inst_level;
+      head_restart <= proc_restart;
+      head_terminate <= proc_terminate;
+      head_inst <= proc_inst;
       head_closest_t <= proc_closest_t;
     end
   end
 
-  assign result_drop = take && !s0_wait_res;
+  assign result_drop = take && !head_wait_res;
 
   // stage fields, held two cycles each
-  logic [SLOT_W-1:0]    s1_slot;
-  logic [1:0]           s1_kind;
-  logic [LEVEL_W-1:0]   s1_level;
-  logic [INDEX_W-1:0]   s1_sp;
-  logic [FILL_W-1:0]    s1_fill;
-  logic                 s1_dropped;
-  logic                 s1_fresh;
-  logic                 s1_inside;
-  logic [LEVEL_W-1:0]   s1_inst_level;
-  logic [RESTART_W-1:0] s1_restart;
-  logic [DIST_W-1:0]    s1_first_dist;
-  logic [PTR_W-1:0]     s1_first_ptr;
-  logic [INST_W-1:0]    s1_instance;
+  logic [SLOT_W-1:0]    stage1_slot;
+  logic [1:0]           stage1_kind;
+  logic [LEVEL_W-1:0]   stage1_level;
+  logic [INDEX_W-1:0]   stage1_sp;
+  logic [FILL_W-1:0]    stage1_fill;
+  logic                 stage1_dropped;
+  logic                 stage1_fresh;
+  logic                 stage1_inside;
+  logic [LEVEL_W-1:0]   stage1_inst_level;
+  logic [RESTART_W-1:0] stage1_restart;
+  logic                 stage1_terminate;
+  logic [INST_W-1:0]    stage1_inst;
+  logic [DIST_W-1:0]    stage1_first_dist;
+  logic [PTR_W-1:0]     stage1_first_ptr;
+  logic [INST_W-1:0]    stage1_leaf_inst;
 
-  logic [SLOT_W-1:0]    s2_slot;
-  logic [1:0]           s2_kind;
-  logic [LEVEL_W-1:0]   s2_level;
-  logic [INDEX_W-1:0]   s2_sp;
-  logic [FILL_W-1:0]    s2_fill;
-  logic                 s2_dropped;
-  logic                 s2_inside;
-  logic [LEVEL_W-1:0]   s2_inst_level;
-  logic [RESTART_W-1:0] s2_restart;
-  logic [DIST_W-1:0]    s2_first_dist;
-  logic [PTR_W-1:0]     s2_first_ptr;
-  logic [INST_W-1:0]    s2_instance;
+  logic [SLOT_W-1:0]    stage2_slot;
+  logic [1:0]           stage2_kind;
+  logic [LEVEL_W-1:0]   stage2_level;
+  logic [INDEX_W-1:0]   stage2_sp;
+  logic [FILL_W-1:0]    stage2_fill;
+  logic                 stage2_dropped;
+  logic                 stage2_inside;
+  logic [LEVEL_W-1:0]   stage2_inst_level;
+  logic [RESTART_W-1:0] stage2_restart;
+  logic                 stage2_terminate;
+  logic [INST_W-1:0]    stage2_inst;
+  logic [DIST_W-1:0]    stage2_first_dist;
+  logic [PTR_W-1:0]     stage2_first_ptr;
+  logic [INST_W-1:0]    stage2_leaf_inst;
 
-  logic                 s3_leave;
-  logic                 s3_limit;
+  logic                 stage3_leave;
+  logic                 stage3_limit;
 
   // an instance leaf inside an instance is taken as a leaf miss and counted as a drop
   always_ff @(posedge clk) begin
     if (take) begin
-      d1 <= !s0_wait_res;
-      s1_slot <= result_slot;
-      s1_kind <= (result_kind == RES_INSTANCE && s0_inside) ? RES_LEAF_MISS : result_kind;
-      s1_level <= s0_level;
-      s1_sp <= s0_sp;
-      s1_fill <= s0_fill;
-      s1_dropped <= s0_dropped;
-      s1_fresh <= s0_fresh;
-      s1_inside <= s0_inside;
-      s1_inst_level <= s0_inst_level;
-      s1_restart <= s0_restart;
-      s1_first_dist <= result_first_dist;
-      s1_first_ptr <= result_first_ptr;
-      s1_instance <= result_instance;
+      stage1_drop <= !head_wait_res;
+      stage1_slot <= result_slot;
+      stage1_kind <= (result_kind == RES_INSTANCE && head_inside) ? RES_LEAF_MISS : result_kind;
+      stage1_level <= head_level;
+      stage1_sp <= head_sp;
+      stage1_fill <= head_fill;
+      stage1_dropped <= head_dropped;
+      stage1_fresh <= head_fresh;
+      stage1_inside <= head_inside;
+      stage1_inst_level <= head_inst_level;
+      stage1_restart <= head_restart;
+      stage1_terminate <= head_terminate;
+      stage1_inst <= head_inst;
+      stage1_first_dist <= result_first_dist;
+      stage1_first_ptr <= result_first_ptr;
+      stage1_leaf_inst <= result_instance;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (v1) begin
-      d2 <= d1;
-      s2_slot <= s1_slot;
-      s2_kind <= s1_kind;
-      s2_level <= s1_level;
-      s2_sp <= s1_sp;
-      s2_fill <= s1_fill;
-      s2_dropped <= s1_dropped;
-      s2_inside <= s1_inside;
-      s2_inst_level <= s1_inst_level;
-      s2_restart <= s1_restart;
-      s2_first_dist <= s1_first_dist;
-      s2_first_ptr <= s1_first_ptr;
-      s2_instance <= s1_instance;
+    if (stage1_valid) begin
+      stage2_drop <= stage1_drop;
+      stage2_slot <= stage1_slot;
+      stage2_kind <= stage1_kind;
+      stage2_level <= stage1_level;
+      stage2_sp <= stage1_sp;
+      stage2_fill <= stage1_fill;
+      stage2_dropped <= stage1_dropped;
+      stage2_inside <= stage1_inside;
+      stage2_inst_level <= stage1_inst_level;
+      stage2_restart <= stage1_restart;
+      stage2_terminate <= stage1_terminate;
+      stage2_inst <= stage1_inst;
+      stage2_first_dist <= stage1_first_dist;
+      stage2_first_ptr <= stage1_first_ptr;
+      stage2_leaf_inst <= stage1_leaf_inst;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (v2) begin
-      d3 <= d2;
-      s3_leave <= s2_inside && top_level < s2_inst_level;
-      s3_limit <= restart_limit != '0 && s2_restart >= restart_limit;
+    if (stage2_valid) begin
+      stage3_drop <= stage2_drop;
+      stage3_leave <= stage2_inside && top_level < stage2_inst_level;
+      stage3_limit <= restart_limit != '0 && stage2_restart >= restart_limit;
     end
   end
 
   assign load_compare = take;
-  assign load_select = v1;
-  assign load_decide = v2;
-  assign load_write = v3;
-  assign fresh = s1_fresh;
-  assign read_sp = s1_sp;
-  assign level = s2_level;
-  assign sp = s2_sp;
-  assign fill = s2_fill;
+  assign load_select = stage1_valid;
+  assign load_decide = stage2_valid;
+  assign load_write = stage3_valid;
+  assign fresh = stage1_fresh;
+  assign read_sp = stage1_sp;
+  assign level = stage2_level;
+  assign sp = stage2_sp;
+  assign fill = stage2_fill;
 
   // decision
   logic active;
@@ -353,25 +367,25 @@ module rtu_lane_ctrl
   logic proceed;
   logic leave;
   logic room;
-  logic q_valid;
+  logic spare_valid;
 
-  assign active = v3 && !d3;
-  assign internal = s2_kind == RES_INTERNAL;
-  assign hit_taken = s2_kind == RES_LEAF_HIT && first_closer;
-  assign terminate = hit_taken && table_flags[0];
+  assign active = stage3_valid && !stage3_drop;
+  assign internal = stage2_kind == RES_INTERNAL;
+  assign hit_taken = stage2_kind == RES_LEAF_HIT && first_closer;
+  assign terminate = hit_taken && stage2_terminate;
   assign descend = internal && !exhausted && !deepest;
   assign overflow_end = internal && !exhausted && deepest;
-  assign enter = s2_kind == RES_INSTANCE;
+  assign enter = stage2_kind == RES_INSTANCE;
   assign pop_path = !descend && !overflow_end && !enter && !terminate;
-  assign empty = s2_fill == '0;
+  assign empty = stage2_fill == '0;
   assign pop = pop_path && !empty;
-  assign restart_end = s2_dropped && restart_found && s3_limit;
-  assign restart = pop_path && empty && s2_dropped && restart_found && !s3_limit;
+  assign restart_end = stage2_dropped && restart_found && stage3_limit;
+  assign restart = pop_path && empty && stage2_dropped && restart_found && !stage3_limit;
   assign finish = terminate || overflow_end || (pop_path && empty && !restart);
   assign incomplete = overflow_end || (pop_path && empty && restart_end);
   assign proceed = descend || pop || restart;
-  assign leave = (pop && s3_leave) || (restart && s2_inside);
-  assign room = !q_valid;
+  assign leave = (pop && stage3_leave) || (restart && stage2_inside);
+  assign room = !spare_valid;
 
   logic [PTR_W-1:0]     next_node;
   logic [LEVEL_W-1:0]   next_level;
@@ -385,17 +399,17 @@ module rtu_lane_ctrl
   logic [DIST_W-1:0]    next_closest_t;
 
   always_comb begin
-    next_node = s2_first_ptr;
-    next_level = s2_level;
-    next_sp = s2_sp;
-    next_fill = s2_fill;
-    next_dropped = s2_dropped;
+    next_node = stage2_first_ptr;
+    next_level = stage2_level;
+    next_sp = stage2_sp;
+    next_fill = stage2_fill;
+    next_dropped = stage2_dropped;
     if (descend) begin
       next_node = sorted_ptr[position*PTR_W +: PTR_W];
       next_level = child_level;
       next_sp = push_sp;
       next_fill = push_fill;
-      next_dropped = s2_dropped || push_overflow;
+      next_dropped = stage2_dropped || push_overflow;
     end else if (pop) begin
       next_node = top_ptr;
       next_level = pop_child_level;
@@ -409,25 +423,26 @@ module rtu_lane_ctrl
     end
 
     if (enter) begin
-      next_inst = s2_instance;
+      next_inst = stage2_leaf_inst;
     end else if (leave) begin
       next_inst = INST_NONE;
     end else begin
-      next_inst = table_inst;
+      next_inst = stage2_inst;
     end
 
-    if (restart && s2_restart != '1) begin
-      next_restart = s2_restart + 1'b1;
+    if (restart && stage2_restart != '1) begin
+      next_restart = stage2_restart + 1'b1;
     end else begin
-      next_restart = s2_restart;
+      next_restart = stage2_restart;
     end
 
-    next_inside = s2_inside && !leave;
+    next_inside = stage2_inside && !leave;
     next_stale = leave || table_stale;
-    next_closest_t = hit_taken ? s2_first_dist : table_closest_t;
+    next_closest_t = hit_taken ? stage2_first_dist : table_closest_t;
   end
 
-  // admission sequencing: ray SRAM write in a write phase, table write in the next read phase
+  // ray SRAM writers: the buffer heads are checked in a read phase and written in the next
+  // write phase, so the table checks stay off the SRAM input paths
   logic admit_busy;
   logic admit_start;
   logic admit_finish;
@@ -435,46 +450,77 @@ module rtu_lane_ctrl
   logic reload_skip;
   logic object_go;
   logic object_drop;
-
-  // an object ray may overtake its instance-leaf result, so it waits while the slot awaits a result
   logic object_ready;
   logic admit_ready;
   logic object_first;
+  logic object_choice;
+  logic admit_choice;
+  logic object_go_next;
+  logic admit_go_next;
 
-  assign object_ready = !read_phase && object_valid && object_waiting_obj;
-  assign admit_ready = !read_phase && admit_valid && !admit_busy && (!admit_reload || (admit_live && !admit_inside));
-  assign object_go = object_ready && (object_first || !admit_ready);
-  assign object_drop = !read_phase && object_valid && !object_waiting_obj && !object_waiting_res;
+  // an object ray can overtake its instance leaf inside the lane, so it waits while that
+  // result is on its way, and any other object ray for a slot not waiting for one is dropped
+  assign object_ready = object_valid && object_waiting_obj;
+  assign admit_ready = admit_valid && !admit_busy && (!admit_reload || (admit_live && !admit_inside));
+  assign object_go_next = object_ready && (object_first || !admit_ready);
+  assign admit_go_next = admit_ready && !object_go_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      object_choice <= 1'b0;
+      object_drop <= 1'b0;
+      admit_choice <= 1'b0;
+      reload_skip <= 1'b0;
+    end else if (read_phase) begin
+      object_choice <= object_go_next;
+      object_drop <= object_valid && !object_waiting_obj && !(object_waiting_res && object_expected);
+      admit_choice <= admit_go_next;
+      reload_skip <= admit_valid && !admit_busy && admit_reload && !(admit_live && !admit_inside);
+    end else begin
+      object_choice <= 1'b0;
+      object_drop <= 1'b0;
+      admit_choice <= 1'b0;
+      reload_skip <= 1'b0;
+    end
+  end
+
+  assign object_go = object_choice;
   assign object_take = object_go || object_drop;
-  assign admit_start = admit_ready && !admit_reload && !object_go;
-  assign reload_go = admit_ready && admit_reload && !object_go;
-  assign reload_skip = !read_phase && admit_valid && !admit_busy && admit_reload && !(admit_live && !admit_inside);
-  assign admit_finish = read_phase && admit_busy;
+  assign admit_start = admit_choice && !admit_reload;
+  assign reload_go = admit_choice && admit_reload;
+  assign admit_finish = admit_busy;
   assign admit_take = reload_go || reload_skip || admit_finish;
 
   // the buffers take turns when both wait
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       object_first <= 1'b0;
-    end else if (object_ready && admit_ready) begin
-      object_first <= !object_go;
+    end else if (read_phase && object_ready && admit_ready) begin
+      object_first <= !object_go_next;
     end
   end
 
+  // the table write of an admission follows its SRAM write, in the next read phase
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       admit_busy <= 1'b0;
-    end else if (admit_start) begin
-      admit_busy <= 1'b1;
-    end else if (admit_finish) begin
-      admit_busy <= 1'b0;
+    end else begin
+      admit_busy <= admit_start;
     end
   end
 
   // table write bus: processing in write phases, admission in read phases
+  logic [DIST_W-1:0] admit_tmax;
+  logic [VEC_W-1:0]  admit_vector;
+  logic [PRIM_W-1:0] stage2_prim;
+
+  assign admit_tmax = admit_ray[RAY_W-1 -: DIST_W];
+  assign admit_vector = admit_ray[VEC_W-1:0];
+  assign stage2_prim = stage2_first_ptr[PRIM_W-1:0];
+
   always_comb begin
     if (admit_finish) begin
-      wr_trav = 1'b1;
+      wr_traversal = 1'b1;
       wr_hit = 1'b1;
       wr_init = 1'b1;
       wr_slot = admit_slot;
@@ -488,28 +534,28 @@ module rtu_lane_ctrl
       wr_inst = INST_NONE;
       wr_restart = '0;
       wr_incomplete = 1'b0;
-      wr_closest_t = admit_ray[RAY_W-1 -: DIST_W];
+      wr_closest_t = admit_tmax;
       wr_closest_prim = '0;
       wr_closest_inst = INST_NONE;
       wr_found = 1'b0;
     end else begin
-      wr_trav = active;
+      wr_traversal = active;
       wr_hit = active && hit_taken;
       wr_init = 1'b0;
-      wr_slot = s2_slot;
+      wr_slot = stage2_slot;
       wr_node = next_node;
       wr_level = next_level;
       wr_sp = next_sp;
       wr_fill = next_fill;
       wr_dropped = next_dropped;
       wr_fresh = 1'b0;
-      wr_inst_level = enter ? s2_level : s2_inst_level;
+      wr_inst_level = enter ? stage2_level : stage2_inst_level;
       wr_inst = next_inst;
       wr_restart = next_restart;
       wr_incomplete = incomplete;
-      wr_closest_t = s2_first_dist;
-      wr_closest_prim = s2_first_ptr[PRIM_W-1:0];
-      wr_closest_inst = table_inst;
+      wr_closest_t = stage2_first_dist;
+      wr_closest_prim = stage2_prim;
+      wr_closest_inst = stage2_inst;
       wr_found = 1'b1;
     end
   end
@@ -519,11 +565,12 @@ module rtu_lane_ctrl
   assign wr_ray_id = admit_ray_id;
 
   assign pipe_write = active;
-  assign pipe_slot = s2_slot;
+  assign pipe_slot = stage2_slot;
   assign pipe_to_wait_res = proceed && room;
   assign pipe_to_wait_obj = enter;
   assign pipe_to_done = finish;
   assign pipe_leave = leave;
+  assign result_done = stage3_valid;
   assign admit_write = admit_finish;
   assign reload_write = reload_go;
   assign object_write = object_go;
@@ -534,22 +581,39 @@ module rtu_lane_ctrl
   logic [SLOT_W-1:0] ready_pick;
   logic              ray_pipe;
   logic              ray_ready;
-  logic [SLOT_W-1:0] ray_slot;
 
-  logic [SLOTS-1:0] ready_first;
-  logic             any_ready;
+  logic [SLOTS-1:0]  ready_first;
+  logic              any_ready;
+  logic [SLOTS-1:0]  next_ready_first;
+  logic [SLOT_W-1:0] next_ready_pick;
+  logic              next_any_ready;
 
+  // picks are registered: a picked slot keeps its state until the pick is used, and a
+  // slot that changes state meanwhile is taken at a later pick
   rtu_first_one #(
     .WIDTH (SLOTS)
   ) u_ready_pick (
     .bits  (ready_slots),
-    .first (ready_first),
-    .index (ready_pick),
-    .found (any_ready)
+    .first (next_ready_first),
+    .index (next_ready_pick),
+    .found (next_any_ready)
   );
 
-  assign pipe_ray = v2 && !d2;
-  assign ready_issue = read_phase && !pipe_ray && !q_valid && any_ready;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      any_ready <= 1'b0;
+    end else begin
+      any_ready <= next_any_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_first <= next_ready_first;
+    ready_pick <= next_ready_pick;
+  end
+
+  assign pipe_ray = stage2_valid && !stage2_drop;
+  assign ready_issue = read_phase && !pipe_ray && !spare_valid && any_ready;
   assign issue_select = ready_issue ? ready_first : '0;
 
   always_ff @(posedge clk) begin
@@ -562,115 +626,123 @@ module rtu_lane_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pipe_ray || ready_issue) begin
-      ray_slot <= pipe_ray ? s2_slot : ready_pick;
-    end
-  end
-
-  assign table_slot = ray_slot;
-
   assign ray_ce = pipe_ray || ready_issue || object_go || admit_start || reload_go;
   assign ray_we = object_go || admit_start || reload_go;
 
   always_comb begin
     if (read_phase) begin
-      ray_addr = pipe_ray ? s2_slot : ready_pick;
+      ray_addr = pipe_ray ? stage2_slot : ready_pick;
     end else begin
       ray_addr = object_go ? object_slot : admit_slot;
     end
     if (object_go) begin
       ray_wdata = RAY_W'(object_ray);
     end else begin
-      ray_wdata = RAY_W'(admit_ray[VEC_W-1:0]);
+      ray_wdata = RAY_W'(admit_vector);
     end
   end
 
-  // stack and trail SRAMs: read with the compare stage, write five cycles later
-  logic [SLOT_W-1:0] wb_slot;
+  // stack and trail SRAM port
+  logic [SLOT_W-1:0] write_slot;
 
   always_ff @(posedge clk) begin
-    if (v3) begin
-      wb_slot <= s2_slot;
+    if (stage3_valid) begin
+      write_slot <= stage2_slot;
     end
   end
 
-  assign trav_ce = take || wb2;
-  assign trav_we = wb2;
-  assign trav_addr = wb2 ? wb_slot : result_slot;
+  assign stack_trail_ce = take || write_valid;
+  assign stack_trail_we = write_valid;
+  assign stack_trail_addr = write_valid ? write_slot : result_slot;
 
   // step output: port register and one spare entry
   logic              new_valid;
   logic [STEP_W-1:0] new_step;
-  logic [STEP_W-1:0] q_step;
+  logic [STEP_W-1:0] spare_step;
   logic              step_free;
 
   assign new_valid = (active && proceed && room) || ray_ready;
 
   always_comb begin
     if (ray_pipe) begin
-      new_step = {ray_slot, next_node, next_level, next_inside, !next_inside && next_stale, next_inst, table_flags, table_tmin, next_closest_t, ray_rdata};
+      new_step = {table_slot, next_node, next_level, next_inside, !next_inside && next_stale, next_inst, table_flags, table_tmin, next_closest_t, ray_rdata};
     end else begin
-      new_step = {ray_slot, table_node, table_level, table_inside, !table_inside && table_stale, table_inst, table_flags, table_tmin, table_closest_t, ray_rdata};
+      new_step = {table_slot, table_node, table_level, table_inside, !table_inside && table_stale, table_inst, table_flags, table_tmin, table_closest_t, ray_rdata};
     end
   end
 
-  // the grant frees the port register on the edge that ends its cycle, so a lane can issue every two cycles
+  // step_grant drives the port register enable without a register, because the top may grant
+  // this lane again two cycles after its last grant
   assign step_free = !step_valid || step_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
-      q_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      step_valid <= !step_free || q_valid || new_valid;
-      q_valid <= !step_free && (q_valid || new_valid);
+      step_valid <= !step_free || spare_valid || new_valid;
+      spare_valid <= !step_free && (spare_valid || new_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step_free && (q_valid || new_valid)) begin
-      {step_slot, step_node, step_level, step_object, step_world, step_inst, step_flags, step_tmin, step_tmax, step_ray} <= q_valid ? q_step : new_step;
+    if (step_free && (spare_valid || new_valid)) begin
+      {step_slot, step_node, step_level, step_object, step_world, step_inst, step_flags, step_tmin, step_tmax, step_ray} <= spare_valid ? spare_step : new_step;
     end
   end
 
   always_ff @(posedge clk) begin
     if (new_valid && step_valid) begin
-      q_step <= new_step;
+      spare_step <= new_step;
     end
   end
 
-  // hit output: pick the lowest DONE slot and free it, then read its record when the
-  // head register is not using the table port
+  // hit output: pick the lowest DONE slot and free it, then read its record through the
+  // step port of the table, which steps use only in write phases
   logic              hit_pending;
   logic              hit_pick;
   logic              hit_load;
   logic [SLOT_W-1:0] done_pick;
   logic [SLOT_W-1:0] pending_slot;
 
-  logic [SLOTS-1:0] done_first;
-  logic             any_done;
+  logic [SLOTS-1:0]  done_first;
+  logic              any_done;
+  logic [SLOTS-1:0]  next_done_first;
+  logic [SLOT_W-1:0] next_done_pick;
+  logic              next_any_done;
 
   rtu_first_one #(
     .WIDTH (SLOTS)
   ) u_done_pick (
     .bits  (done_slots),
-    .first (done_first),
-    .index (done_pick),
-    .found (any_done)
+    .first (next_done_first),
+    .index (next_done_pick),
+    .found (next_any_done)
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      any_done <= 1'b0;
+    end else begin
+      any_done <= next_any_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_first <= next_done_first;
+    done_pick <= next_done_pick;
+  end
+
   assign hit_pick = !hit_valid && !hit_pending && any_done;
-  assign hit_load = hit_pending && !result_load;
+  assign hit_load = hit_pending && read_phase;
   assign release_select = hit_pick ? done_first : '0;
-  assign proc_slot = result_load ? queue_slot : pending_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_pending <= 1'b0;
       hit_valid <= 1'b0;
     end else begin
-      hit_pending <= hit_pick || (hit_pending && result_load);
+      hit_pending <= hit_pick || (hit_pending && !read_phase);
       hit_valid <= hit_load || (hit_valid && !hit_grant);
     end
   end
@@ -693,14 +765,24 @@ module rtu_lane_ctrl
     end
   end
 
+  // the step port address is registered: the ray read in a read phase, then the pending
+  // hit record in the next read phase
+  always_ff @(posedge clk) begin
+    if (read_phase) begin
+      table_slot <= pipe_ray ? stage2_slot : ready_pick;
+    end else begin
+      table_slot <= hit_pick ? done_pick : pending_slot;
+    end
+  end
+
   // drops come from results in read phases and object rays in write phases, so one pulse covers both
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop <= 1'b0;
       busy <= 1'b0;
     end else begin
-      drop <= result_drop || (take && result_kind == RES_INSTANCE && s0_inside) || object_drop;
-      busy <= occupied || lane_holding || v1 || v2 || v3 || wb1 || wb2 || step_valid || q_valid || hit_valid || hit_pending || admit_busy || drop || bist_active;
+      drop <= result_drop || (take && result_kind == RES_INSTANCE && head_inside) || object_drop;
+      busy <= occupied || lane_holding || stage1_valid || stage2_valid || stage3_valid || hold_valid || write_valid || step_valid || spare_valid || hit_valid || hit_pending || admit_busy || drop || bist_active;
     end
   end
 

@@ -25,6 +25,8 @@ module rtu_lane_in
   input  logic [VEC_W-1:0]              obj_ray,
   output logic                          obj_credit,
 
+  output logic                          arrival_instance,
+  output logic [SLOT_W-1:0]             arrival_slot,
   output logic                          result_load,
   output logic [SLOT_W-1:0]             queue_slot,
   output logic                          result_valid,
@@ -80,15 +82,28 @@ module rtu_lane_in
     .holding    (queue_holding)
   );
 
-  // the instance id rides in child 1's distance field, so an instance leaf passes raw
-  always_comb begin
-    for (int i = 0; i < CHILDREN; i++) begin
-      if (queue_kind == RES_INSTANCE) begin
-        clean_queue_dist[i*DIST_W +: DIST_W] = queue_dist[i*DIST_W +: DIST_W];
-      end else begin
-        clean_queue_dist[i*DIST_W +: DIST_W] = clean_dist(queue_dist[i*DIST_W +: DIST_W]);
-      end
+  // arrival copy of the result header, so that an object ray can tell its instance leaf is on the way
+  logic       arrival_valid;
+  logic [1:0] arrival_kind;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= res_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_slot <= res_slot;
+    arrival_kind <= res_kind;
+  end
+
+  assign arrival_instance = arrival_valid && arrival_kind == RES_INSTANCE;
+
+  // the instance id rides in child 1's distance field, so an instance leaf passes raw
+  for (genvar i = 0; i < CHILDREN; i++) begin : g_clean
+    assign clean_queue_dist[i*DIST_W +: DIST_W] = (queue_kind == RES_INSTANCE) ? queue_dist[i*DIST_W +: DIST_W] : clean_dist(queue_dist[i*DIST_W +: DIST_W]);
   end
 
   // head register, loaded one cycle ahead of the sort so that the ray table can be read for it

@@ -9,6 +9,7 @@ module rtu_obj_steer
   output logic                  obj_ray_ready,
   input  logic [OBJ_RAY_W-1:0]  obj_ray_data,
   input  logic [LANES-1:0]      obj_credit,
+  input  logic [LANES-1:0]      result_held,
   output logic [LANES-1:0]      obj_valid,
   output logic [SLOT_W-1:0]     obj_slot,
   output logic [VEC_W-1:0]      obj_ray,
@@ -40,7 +41,9 @@ module rtu_obj_steer
   assign candidate_valid = skid_valid || accept;
   assign candidate = skid_valid ? skid_entry : port_entry;
   assign candidate_lane = candidate[OBJECT_W-1 -: LANE_W];
-  assign candidate_sent = candidate_valid && credits[candidate_lane] != 2'd0;
+  // An object ray must not overtake its instance-leaf result, which can still
+  // wait in the result steer's skid entry for a credit of the same lane.
+  assign candidate_sent = candidate_valid && credits[candidate_lane] != 2'd0 && !result_held[candidate_lane];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin

@@ -7,7 +7,7 @@ module rtu_ray_table
   input  logic                   clk,
   input  logic                   rst_n,
 
-  input  logic                   wr_trav,
+  input  logic                   wr_traversal,
   input  logic                   wr_hit,
   input  logic                   wr_init,
   input  logic [SLOT_W-1:0]      wr_slot,
@@ -40,6 +40,9 @@ module rtu_ray_table
   input  logic [SLOT_W-1:0]      admit_slot,
   input  logic                   object_write,
   input  logic [SLOT_W-1:0]      object_slot,
+  input  logic                   arrival_instance,
+  input  logic [SLOT_W-1:0]      arrival_slot,
+  input  logic                   result_done,
   input  logic [SLOTS-1:0]       issue_select,
   input  logic [SLOTS-1:0]       release_select,
 
@@ -54,6 +57,8 @@ module rtu_ray_table
   output logic [LEVEL_W-1:0]     proc_inst_level,
   output logic [RESTART_W-1:0]   proc_restart,
   output logic [DIST_W-1:0]      proc_closest_t,
+  output logic                   proc_terminate,
+  output logic [INST_W-1:0]      proc_inst,
 
   input  logic [SLOT_W-1:0]      step_slot,
   output logic [PTR_W-1:0]       step_node,
@@ -76,6 +81,7 @@ module rtu_ray_table
   output logic                   admit_inside,
   output logic                   object_waiting_obj,
   output logic                   object_waiting_res,
+  output logic                   object_expected,
 
   output logic [SLOTS-1:0]       ready_slots,
   output logic [SLOTS-1:0]       done_slots,
@@ -91,6 +97,7 @@ module rtu_ray_table
   logic [2:0]           state [SLOTS];
   logic                 in_instance [SLOTS];
   logic                 stale [SLOTS];
+  logic [SLOTS-1:0]     leaf_pending;
 
   logic [PTR_W-1:0]     node [SLOTS];
   logic [LEVEL_W-1:0]   level [SLOTS];
@@ -113,10 +120,11 @@ module rtu_ray_table
   logic [RAY_ID_W-1:0]  ray_id [SLOTS];
 
   logic [2:0]           pipe_state;
+  logic [SLOTS-1:0]     terminate_flag;
   logic [SLOTS-1:0]     live_slots;
 
+  // a proceeding ray that found the step output full stays READY
   always_comb begin
-    // a proceeding ray that found the step output full stays READY
     if (pipe_to_done) begin
       pipe_state = DONE;
     end else if (pipe_to_wait_obj) begin
@@ -147,6 +155,19 @@ module rtu_ray_table
     end
   end
 
+  // instance leaf on its way through the result path, from arrival to decision
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!rst_n) begin
+        leaf_pending[s] <= 1'b0;
+      end else if (arrival_instance && arrival_slot == SLOT_W'(s)) begin
+        leaf_pending[s] <= 1'b1;
+      end else if (result_done && pipe_slot == SLOT_W'(s)) begin
+        leaf_pending[s] <= 1'b0;
+      end
+    end
+  end
+
   // instance flags
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -168,7 +189,7 @@ module rtu_ray_table
   // traversal fields
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (wr_trav && wr_slot == SLOT_W'(s)) begin
+      if (wr_traversal && wr_slot == SLOT_W'(s)) begin
         node[s] <= wr_node;
         level[s] <= wr_level;
         sp[s] <= wr_sp;
@@ -206,6 +227,10 @@ module rtu_ray_table
     end
   end
 
+  for (genvar s = 0; s < SLOTS; s++) begin : g_flag
+    assign terminate_flag[s] = flags[s][0];
+  end
+
   // read ports as one-hot AND-OR trees, which map to far fewer cells than index muxes
   logic [SLOTS-1:0] proc_select;
   logic [SLOTS-1:0] step_select;
@@ -221,11 +246,8 @@ module rtu_ray_table
     proc_inst_level = '0;
     proc_restart = '0;
     proc_closest_t = '0;
-    record_found = 1'b0;
-    record_incomplete = 1'b0;
-    record_ray_id = '0;
-    record_prim = '0;
-    record_inst = '0;
+    proc_terminate = 1'b0;
+    proc_inst = '0;
     for (int s = 0; s < SLOTS; s++) begin
       proc_select[s] = proc_slot == SLOT_W'(s);
       proc_wait_res = proc_wait_res | (proc_select[s] && state[s] == WAIT_RES);
@@ -238,15 +260,12 @@ module rtu_ray_table
       proc_inst_level = proc_inst_level | ({LEVEL_W{proc_select[s]}} & inst_level[s]);
       proc_restart = proc_restart | ({RESTART_W{proc_select[s]}} & restart[s]);
       proc_closest_t = proc_closest_t | ({DIST_W{proc_select[s]}} & closest_t[s]);
-      record_found = record_found | (proc_select[s] && found[s]);
-      record_incomplete = record_incomplete | (proc_select[s] && incomplete[s]);
-      record_ray_id = record_ray_id | ({RAY_ID_W{proc_select[s]}} & ray_id[s]);
-      record_prim = record_prim | ({PRIM_W{proc_select[s]}} & closest_prim[s]);
-      record_inst = record_inst | ({INST_W{proc_select[s]}} & closest_inst[s]);
+      proc_terminate = proc_terminate | (proc_select[s] && terminate_flag[s]);
+      proc_inst = proc_inst | ({INST_W{proc_select[s]}} & inst[s]);
     end
   end
 
-  assign record_t = proc_closest_t;
+  assign record_t = step_closest_t;
 
   always_comb begin
     step_node = '0;
@@ -257,6 +276,11 @@ module rtu_ray_table
     step_flags = '0;
     step_tmin = '0;
     step_closest_t = '0;
+    record_found = 1'b0;
+    record_incomplete = 1'b0;
+    record_ray_id = '0;
+    record_prim = '0;
+    record_inst = '0;
     for (int s = 0; s < SLOTS; s++) begin
       step_select[s] = step_slot == SLOT_W'(s);
       step_node = step_node | ({PTR_W{step_select[s]}} & node[s]);
@@ -267,6 +291,11 @@ module rtu_ray_table
       step_flags = step_flags | ({FLAGS_W{step_select[s]}} & flags[s]);
       step_tmin = step_tmin | ({DIST_W{step_select[s]}} & tmin[s]);
       step_closest_t = step_closest_t | ({DIST_W{step_select[s]}} & closest_t[s]);
+      record_found = record_found | (step_select[s] && found[s]);
+      record_incomplete = record_incomplete | (step_select[s] && incomplete[s]);
+      record_ray_id = record_ray_id | ({RAY_ID_W{step_select[s]}} & ray_id[s]);
+      record_prim = record_prim | ({PRIM_W{step_select[s]}} & closest_prim[s]);
+      record_inst = record_inst | ({INST_W{step_select[s]}} & closest_inst[s]);
     end
   end
 
@@ -275,6 +304,7 @@ module rtu_ray_table
   assign admit_inside = in_instance[admit_slot];
   assign object_waiting_obj = state[object_slot] == WAIT_OBJ;
   assign object_waiting_res = state[object_slot] == WAIT_RES;
+  assign object_expected = leaf_pending[object_slot] || (arrival_instance && arrival_slot == object_slot);
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin

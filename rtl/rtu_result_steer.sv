@@ -16,7 +16,8 @@ module rtu_result_steer
   output logic [CHILDREN*DIST_W-1:0]   res_dist,
   output logic [CHILDREN*PTR_W-1:0]    res_ptr,
   output logic                         format_error,
-  output logic [LANES-1:0]             lane_active
+  output logic [LANES-1:0]             lane_active,
+  output logic [LANES-1:0]             lane_held
 );
 
   localparam int RESULT_W = 1 + TAG_W + 2 + CHILDREN + CHILDREN * DIST_W + CHILDREN * PTR_W;
@@ -60,6 +61,13 @@ module rtu_result_steer
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       send[lane] = candidate_sent && candidate_lane == LANE_W'(lane);
+    end
+  end
+
+  // a result waiting in the skid entry holds back object rays to its lane
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_held[lane] = skid_valid && !candidate_sent && candidate_lane == LANE_W'(lane);
     end
   end
 

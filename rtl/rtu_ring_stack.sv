@@ -43,7 +43,7 @@ module rtu_ring_stack
   logic [SUM_W-1:0]   raised_sp;
   logic [USED_W-1:0]  next_word;
 
-  // words and top entry from the read; offset of each ring position above sp
+  // read word, top entry and ring offsets
   always_comb begin
     next_top = '0;
     for (int j = 0; j < STACK_DEPTH; j++) begin

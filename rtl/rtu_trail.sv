@@ -41,6 +41,12 @@ module rtu_trail
   logic [LEVEL_W-1:0] next_restart_level;
   logic [2:0]         next_restart_position;
   logic [2:0]         pop_entry_position;
+  logic [LEVELS-1:0]  last_taken;
+  logic [2:0]         taken_position [LEVELS];
+  logic [LEVELS-1:0]  reversed;
+  logic [LEVELS-1:0]  reversed_first;
+  logic [LEVEL_W-1:0] reversed_index;
+  logic               next_restart_found;
 
   logic [LEVEL_W-1:0] update_level;
   logic [TRAIL_W-1:0] update_entry;
@@ -57,6 +63,11 @@ module rtu_trail
     end
   end
 
+  for (genvar k = 0; k < LEVELS; k++) begin : g_entry
+    assign last_taken[k] = word[k][TRAIL_W-1];
+    assign taken_position[k] = word[k][2:0];
+  end
+
   // select at the node level and compare with the sorted children
   assign entry = word[level];
   assign next_position = entry[2:0];
@@ -64,14 +75,9 @@ module rtu_trail
   assign pop_entry_position = word[pop_level][2:0];
 
   // deepest level above the node whose last child is not taken yet
-  logic [LEVELS-1:0]  reversed;
-  logic [LEVELS-1:0]  reversed_first;
-  logic [LEVEL_W-1:0] reversed_index;
-  logic               next_restart_found;
-
   always_comb begin
     for (int k = 0; k < LEVELS; k++) begin
-      candidate[k] = LEVEL_W'(k) < level && !word[k][TRAIL_W-1];
+      candidate[k] = LEVEL_W'(k) < level && !last_taken[k];
       reversed[LEVELS-1-k] = candidate[k];
     end
   end
@@ -90,7 +96,7 @@ module rtu_trail
     next_restart_position = '0;
     for (int k = 0; k < LEVELS; k++) begin
       deepest_candidate[k] = reversed_first[LEVELS-1-k];
-      next_restart_position = next_restart_position | ({3{deepest_candidate[k]}} & word[k][2:0]);
+      next_restart_position = next_restart_position | ({3{deepest_candidate[k]}} & taken_position[k]);
     end
   end
 

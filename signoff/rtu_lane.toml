@@ -10,6 +10,11 @@ gds = "build/rtu_lane/results/asap7/rtu_lane/base/6_final.gds"
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
+# the ray store's macro, for the bench of the whole unit around the lane
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rtu_lane_func.sdc"]

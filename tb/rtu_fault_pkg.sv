@@ -21,6 +21,7 @@ package rtu_fault_pkg;
   function automatic int macro_index(string path);
     int lane_at;
     int lane;
+    string digit;
     if (find(path, "u_ray_store_lo", 0) >= 0) begin
       return 0;
     end
@@ -31,10 +32,11 @@ package rtu_fault_pkg;
     if (lane_at < 0 || lane_at + 6 >= path.len()) begin
       return -1;
     end
-    lane = int'(path.getc(lane_at + 6)) - 48;
-    if (lane < 0 || lane > 3) begin
+    digit = path.substr(lane_at + 6, lane_at + 6);
+    if (digit != "0" && digit != "1" && digit != "2" && digit != "3") begin
       return -1;
     end
+    lane = digit.atoi();
     if (find(path, "u_stack", lane_at) >= 0) begin
       return 2 + 3 * lane;
     end

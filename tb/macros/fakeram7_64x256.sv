@@ -8,11 +8,15 @@ module fakeram7_64x256 (
 );
 
   reg [255:0] memory [0:63];
+  int index;
+
+  // bist index from the instance path, for stuck bits planted by the bench
+  initial index = rtu_fault_pkg::macro_index($sformatf("%m"));
 
   // read before write: a write returns the word it replaces
   always @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= memory[addr_in];
+      rd_out <= rtu_fault_pkg::read_word(index, int'(addr_in), memory[addr_in]);
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
