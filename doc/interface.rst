@@ -379,9 +379,11 @@ Lane ports
 ----------
 
 The hardened partition ``rtu_lane`` has the ports below. Every lane input is
-captured by a register before any logic, and every lane output leaves a
-register. Flow control is by credits and grants, so no combinational path
-crosses the partition boundary.
+captured by a register before any logic, except ``step_grant`` and
+``hit_grant``, which drive the valid register of their request directly
+because the top may grant the same lane again two cycles later. Every lane
+output leaves a register. Flow control is by credits and grants, so no
+combinational path crosses the partition boundary.
 
 .. list-table::
    :header-rows: 1

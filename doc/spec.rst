@@ -168,9 +168,10 @@ leaf miss, pops.
 
 An instance leaf at level L makes its bottom-level root the current node at
 the same level L, records L as the instance level, and the ray waits for its
-object ray. The object ray is written to the ray SRAM, completed with tmin and
-the closest-hit t from the ray table, because the SRAM has no write mask and
-the object ray carries only origin and direction. The ray is then inside the
+object ray. The object ray is written to the ray SRAM with bits 255:192 of
+the word zero, because every step takes its tmin and tmax from the ray table
+and never from the stored word. A reload and an admission write the word in
+the same way. The ray is then inside the
 instance and ready. An instance leaf reached inside an instance is taken as a
 leaf miss and counted as a dropped transfer.
 
@@ -294,6 +295,18 @@ pipeline waits for ``node_res_ready``.
 
 Credits and grants
 ------------------
+
+Inside the lane the result buffer is three port-capture entries and a head
+register, four entries in all. The ray table is read for the head when it is
+loaded, one cycle ahead of sort stage 1, and the result credit returns when
+the head enters the sort. The step output is a port register with one spare
+entry behind it. Ready rays are picked lowest slot first from a registered
+pick, and a lane sends at most one hit record every four cycles. An object ray
+that arrives while its slot still waits for a result is kept only while an
+instance-leaf result for that slot is inside the lane, and is otherwise
+dropped and counted. At the top, an object ray for a lane is held back while
+a result for the same lane waits in the result steer's skid entry, so an
+object ray never overtakes its instance leaf.
 
 Every signal between the top and a lane leaves a register and is captured by a
 register. The top sends a result, an admission or reload, or an object ray to

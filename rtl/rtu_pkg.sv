@@ -34,7 +34,7 @@ package rtu_pkg;
   localparam int OBJ_RAY_W = 224;
 
   // scan chains
-  localparam int LANE_SCAN_CHAINS = 32;
+  localparam int LANE_SCAN_CHAINS = 43;
   localparam int TOP_SCAN_CHAINS = 8;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
 

@@ -1,0 +1,6 @@
+set clock_period 10000
+
+# scan muxes select the chain and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/rtu_lane_common.sdc

@@ -1,0 +1,61 @@
+ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+
+export DESIGN_NAME = rtu_lane
+export DESIGN_NICKNAME = rtu_lane
+export PLATFORM = asap7
+
+# sources, as listed in the design description
+LANE_RTL ?= $(ROOT)/rtl
+LANE_FILES := $(shell python3 -c "import json; print(*json.load(open('$(ROOT)/designs/rtu_lane.json'))['files'])")
+export VERILOG_FILES = $(addprefix $(LANE_RTL)/,$(notdir $(LANE_FILES)))
+export SDC_FILE = $(ROOT)/constraints/rtu_lane_flow.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# corners: synthesis at SS, repair at SS and FF
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# flip-flops, ties and clock buffers RVT, logic LVT, SLVT left to repair
+export ASAP7_USE_VT = RVT LVT SLVT
+export FLOP_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export LOGIC_LIB_FILES = $(addprefix $(PLATFORM_DIR)/lib/NLDM/, \
+  asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz)
+export LOGIC_DRIVER_CELL = BUFx2_ASAP7_75t_L
+export LOGIC_BUFFER_CELL_AND_PORTS = BUFx2_ASAP7_75t_L A Y
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(ROOT)/flow/scripts/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export CLOCK_GATE_MIN_FLOPS = 8
+export POST_SYNTH_TCL = $(ROOT)/flow/scripts/scan_replace.tcl
+
+# floorplan: the core of 158.868 x 182.79 um (1.15:1) holds the cells after
+# scan replacement and the three SRAMs at 52% (15,093 um2 at the first synthesis)
+export DIE_AREA = 0 0 161.028 184.950
+export CORE_AREA = 1.08 1.08 159.948 183.870
+export PRE_FLOORPLAN_TCL = $(ROOT)/flow/scripts/floorplan_dont_use.tcl
+export POST_FLOORPLAN_TCL = $(ROOT)/flow/scripts/rtu_lane_macros.tcl
+export MACRO_ROWS_HALO_X = 4
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(ROOT)/flow/scripts/rtu_lane_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/scripts/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(ROOT)/flow/scripts/rtu_lane_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
