@@ -23,6 +23,9 @@ def tracked_intersect(lookup, ray):
         if step.tmax != closest[0] or step.tmin != clean_dist(ray.tmin):
             raise TraversalError(f"step to {step.pointer:07x} carries tmax {step.tmax:08x} and tmin {step.tmin:08x}, "
                                  f"closest is {closest[0]:08x}")
+        level = lookup(step.context, step.pointer).level
+        if step.level != level:
+            raise TraversalError(f"step to {step.pointer:07x} at level {step.level}, its entry is at level {level}")
         result = intersect(step)
         if result.kind == LEAF_HIT and clean_dist(result.t) < closest[0]:
             closest[0] = clean_dist(result.t)

@@ -1,4 +1,5 @@
 import argparse
+import dataclasses
 import os
 import random
 import re
@@ -7,7 +8,7 @@ import sys
 from model.cases import ACCEPTED_DEPTHS, check_geometry, evaluate
 from model.distance import DIST_INF, INST_NONE, NEGATIVE_ZERO, QUIET_NAN, clean_dist, to_bits
 from model.scene import LEAF, Layout, Policy, RayView, Scene, raw, script
-from model.traversal import INSTANCE, INTERNAL, TERMINATE_ON_FIRST_HIT, Ray, TraversalError
+from model.traversal import CHILDREN, INSTANCE, INTERNAL, LAST_LEVEL, TERMINATE_ON_FIRST_HIT, Ray, TraversalError
 from model.vectors import Record, write
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -455,7 +456,25 @@ def build_instance(seed, depth):
     for index in range(40):
         flags = TERMINATE_ON_FIRST_HIT if index % 5 == 4 else 0
         cases.add(cases.ray(tmin=cases.rng.choice((0.0, 1e-4)), flags=flags, policy=policy))
+
+    # Groups of rays that leave an instance at every level and take two more world steps before the next
+    # one, enough rays to fill every slot of every lane. The world steps after a leave are often parked
+    # behind other rays, while reloads for other slots of the lane land.
+    for levels in HOPPING_LEVELS:
+        view = cases.ray()
+        node = script(view)
+        for level in range(levels):
+            node.instance(level + 0.1).enter()
+            node.leaf(level + 0.2)
+            last = node.leaf(level + 0.3)
+            node = node.internal(level + 0.4)
+        last.hits(levels + 0.5)
+        cases.add_group(view, [view.ray] + [cases.sibling() for _ in range(HOPPING_RAYS - 1)])
     return cases
+
+
+HOPPING_LEVELS = (4, 6, 8)
+HOPPING_RAYS = 64
 
 
 def restart_scene(seed, name):
@@ -474,6 +493,9 @@ RESTART_POLICIES = (
 )
 
 
+DEEP_WIDTHS = (1, 1, 1, 2, 2, 3)
+DEEP_POOL = 200
+
 GENTLE_POLICY = Policy(valid=(0, 0.4, 0.3, 0.15, 0.1, 0.05, 0), alive=0.3, spacing=0.5, hit=0.6)
 
 
@@ -481,6 +503,89 @@ def restart_candidate(cases, policies=RESTART_POLICIES):
     policy = cases.rng.choice(policies)
     tmax = cases.rng.choice((DIST_INF, 50.0, 20.0))
     return cases.ray(tmin=cases.rng.choice((0.0, 1e-4)), tmax=tmax, policy=policy)
+
+
+def hit_path(scene, node, levels):
+    # slots from an internal node down to a leaf, at most the given number of levels
+    if levels < 1:
+        return None
+    for slot, child in enumerate(scene.children(node)):
+        if child and child.kind == LEAF:
+            return [slot]
+    if levels > 1:
+        for slot, child in enumerate(scene.children(node)):
+            if child and child.kind == INTERNAL:
+                path = hit_path(scene, child, levels - 1)
+                if path:
+                    return [slot] + path
+    return None
+
+
+def deep_chain(cases, rng, bottom_level, widths):
+    scene = cases.scene
+    view = cases.ray()
+    node = script(view)
+    pending = []
+
+    # chain of nearest children, with pending siblings that a short stack loses and finds again by restarts
+    while node.level < bottom_level:
+        children = scene.children(node.node)
+        inner = [slot for slot, child in enumerate(children) if child and child.kind == INTERNAL]
+        ends = [slot for slot, child in enumerate(children) if child and child.kind == LEAF]
+        if node.level + 1 == bottom_level:
+            inner = ends
+        if not inner:
+            return None
+        fresh = [slot for slot in inner if children[slot].slots is None]
+        chain_slot = rng.choice(fresh or inner)
+        # siblings hold a decoy wherever an internal node can stand, since a leaf hit would hide a lost predecessor
+        usable = []
+        room = min(4, LAST_LEVEL - 1 - node.level)
+        for slot, child in enumerate(children):
+            if not child or slot == chain_slot:
+                continue
+            if child.kind == LEAF and node.level + 1 == LAST_LEVEL:
+                usable.append(slot)
+            elif child.kind == INTERNAL and hit_path(scene, child, room) and sum(map(bool, scene.children(child))) > 1:
+                usable.append(slot)
+        chosen = rng.sample(usable, min(len(usable), widths[node.level]))
+        for rank, slot in enumerate(chosen):
+            pending.append((node.level, rank, node.child(1.0 + 0.125 * rank, slot=slot)))
+        node = node.child(0.5 + node.level / 256.0, slot=chain_slot)
+
+    # Hits fall in the order the siblings are reached, deepest level first. Below every sibling but the
+    # first sits a decoy child just beyond the previous hit, so a sibling that is never reached leaves
+    # its successor's decoy unculled, and the decoy has no node entry.
+    pending.sort(key=lambda item: (-item[0], item[1]))
+    previous = None
+    for index, (_, _, sibling) in enumerate(pending):
+        t = 10.0 + 0.25 * (len(pending) - 1 - index)
+        if sibling.node.kind == LEAF:
+            sibling.hits(t)
+        else:
+            path = hit_path(scene, sibling.node, min(4, LAST_LEVEL - sibling.level))
+            inner = sibling
+            for slot in path[:-1]:
+                inner = inner.internal(2.0, slot=slot)
+            inner.leaf(2.0, t, slot=path[-1])
+            decoy = next(slot for slot, child in enumerate(scene.children(sibling.node)) if child and slot != path[0])
+            if previous is not None:
+                sibling.child(previous + 0.125, slot=decoy)
+        previous = t
+    return view
+
+
+def deep_widths(rng, bottom_level):
+    # pending siblings in a band of levels, and often the full width just above the bottom
+    low = rng.choice((0, rng.randint(0, bottom_level - 8)))
+    high = rng.choice((bottom_level, rng.randint(low + 8, bottom_level)))
+    empty = rng.choice((0.0, 0.2, 0.5))
+    widths = [0] * bottom_level
+    for level in range(low, high):
+        widths[level] = 0 if rng.random() < empty else rng.choice(DEEP_WIDTHS)
+    for level in range(bottom_level - rng.choice((0, 0, 2, 3)), bottom_level):
+        widths[level] = CHILDREN - 1
+    return widths
 
 
 def build_restart(seed, depth):
@@ -497,6 +602,29 @@ def build_restart(seed, depth):
             continue
         if evaluation.short[max(ACCEPTED_DEPTHS)].restarts >= 1 and evaluation.short[min(ACCEPTED_DEPTHS)].steps <= 320:
             cases.keep(view.ray, evaluation)
+
+    # The top only grows deep below nodes that the rays above never expanded, so they keep their scene.
+    cases.scene.top.layout = dataclasses.replace(cases.scene.top.layout, max_depth=LAST_LEVEL)
+    rng = random.Random(f"{seed}/restart/deep")
+    pool = []
+    while len(pool) < DEEP_POOL:
+        bottom_level = LAST_LEVEL if len(pool) % 4 == 3 else rng.randint(24, LAST_LEVEL)
+        view = deep_chain(cases, rng, bottom_level, deep_widths(rng, bottom_level))
+        if view is not None:
+            evaluation = cases.evaluate(view)
+            pool.append((set(evaluation.short[depth].restart_levels), view.ray, evaluation))
+
+    # Greedy cover of the restart levels at the design's stack depth. Level 62 is left out, because the
+    # one level below it cannot push enough entries to lose the ones of level 62.
+    missing = set(range(LAST_LEVEL - 1))
+    while missing:
+        levels, ray, evaluation = max(pool, key=lambda item: (len(item[0] & missing), -item[2].short[depth].steps))
+        if not levels & missing:
+            break
+        missing -= levels
+        cases.keep(ray, evaluation)
+    if missing:
+        raise TraversalError(f"restart: no ray restarts at level {' '.join(map(str, sorted(missing)))}")
     return cases
 
 
@@ -565,6 +693,7 @@ def summarize(cases):
     inside = {d: sum(e.short[d].instance_restarts for e in evaluations) for d in depths}
     full_steps = sum(e.full.steps for e in evaluations)
     entries = sum(len(lists) for lists in {id(e.entries): e.entries for e in evaluations}.values())
+    restart_levels = {d: len({level for e in evaluations for level in e.short[d].restart_levels}) for d in depths}
     max_level = max(max(e.full.max_level, *(o.max_level for o in e.short.values())) for e in evaluations)
     levels = sorted(e.short[cases.depth].max_level for e in evaluations)
     found = sum(e.expected.found for e in evaluations)
@@ -575,6 +704,7 @@ def summarize(cases):
         "restarts at stack depth " + ", ".join(f"{d}: {restarts[d]}" for d in depths),
         "restarts from inside an instance " + ", ".join(f"{d}: {inside[d]}" for d in depths),
         "restarts finding a culled trail position " + ", ".join(f"{d}: {stale[d]}" for d in depths),
+        "distinct restart levels at stack depth " + ", ".join(f"{d}: {restart_levels[d]}" for d in depths),
         f"max level reached {max_level}, median of the rays' deepest levels {levels[len(levels) // 2]}",
     ]
 
@@ -602,7 +732,8 @@ def emit(cases, seed, directory):
     if len({ray.ray_id for ray, _ in cases.kept}) != len(cases.kept) or \
             len({(ray.origin, ray.direction) for ray, _ in cases.kept}) != len(cases.kept):
         raise TraversalError(f"{cases.name}: two rays share an identifier or a world ray")
-    records = [Record(ray, evaluation.expected, evaluation.entries) for ray, evaluation in cases.kept]
+    records = [Record(ray, evaluation.expected, evaluation.entries, evaluation.short[cases.depth].steps)
+               for ray, evaluation in cases.kept]
     write(path, comments, cases.scene.top.root.pointer, cases.restart_limit, cases.depth, records)
     size = os.path.getsize(path)
     if cases.name == "workload" and size > WORKLOAD_LIMIT:

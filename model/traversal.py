@@ -65,6 +65,8 @@ class Outcome:
     stale_positions: int = 0
     instance_restarts: int = 0
     visited: list = field(default_factory=list)
+    restart_levels: list = field(default_factory=list)
+    restart_groups: list = field(default_factory=list)
 
     def hit(self):
         return (self.found, self.t, self.primitive, self.instance)
@@ -204,11 +206,7 @@ class ShortStackRay:
             self.finish()
             return
 
-        resume = None
-        for level in range(self.level - 1, -1, -1):
-            if self.trail[level][0] == 0:
-                resume = level
-                break
+        resume = self.resume_level()
         if resume is None:
             self.finish()
             return
@@ -216,6 +214,8 @@ class ShortStackRay:
             self.finish(incomplete=True)
             return
 
+        self.outcome.restart_levels.append(resume)
+        self.outcome.restart_groups.append({level // 8 for level in range(self.level) if not self.trail[level][0]})
         self.set_trail(resume, 0, self.trail[resume][1] + 1)
         self.clear_trail(resume + 1)
         self.node = self.root
@@ -225,6 +225,12 @@ class ShortStackRay:
         self.outcome.instance_restarts += self.inside
         self.inside = False
         self.instance = INST_NONE
+
+    def resume_level(self):
+        for level in range(self.level - 1, -1, -1):
+            if self.trail[level][0] == 0:
+                return level
+        return None
 
     def set_trail(self, level, last, position):
         if position >= CHILDREN:
@@ -236,8 +242,8 @@ class ShortStackRay:
             self.trail[level] = (0, 0)
 
 
-def trace_short(intersect, ray, root, depth, restart_limit=0, step_limit=100000):
-    state = ShortStackRay(ray, root, depth, restart_limit)
+def trace_short(intersect, ray, root, depth, restart_limit=0, step_limit=100000, kind=ShortStackRay):
+    state = kind(ray, root, depth, restart_limit)
     outcome = state.outcome
     while not state.done:
         step = state.step()

@@ -5,7 +5,7 @@ from model.traversal import INSTANCE, INTERNAL, Ray, TraversalError
 
 MAGIC = 0x52545531
 HEADER_WORDS = 8
-RAY_WORDS = 16
+RAY_WORDS = 20
 ENTRY_WORDS = 20
 PRIMITIVE_WORDS = 2
 
@@ -24,6 +24,7 @@ class Record:
     ray: Ray
     expected: Expected
     entries: list
+    steps: int
 
 
 def entry_words(entry, first_primitive):
@@ -31,6 +32,7 @@ def entry_words(entry, first_primitive):
     words[0] = entry.pointer
     words[1] = entry.context
     words[2] = entry.kind
+    words[17] = entry.level
     if entry.kind == INTERNAL:
         words[3] = entry.mask
         words[5:11] = entry.pointers
@@ -65,7 +67,7 @@ def write(path, comments, root, restart_limit, depth, records):
         status = int(expected.found) | int(expected.incomplete) << 1
         ray_words.append([ray.ray_id & 0xFFFF, ray.flags & 0xFFF, *ray.origin, *ray.direction, ray.tmin, ray.tmax,
                           status, expected.t, expected.primitive, expected.instance,
-                          first_entry, len(record.entries)])
+                          first_entry, len(record.entries), record.steps, 0, 0, 0])
 
     header = [MAGIC, len(records), len(entries), len(primitives), root, restart_limit, depth, 0]
     with open(path, "w") as out:
@@ -88,6 +90,7 @@ class FileEntry:
     kind: int
     pointer: int
     context: int
+    level: int = 0
     mask: int = 0
     pointers: tuple = ()
     distances: tuple = ()
@@ -119,15 +122,17 @@ class CaseFile:
         primitive_base = entry_base + ENTRY_WORDS * entry_count
         self.rays = []
         self.expected = []
+        self.steps = []
         self.entries = []
         for index in range(rays):
             word = words[HEADER_WORDS + RAY_WORDS * index:HEADER_WORDS + RAY_WORDS * (index + 1)]
             self.rays.append(Ray(word[0], word[1], tuple(word[2:5]), tuple(word[5:8]), word[8], word[9]))
             self.expected.append(Expected(bool(word[10] & 1), bool(word[10] & 2), word[11], word[12], word[13]))
+            self.steps.append(word[16])
             table = {}
             for number in range(word[14], word[14] + word[15]):
                 fields = words[entry_base + ENTRY_WORDS * number:entry_base + ENTRY_WORDS * (number + 1)]
-                entry = FileEntry(fields[2], fields[0], fields[1])
+                entry = FileEntry(fields[2], fields[0], fields[1], fields[17])
                 if entry.kind == INTERNAL:
                     entry.mask = fields[3]
                     entry.pointers = tuple(fields[5:11])

@@ -7,7 +7,7 @@ module rtu_tb;
   localparam int MAX_RAYS = 8192;
   localparam int TAGS = LANES * SLOTS;
   localparam int HEADER_WORDS = 8;
-  localparam int RAY_WORDS = 16;
+  localparam int RAY_WORDS = 20;
   localparam int NODE_WORDS = 20;
   localparam int PRIM_WORDS = 2;
   localparam logic [31:0] MAGIC = 32'h5254_5531;
@@ -17,6 +17,10 @@ module rtu_tb;
   localparam int MARCH_LIMIT = 6000;
   localparam int STALL_LIMIT = 6000;
   localparam int RESET_SETTLE = 3;
+  localparam int IDLE_GAP = 24;
+  localparam int INJECT_WAIT = 4000;
+  localparam int PIPE_CLEAR = 16;
+  localparam int DROP_SETTLE = 24;
 
   // bench phases of a ray
   localparam int IDLE = 0;
@@ -144,7 +148,11 @@ module rtu_tb;
   bit tag_nc_seen [TAGS];
   bit tag_isect_seen [TAGS];
   longint tag_hold [TAGS];
+  longint tag_step_cycle [TAGS];
+  longint tag_result_cycle [TAGS];
+  bit tag_instance_seen [TAGS];
   bit lane_admitted [LANES];
+  longint lane_instance_cycle [LANES];
 
   // shader
   typedef struct {
@@ -226,6 +234,12 @@ module rtu_tb;
   int latency_samples = 0;
   bit quiet_check = 1'b0;
 
+  // port timing of rays sent alone, as cycle * 8 + transfer kind from the ray's acceptance
+  bit trace_on = 1'b0;
+  longint trace_base = 0;
+  int trace_events [$];
+  int traces [2][$];
+
   // failures
 
   function automatic void fail(string message);
@@ -302,9 +316,9 @@ module rtu_tb;
     if (ray_limit > 0 && ray_limit < ray_count) begin
       ray_count = ray_limit;
     end
-    if (case_limit != 0 && case_depth != STACK_DEPTH) begin
-      stop($sformatf("%s was checked at STACK_DEPTH %0d with a restart limit, the design has %0d", case_path,
-                     case_depth, STACK_DEPTH));
+    if (case_depth != STACK_DEPTH) begin
+      stop($sformatf("%s gives step counts at STACK_DEPTH %0d, the design has %0d", case_path, case_depth,
+                     STACK_DEPTH));
     end
 
     // rays that share an identifier or a world ray are never in flight together
@@ -420,13 +434,19 @@ module rtu_tb;
       fail($sformatf("tag %0d: step before its object ray was taken", tag));
     end
 
-    // which ray
+    // which ray: a world step carries the world ray of the ray on the tag, or of a new ray taking the tag
     if (!object && (r < 0 || !world_matches(r, ray))) begin
       found_at = -1;
       for (int i = 0; i < unbound.size(); i++) begin
         if (world_matches(unbound[i], ray)) begin
           found_at = i;
         end
+      end
+      if (found_at < 0 && r >= 0) begin
+        fail($sformatf("tag %0d ray %0d: world step with origin %h %h %h and direction %h %h %h, not its world ray",
+                       tag, ray_id(r), ray[24 +: 32], ray[56 +: 32], ray[88 +: 32], ray[120 +: 32], ray[152 +: 32],
+                       ray[184 +: 32]));
+        return;
       end
       if (found_at < 0) begin
         fail($sformatf("tag %0d: world ray on isect_ray belongs to no ray sent", tag));
@@ -506,8 +526,13 @@ module rtu_tb;
     end
     ray_steps[r]++;
     steps_total++;
+    tag_step_cycle[tag] = cycle;
     for (int k = 0; k < NODE_WORDS; k++) begin
       entry[k] = node_word(e, k);
+    end
+    if (level != entry[17][LEVEL_W-1:0]) begin
+      fail($sformatf("tag %0d ray %0d: node %h at level %0d, its entry is at level %0d", tag, ray_id(r), node, level,
+                     entry[17]));
     end
 
     // result
@@ -692,6 +717,10 @@ module rtu_tb;
       fail($sformatf("ray %0d: t %h prim %h inst %h, expected %h %h %h", record[19:4], record[51:20],
                      record[75:52], record[95:76], ray_word(r, 11), prim[PRIM_W-1:0], inst[INST_W-1:0]));
     end
+    if (ray_steps[r] != ray_word(r, 16)) begin
+      fail($sformatf("ray %0d: %0d steps, the model takes %0d at stack depth %0d", record[19:4], ray_steps[r],
+                     ray_word(r, 16), case_depth));
+    end
     ray_phase[r] = DONE;
     id_ray[record[19:4]] = -1;
     rays_active--;
@@ -732,15 +761,15 @@ module rtu_tb;
     returned_count++;
     if (result.injected) begin
       injected_accepted++;
-      if (tag_hold[result.tag] > cycle + 20) begin
-        tag_hold[result.tag] = cycle + 20;
-      end
       return;
     end
     tag_busy[result.tag] = 1'b0;
     tag_result_pending[result.tag] = 1'b0;
+    tag_result_cycle[result.tag] = cycle;
     if (result.data[9:8] == RES_INSTANCE) begin
       object_t item;
+      tag_instance_seen[result.tag] = 1'b1;
+      lane_instance_cycle[result.tag / SLOTS] = cycle;
       if (result.nested) begin
         expected_drops++;
         return;
@@ -766,9 +795,6 @@ module rtu_tb;
   function automatic void take_object(object_t item);
     if (item.injected) begin
       injected_accepted++;
-      if (tag_hold[item.tag] > cycle + 20) begin
-        tag_hold[item.tag] = cycle + 20;
-      end
       return;
     end
     tag_await_object[item.tag] = 1'b0;
@@ -800,6 +826,9 @@ module rtu_tb;
       tag_entry[t] = -1;
       tag_armed[t] = -1;
       tag_hold[t] = 0;
+      tag_step_cycle[t] = 0;
+      tag_result_cycle[t] = 0;
+      tag_instance_seen[t] = 1'b0;
     end
     for (int r = 0; r < ray_count; r++) begin
       if (ray_phase[r] != DONE) begin
@@ -808,6 +837,7 @@ module rtu_tb;
     end
     for (int k = 0; k < LANES; k++) begin
       lane_admitted[k] = 1'b0;
+      lane_instance_cycle[k] = -1;
     end
     for (int i = 0; i < (1 << RAY_ID_W); i++) begin
       id_ray[i] = -1;
@@ -1012,6 +1042,17 @@ module rtu_tb;
         if (nc_fire) begin
           window_steps++;
         end
+      end
+
+      if (trace_on) begin
+        if (sh_fire) begin
+          trace_base = cycle;
+        end
+        if (nc_fire) trace_events.push_back(int'(cycle - trace_base) * 8 + 1);
+        if (isect_fire) trace_events.push_back(int'(cycle - trace_base) * 8 + 2);
+        if (res_fire) trace_events.push_back(int'(cycle - trace_base) * 8 + 3);
+        if (obj_fire) trace_events.push_back(int'(cycle - trace_base) * 8 + 4);
+        if (hit_fire) trace_events.push_back(int'(cycle - trace_base) * 8 + 5);
       end
 
       if (verbose) begin
@@ -1386,7 +1427,10 @@ module rtu_tb;
 
   task automatic test_reset();
     int injected;
+    int missed;
+    int next;
     int tag;
+    bit found;
     start(1);
     ready_mode = READY_RANDOM;
     ready_percent = 85;
@@ -1410,32 +1454,79 @@ module rtu_tb;
     push_all();
     wait_rays();
 
-    // a result for a slot that waits for its object ray, and an object ray for one that waits for a result
+    // Object rays for slots that wait for a result, one for every slot number, and now and then a
+    // result for a slot that waits for its object ray. Each must show in the dropped count while the
+    // slot's own transfer is held back. A new ray is sent whenever a tag is free, to keep every slot in
+    // use, and the long latency keeps the steps below the unit's rate, to keep new rays from waiting
+    // for their first step. An object ray goes to a slot that has taken an instance leaf before, in a
+    // lane that has taken one for another slot since the slot's last step, where a stale mark of an
+    // instance leaf on its way would keep it. A result waits until the slot's own instance leaf has
+    // left the lane pipeline, because one right behind it is checked against the slot's state before
+    // that leaf is written.
     obj_delay_min = 60;
     obj_delay_max = 80;
-    latency_min = 30;
-    latency_max = 50;
+    latency_min = 300;
+    latency_max = 400;
     injected = 0;
-    for (int r = 0; r < ray_count; r++) begin
-      push_ray(r);
-    end
-    while (injected < 8 && rays_active + rays_queued > 0) begin
-      @(negedge clk);
-      tag = $urandom_range(TAGS - 1);
-      if (tag_ray[tag] >= 0 && tag_hold[tag] <= cycle) begin
-        if (tag_await_object[tag] && !(obj_shown_valid && obj_shown.tag == tag)) begin
-          inject_result(tag);
+    missed = 0;
+    next = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int kind = 0; kind < (slot % 8 == 7 ? 2 : 1); kind++) begin
+        found = 1'b0;
+        for (int wait_cycles = 0; wait_cycles < INJECT_WAIT && !found; wait_cycles++) begin
+          if (rays_active + rays_queued < TAGS && ray_phase[next] inside {IDLE, DONE}) begin
+            push_ray(next);
+          end
+          next = (next + 1) % ray_count;
+          @(negedge clk);
+          tag = $urandom_range(LANES - 1) * SLOTS + slot;
+          if (kind == 1) begin
+            tag = $urandom_range(TAGS - 1);
+          end
+          if (tag_ray[tag] < 0 || tag_hold[tag] > cycle) begin
+            continue;
+          end
+          if (kind == 0 && tag_result_pending[tag] && !(res_shown_valid && res_shown.tag == tag) &&
+              tag_instance_seen[tag] && lane_instance_cycle[tag / SLOTS] > tag_step_cycle[tag]) begin
+            inject_object(tag);
+            found = 1'b1;
+          end else if (kind == 1 && tag_await_object[tag] && !(obj_shown_valid && obj_shown.tag == tag) &&
+                       cycle - tag_result_cycle[tag] > PIPE_CLEAR) begin
+            inject_result(tag);
+            found = 1'b1;
+          end
+        end
+        if (found) begin
           tag_hold[tag] = cycle + 100000;
+          check_drop(tag);
           injected++;
-        end else if (tag_result_pending[tag] && !(res_shown_valid && res_shown.tag == tag)) begin
-          inject_object(tag);
-          tag_hold[tag] = cycle + 100000;
-          injected++;
+        end else begin
+          missed++;
         end
       end
     end
-    $display("%0d transfers injected for slots that were not waiting for them", injected);
+    $display("%0d transfers injected for slots that were not waiting for them, %0d not placed", injected, missed);
+    if (missed > 0) begin
+      fail($sformatf("%0d injections found no slot in the state they need", missed));
+    end
     finish_run(1'b0, '0);
+  endtask
+
+  // the injected transfer is counted while the slot's own transfer is still held outside
+  task automatic check_drop(int tag);
+    logic [HIT_W-1:0] record;
+    int accepted;
+    accepted = injected_accepted;
+    while (injected_accepted == accepted) begin
+      @(negedge clk);
+    end
+    tick(DROP_SETTLE);
+    read_status(record);
+    if (record[42:27] != COUNT_W'(expected_drops)) begin
+      fail($sformatf("tag %0d: %0d transfers dropped after an injection, expected %0d", tag, record[42:27],
+                     expected_drops));
+    end
+    tag_hold[tag] = cycle;
   endtask
 
   // both status counters driven past saturation
@@ -1516,6 +1607,41 @@ module rtu_tb;
       end
       wait_rays();
     end
+
+    // An idle unit answers a ray in the same cycles whenever the ray arrives, because a stopped lane
+    // keeps all of its state, the phase of its SRAM schedule included. The rays run alone twice after
+    // a reset, the second time one cycle later, and must show the same port timing.
+    latency_min = 3;
+    latency_max = 3;
+    obj_delay_min = 2;
+    obj_delay_max = 2;
+    for (int pass = 0; pass < 2; pass++) begin
+      apply_reset(4);
+      configure();
+      wait_packets();
+      tick(IDLE_GAP + pass);
+      trace_events.delete();
+      trace_on = 1'b1;
+      for (int r = 0; r < ray_count; r++) begin
+        push_ray(r);
+        wait_rays();
+        tick(IDLE_GAP);
+      end
+      trace_on = 1'b0;
+      traces[pass] = trace_events;
+    end
+    if (traces[0].size() == 0 || traces[0].size() != traces[1].size()) begin
+      fail($sformatf("%0d and %0d transfers in the two timed passes", traces[0].size(), traces[1].size()));
+    end else begin
+      for (int i = 0; i < traces[0].size(); i++) begin
+        if (traces[0][i] != traces[1][i]) begin
+          fail($sformatf("transfer %0d of the rays sent alone: kind %0d in cycle %0d, sent a cycle later %0d in %0d", i,
+                         traces[0][i] % 8, traces[0][i] / 8, traces[1][i] % 8, traces[1][i] / 8));
+          break;
+        end
+      end
+    end
+    $display("%0d transfers timed twice", traces[0].size());
     finish_run(1'b0, '0);
   endtask
 

@@ -9,7 +9,7 @@ import pytest
 from model.cases import ACCEPTED_DEPTHS, check_geometry
 from model.distance import INST_NONE, clean_dist, to_bits
 from model.make_cases import BUILDERS, REPOSITORY, emit, package_depth
-from model.traversal import bench_intersect, trace_short
+from model.traversal import LAST_LEVEL, ShortStackRay, TraversalError, bench_intersect, trace_short
 from model.vectors import CaseFile
 
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -35,13 +35,25 @@ def case(request):
     return request.param, load(request.param)
 
 
+def leveled(lookup):
+    intersect = bench_intersect(lookup)
+
+    def checked(step):
+        level = lookup(step.context, step.pointer).level
+        assert step.level == level, f"step to {step.pointer:07x} at level {step.level}, its entry says {level}"
+        return intersect(step)
+    return checked
+
+
 def test_expected_hits_replay(case):
     name, cases = case
-    depths = (cases.depth,) if cases.restart_limit else ACCEPTED_DEPTHS
+    depths = (cases.depth,) if cases.restart_limit else sorted(set(ACCEPTED_DEPTHS) | {cases.depth})
     for index, (ray, expected) in enumerate(zip(cases.rays, cases.expected)):
         lookup = cases.lookup(index)
         for depth in depths:
-            outcome = trace_short(bench_intersect(lookup), ray, cases.root, depth, cases.restart_limit)
+            outcome = trace_short(leveled(lookup), ray, cases.root, depth, cases.restart_limit)
+            if depth == cases.depth:
+                assert outcome.steps == cases.steps[index], f"{name} ray {index}: steps at depth {depth}"
             assert outcome.incomplete == expected.incomplete, f"{name} ray {index} at depth {depth}"
             assert outcome.found == expected.found, f"{name} ray {index} at depth {depth}"
             if not expected.incomplete:
@@ -83,6 +95,53 @@ def test_restart_rays_restart():
     for index, ray in enumerate(cases.rays):
         for depth in ACCEPTED_DEPTHS:
             assert trace_short(bench_intersect(cases.lookup(index)), ray, cases.root, depth).restarts >= 1
+
+
+def restarts_by_level(cases):
+    rays = {}
+    groups = {}
+    for index, ray in enumerate(cases.rays):
+        outcome = trace_short(bench_intersect(cases.lookup(index)), ray, cases.root, cases.depth)
+        for level, spread in zip(outcome.restart_levels, outcome.restart_groups):
+            rays.setdefault(level, []).append(index)
+            groups[level // 8] = max(groups.get(level // 8, 0), len(spread))
+    return rays, groups
+
+
+def test_restart_levels_cover_the_hierarchy():
+    cases = load("restart")
+    rays, groups = restarts_by_level(cases)
+    assert set(rays) == set(range(LAST_LEVEL - 1))
+    assert all(groups[group] >= 2 for group in range(1, 8))
+
+
+class BlindRestart(ShortStackRay):
+    blind = None
+
+    def resume_level(self):
+        for level in range(self.level - 1, -1, -1):
+            if self.trail[level][0] == 0 and level != self.blind:
+                return level
+        return None
+
+
+def misses_the_hit(cases, index, kind):
+    expected = cases.expected[index]
+    try:
+        outcome = trace_short(bench_intersect(cases.lookup(index)), cases.rays[index], cases.root, cases.depth,
+                              kind=kind)
+    except TraversalError:
+        return True
+    return (outcome.found, outcome.t, outcome.primitive) != (expected.found, expected.t, expected.primitive)
+
+
+def test_restart_rays_show_a_level_that_never_resumes():
+    cases = load("restart")
+    rays, _ = restarts_by_level(cases)
+    for level, indices in sorted(rays.items()):
+        blind = type("Blind", (BlindRestart,), {"blind": level})
+        assert any(misses_the_hit(cases, index, blind) for index in indices), \
+            f"every ray passes with a restart search that skips level {level}"
 
 
 def test_instance_cases_reach_level_63():
