@@ -17,12 +17,18 @@ LANE_STAGE = python3 flow/scripts/stages.py --flow "$(LANE_FLOW)" \
 LANE_SOURCES = $(shell python3 -c "import json; print(*json.load(open('designs/rtu_lane.json'))['files'])")
 LANE_SDC = flow func bist shift
 
-.PHONY: ci lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early
+.PHONY: ci model-test function rtu-early lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early
 
-ci:
-	signoff run signoff/rtu_lane.toml --only lock,design,bench
-	$(MAKE) --no-print-directory lane-place
-	$(MAKE) --no-print-directory lane-early
+# the test command: function at both levels, the lane through placement and
+# its checks, and the constraints of both levels
+ci: model-test function lane-place lane-early rtu-early
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/tests
+
+function:
+	signoff run signoff/rtu_lane.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function_rtu_lane
+	signoff run signoff/rtu.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function_rtu
 
 lane-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module rtu_lane flow/rtu_lane/lint.vlt $(LANE_SOURCES) tb/rtu_fault_pkg.sv tb/macros/fakeram7_64x256.sv
@@ -56,4 +62,9 @@ lane-image:
 	openroad -python -exit flow/scripts/layout_image.py $(LANE_RESULTS)/3_place.odb $(LANE_REPORTS)/3_place.png
 
 lane-early:
-	signoff run signoff/rtu_lane.toml --early $(LANE_RESULTS)/3_place.odb
+	signoff run signoff/rtu_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/early_rtu_lane
+
+include flow/rtu.mk
+
+rtu-early: rtu-synth
+	signoff run signoff/rtu.toml --early $(RTU_RESULTS)/1_2_yosys.v --out build/signoff/early_rtu

@@ -140,3 +140,15 @@ bench runs are named by their plusargs (``test=NAME``).
        ``isect_ray`` from the ray store in cycle 9. The same word is reloaded
        into the lane afterwards.
      - bench latency check on world steps, ``test=instance``
+   * - R17
+     - The first synthesis gives 52,269 cells and 19,139 flip-flops a lane,
+       2.2 times the 24,000-cell estimate, so the unit comes to about 222,000
+       cells against the plan's 109,000 and both outlines grow. The ray table
+       holds about 14,000 flip-flops with three read ports.
+     - medium
+     - None yet: the lane stays under its size limit (72,000 synthesized
+       cells) and the outlines follow the measured area. Moving tmin and the
+       flags into the spare bits of the ray SRAM word, and packing the stack
+       pointer, count and restart count into the stack word, would save about
+       6,500 cells but change the SRAM schedule.
+     - lane first synthesis run record; size check of ``signoff run``

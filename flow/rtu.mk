@@ -1,0 +1,59 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+RTU_CONFIG := $(CURDIR)/flow/rtu/config.mk
+RTU_WORK := $(CURDIR)/build/rtu
+RTU_RESULTS := $(RTU_WORK)/results/asap7/rtu/base
+RTU_REPORTS := $(RTU_WORK)/reports/asap7/rtu/base
+# Repair may size scan flops and clock gates, in RVT only, as in the lane.
+# DFFHQx4 has no scan twin, and SDFL takes the falling edge. The platform sets
+# the list after the design configuration is read, so it is given here.
+RTU_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* \
+  SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
+RTU_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RTU_CONFIG) \
+  WORK_HOME=$(RTU_WORK) NUM_CORES=8 DONT_USE_CELLS='$(RTU_DONT_USE)'
+
+# lane views: the lane's own abstract once it is routed, else one made here
+# from the lane's placed database, each corner in a session of its own
+LANE_VIEWS ?= $(CURDIR)/build/rtu_lane_views
+LANE_DB ?= $(CURDIR)/build/rtu_lane/results/asap7/rtu_lane/base/3_place.odb
+export LANE_VIEWS
+
+.PHONY: rtu-lane-views rtu-synth rtu-floorplan rtu-place rtu-report rtu-check rtu-check-fault rtu-image rtu-clean
+
+rtu-lane-views: $(LANE_VIEWS)/rtu_lane.lef
+
+$(LANE_VIEWS)/rtu_lane.lef: $(wildcard $(LANE_DB)) flow/rtu/lane_views.tcl
+	mkdir -p $(LANE_VIEWS)
+	for corner in slow typical fast; do \
+	  LANE_DB=$(LANE_DB) CORNER_NAME=$$corner openroad -no_init -exit -threads 8 flow/rtu/lane_views.tcl \
+	    > $(LANE_VIEWS)/$$corner.log 2>&1 || { tail -20 $(LANE_VIEWS)/$$corner.log; exit 1; }; \
+	done
+
+rtu-synth:
+	$(RTU_FLOW) synth
+
+rtu-floorplan: rtu-lane-views
+	$(RTU_FLOW) floorplan
+
+rtu-place: rtu-lane-views
+	$(RTU_FLOW) place
+
+rtu-report:
+	$(RTU_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rtu/report.tcl RUN_LOG_NAME_STEM=rtu_report
+
+rtu-check:
+	RTU_DB=$(RTU_RESULTS)/3_place.odb openroad -no_init -exit -threads 1 scripts/top_floorplan_check.tcl
+
+# the check must fail on a copy with one fault for each of its rules
+rtu-check-fault:
+	RTU_DB=$(RTU_RESULTS)/3_place.odb RTU_FAULT_DB=$(RTU_WORK)/fault.odb \
+	  openroad -no_init -exit -threads 1 scripts/top_floorplan_fault.tcl
+	if RTU_DB=$(RTU_WORK)/fault.odb openroad -no_init -exit -threads 1 scripts/top_floorplan_check.tcl; then \
+	  echo "top floorplan check passed a faulty floorplan"; exit 1; fi
+
+rtu-image:
+	RTU_DB=$(RTU_RESULTS)/3_place.odb RTU_IMAGE=$(RTU_REPORTS)/rtu_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads 8 flow/rtu/image.tcl
+
+rtu-clean:
+	rm -rf $(RTU_WORK)

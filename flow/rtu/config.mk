@@ -1,0 +1,71 @@
+ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+
+export DESIGN_NAME = rtu
+export DESIGN_NICKNAME = rtu
+export PLATFORM = asap7
+
+# Sources: the design's RTL, with the lane kept as a black box. Synthesis reads
+# the lane's SRAM view so that the lane body elaborates, and not the lane's
+# own view, whose ports lack the parameters of the RTL module.
+export VERILOG_FILES = $(addprefix $(ROOT)/, $(shell python3 -c "import json; print(*json.load(open('$(ROOT)/design.json'))['files'])"))
+export SYNTH_BLACKBOXES = rtu_lane
+export SDC_FILE = $(ROOT)/constraints/rtu_flow.sdc
+
+# macros: the hardened lane by its abstract, and the ray-store SRAMs
+LANE_VIEWS ?= $(ROOT)/build/rtu_lane_views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LANE_VIEWS)/rtu_lane.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# corners: synthesis at SS, repair at SS and FF
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/rtu_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/rtu_lane_fast.lib
+
+# flip-flops, ties and clock buffers RVT, logic LVT, SLVT left to repair
+export ASAP7_USE_VT = RVT LVT SLVT
+export FLOP_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export LOGIC_LIB_FILES = $(addprefix $(PLATFORM_DIR)/lib/NLDM/, \
+  asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz)
+export LOGIC_DRIVER_CELL = BUFx2_ASAP7_75t_L
+export LOGIC_BUFFER_CELL_AND_PORTS = BUFx2_ASAP7_75t_L A Y
+
+# synthesis, with the units kept as modules so that placement can find them
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(ROOT)/flow/rtu/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_KEEP_MODULES = rtu_ingress rtu_ray_store rtu_admit rtu_result_steer rtu_obj_steer \
+  rtu_step_arb rtu_hit_merge rtu_mbist rtu_clock_ctrl rtu_reset_ctrl
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export CLOCK_GATE_MIN_FLOPS = 8
+export POST_SYNTH_TCL = $(ROOT)/flow/scripts/scan_replace.tcl
+
+# floorplan: outline from the lane, lanes and SRAMs, unit regions
+export PRE_FLOORPLAN_TCL = $(ROOT)/flow/rtu/outline.tcl
+export SPINE_WIDTH = 50
+export CHANNEL_WIDTH = 10
+export PORT_STRIP = 6.5
+export POST_FLOORPLAN_TCL = $(ROOT)/flow/rtu/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(ROOT)/flow/rtu/pdn.tcl
+
+# Placement. Routability mode cycled 4,000 iterations in the north region
+# and then diverged (GPL-0305), so placement is by wire length and timing.
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL = $(ROOT)/flow/rtu/release_regions.tcl
+export PRE_IO_PLACEMENT_TCL = $(ROOT)/flow/rtu/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# routing: M7 is the only layer over the lanes
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export NUM_CORES = 8
