@@ -49,7 +49,7 @@ and DRC counts do not exist yet.
      - +14.9
      - not run
      - not run
-     - 374.2 x 395.0 um die, 12,461 cells of its own
+     - 374.2 x 395.0 um die, 16,227 cells of its own
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst`` and
 ``top_placement.rst``. The pictures are ``rtu_lane_place.png`` and

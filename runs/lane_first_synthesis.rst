@@ -58,7 +58,7 @@ Against the estimates
      - 72,000
    * - ``rtu`` without lanes
      - 13,000
-     - 12,461
+     - 16,210
      - 39,000
 
 The lane is 2.2 times its estimate. The ray table alone is about 14,000
@@ -66,7 +66,7 @@ flip-flops (64 slots of about 220 bits) and about 25,500 cells with its write
 selects and three read ports. The pipeline and port registers hold another
 5,000 flip-flops. Without clock-gate inference the lane maps to about 77,000
 cells, over the limit, so the flow must keep inferring gates. The whole unit
-therefore comes to about 222,000 cells against the plan's 109,000. This is
+therefore comes to about 225,000 cells against the plan's 109,000. This is
 entered in the review table (R17), with the changes that would reduce it.
 
 Outline

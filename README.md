@@ -29,7 +29,7 @@ the typical-only SRAM views, so they are estimates.
 | bench runs passing | 12 of 12 | 12 of 12 at both levels | `signoff run --only bench` |
 | lane mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run signoff/rtu_lane.toml --only mutants` |
 | lane cells (estimate) | about 24,000 | 52,269 | lane first synthesis |
-| top cells without lanes (estimate) | about 13,000 | 12,461 | top placement |
+| top cells without lanes (estimate) | about 13,000 | 16,210 | `make rtu-synth` at this commit |
 | lane setup WNS at placement, SS | about -56 ps or better | -56.1 ps | lane placement |
 | top setup WNS at placement, SS | about -56 ps or better | -53.3 ps (RTL of 9992926) | top placement |
 | lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.5% | lane placement |
@@ -52,7 +52,7 @@ Open work, with its cause:
   register inside the lane, with the top's lane-facing state one edge later,
   is the planned fix.
 - The lane is 2.2 times its cell estimate (design review R17), so the unit
-  is about 222,000 cells against the plan's 109,000.
+  is about 225,000 cells against the plan's 109,000.
 - The top was last placed on the RTL of commit 9992926.
 - The collar selects are held by case analysis on the lane's `bist_en` port,
   which stops at the lane's BIST register, so func and bist time the collar
