@@ -142,7 +142,7 @@ bench runs are named by their plusargs (``test=NAME``).
      - bench latency check on world steps, ``test=instance``
    * - R17
      - The first synthesis gives 52,269 cells and 19,139 flip-flops a lane,
-       2.2 times the 24,000-cell estimate, so the unit comes to about 222,000
+       2.2 times the 24,000-cell estimate, so the unit comes to about 225,000
        cells against the plan's 109,000 and both outlines grow. The ray table
        holds about 14,000 flip-flops with three read ports.
      - medium
