@@ -8,6 +8,10 @@ integration needs beyond the ports and packets of the interface document.
 Views
 -----
 
+The hand-off views below are built by ``make views`` once both levels are
+routed. That target does not exist yet, because no level has been routed, so
+only the SDC files can be handed over today.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
@@ -115,8 +119,9 @@ Power
 -----
 
 The unit has one supply and one ground. The top's grid ends in M7 straps over
-the whole die, and the chip grid must feed them at the points given below,
-where a chip-level grid crosses them. Static IR drop inside the unit is
+the whole die, and the chip grid must feed them where a chip-level grid
+crosses them. The pitch of those feed points is set with the top's power grid
+and will be given here with the first IR-drop run. Static IR drop inside the unit is
 budgeted at 2.0% at the top and 0.5% inside each lane, which leaves nothing of
 the 2.5% rail limit for the chip above the feed points. The SRAMs are taken at
 3 mW for each 64x256 and 5 mW for each 256x128 macro.
