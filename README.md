@@ -28,6 +28,7 @@ the typical-only SRAM views, so they are estimates.
 | March C- of all 14 macros | at most 6,000 cycles | 2,564 | bench `test=bist` |
 | bench runs passing | 12 of 12 | 12 of 12 at both levels | `signoff run --only bench` |
 | lane mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run signoff/rtu_lane.toml --only mutants` |
+| top mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run signoff/rtu.toml --only mutants` |
 | lane cells (estimate) | about 24,000 | 52,269 | lane first synthesis |
 | top cells without lanes (estimate) | about 13,000 | 16,210 | `make rtu-synth` at this commit |
 | lane setup WNS at placement, SS | about -56 ps or better | -56.1 ps | lane placement |
@@ -62,6 +63,10 @@ Open work, with its cause:
   comes before the previous result's write-back. The bench waits 16 cycles
   before injecting stale results. Outside units that keep the protocol never
   send such a result.
+- Four top mutants survive and need better tests: a slot-address bit of the
+  ray table's live-slot read, bit 43 of the restart search's first-one
+  select, the last-address term of the BIST store sequencer, and the
+  stale-flag condition when a ray leaves an instance.
 - Clock trees, routing, GDS, the full sign-off in every mode, scan flush,
   the four-state reset run, flat timing, IR drop and idle power have not run.
 
