@@ -466,8 +466,11 @@ SRAMs stand in a column on the west edge, mirrored so that their pins face
 east into the logic. All lane pins are on the east edge, in groups by
 interface, with ``clk`` near the middle of the edge.
 
-The top is a rectangle of at most 1.3:1. The lanes form a 2x2 array around a
-vertical spine. The east column is mirrored (MY), so that every lane's pin
+The top is a rectangle of at most 1.3:1, two lanes and the spine wide and two
+lanes, the channel and a port strip at each end high. The lanes form a 2x2
+array around a vertical spine 64 um wide, wider than the 50 um first planned
+because the ray-store SRAMs block M1 to M4 over 84 um of it and the wires that
+cross them overflowed global routing at 50 um. The east column is mirrored (MY), so that every lane's pin
 edge faces the spine. The horizontal channel between the rows is plain and at
 most 12 um wide. The spine holds the ray store's two SRAMs side by side in its
 southern half with pins facing each other, the input decode and hit merge at

@@ -40,16 +40,26 @@ and DRC counts do not exist yet.
      - not run
      - not run
      - 161.0 x 185.0 um die, 53% at detailed placement
-   * - top placement
+   * - top placement, 50 um spine
      - ``rtu``
      - 9992926
      - detailed placement
      - -53.3
      - -5,114
      - +14.9
+     - 47,561 (global-route trial)
      - not run
+     - 374.2 x 395.0 um die
+   * - top placement, 64 um spine
+     - ``rtu``
+     - this commit
+     - detailed placement and repair
+     - -4.1
+     - -90
+     - +15.5
+     - 75 (global-route trial)
      - not run
-     - 374.2 x 395.0 um die, 16,227 cells of its own
+     - 388.3 x 395.0 um die, 16,210 cells of its own
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst`` and
 ``top_placement.rst``. The pictures are ``rtu_lane_place.png`` and

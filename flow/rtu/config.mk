@@ -46,7 +46,9 @@ export POST_SYNTH_TCL = $(ROOT)/flow/scripts/scan_replace.tcl
 
 # floorplan: outline from the lane, lanes and SRAMs, unit regions
 export PRE_FLOORPLAN_TCL = $(ROOT)/flow/rtu/outline.tcl
-export SPINE_WIDTH = 50
+# The spine is wider than the 50 um planned: at 50 um the wires that cross the
+# ray-store SRAMs (M1 to M4 blocked) overflowed global routing by 47,561.
+export SPINE_WIDTH = 64
 export CHANNEL_WIDTH = 10
 export PORT_STRIP = 6.5
 export POST_FLOORPLAN_TCL = $(ROOT)/flow/rtu/floorplan.tcl
@@ -54,11 +56,15 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(ROOT)/flow/rtu/pdn.tcl
 
-# Placement. Routability mode cycled 4,000 iterations in the north region
-# and then diverged (GPL-0305), so placement is by wire length and timing.
+# Placement. With the unit regions, routability mode cycled 4,000 iterations
+# in the north region and timing mode diverged (GPL-0305) once it kept its
+# buffers, so timing only weights nets and setup is repaired after
+# legalization.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_KEEP_OVERFLOW = 0
 export PRE_DETAIL_PLACE_TCL = $(ROOT)/flow/rtu/release_regions.tcl
+export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/rtu/repair_placed.tcl
 export PRE_IO_PLACEMENT_TCL = $(ROOT)/flow/rtu/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7

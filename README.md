@@ -32,9 +32,9 @@ the typical-only SRAM views, so they are estimates.
 | lane cells (estimate) | about 24,000 | 52,269 | lane first synthesis |
 | top cells without lanes (estimate) | about 13,000 | 16,210 | `make rtu-synth` at this commit |
 | lane setup WNS at placement, SS | about -56 ps or better | -56.1 ps | lane placement |
-| top setup WNS at placement, SS | about -56 ps or better | -53.3 ps (RTL of 9992926) | top placement |
+| top setup WNS at placement, SS | about -56 ps or better | -4.1 ps | top placement |
 | lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.5% | lane placement |
-| top outline | at most 1.3:1 | 1.06:1, 374.2 x 395.0 um | top placement |
+| top outline | at most 1.3:1 | 1.02:1, 388.3 x 395.0 um, spine 64 um | top placement |
 | scan chains | at most 500 flip-flops | lane 43 chains of at most 446 | lane placement |
 | SLVT share | at most 25% a level | 0% at placement | lane placement |
 | hold, IR drop, idle power, DRC, LVS | as specified | not yet measured | none |
@@ -54,7 +54,9 @@ Open work, with its cause:
   is the planned fix.
 - The lane is 2.2 times its cell estimate (design review R17), so the unit
   is about 225,000 cells against the plan's 109,000.
-- The top was last placed on the RTL of commit 9992926.
+- The spine is 64 um, not the planned 50 um, because the 50 um spine
+  overflowed global routing across the ray-store SRAMs. The top's own 8 scan
+  chains are not stitched yet.
 - The collar selects are held by case analysis on the lane's `bist_en` port,
   which stops at the lane's BIST register, so func and bist time the collar
   muxes both ways (pessimistic).
