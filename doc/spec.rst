@@ -404,11 +404,11 @@ and the SRAM clock pins are on the register tree.
 Reset
 -----
 
-``rst_n`` is registered twice at the top (``rtu_reset_ctrl``) and once more
-for each lane. A reset clears every slot, credit, buffer, counter and
-configuration register, stops BIST and clears its flags. The SRAM contents
-are not cleared: a new ray writes its own ray word, marks its trail fresh and
-starts with an empty stack.
+``rst_n`` is registered twice at the top (``rtu_reset_ctrl``), once more
+for each lane, and once inside each lane. A reset clears every slot, credit,
+buffer, counter and configuration register, stops BIST and clears its flags.
+The SRAM contents are not cleared: a new ray writes its own ray word, marks
+its trail fresh and starts with an empty stack.
 
 .. list-table::
    :header-rows: 1
@@ -424,19 +424,28 @@ starts with an empty stack.
      - top registers reset, lane reset copies low, lane clock-gate enables
        open
    * - 3
-     - lane registers reset, and the top's lane-facing state (credits,
-       grants, each lane's slots) with them
+     - each lane's own reset register low; the top's lane-facing state
+       (credits, grants, each lane's slots) reset, and the lanes' outputs
+       ignored
+   * - 4
+     - lane registers reset, and the top's lane-facing state reset again
+       with them, so nothing a lane sent after edge 2 is kept
 
 A single cycle of ``rst_n`` low is enough, and is the minimum length: the
 reset moves through the pipeline as a pulse, the lane gates are open for the
-edge at which the lane copies are low, and no handshake needs a second cycle.
-A longer reset holds every stage low for its length. The ready outputs and
-output valids are gated by a register loaded from ``rst_n`` and both reset
-stages, so they are high again from the cycle after edge n+2, where n is the
-number of edges at which ``rst_n`` was low. The first transfer is accepted at
-edge n+3 at the earliest (edge 4 after the minimum reset), and a transfer
-presented in the first cycle after ``rst_n`` rises waits until then. Only a
-transfer accepted at edge 0 can meet the reset, and it is discarded.
+edges at which the lane copies and the lane's own register are low, and no
+handshake needs a second cycle. A longer reset holds every stage low for its
+length. The ready outputs and output valids are gated by a register loaded
+from ``rst_n``, both reset stages and the lane copies, so they are high again
+from the cycle after edge n+3, where n is the number of edges at which
+``rst_n`` was low. The first transfer is accepted at edge n+4 at the earliest
+(edge 5 after the minimum reset), and a transfer presented in the first cycle
+after ``rst_n`` rises waits until then. Only a transfer accepted at edge 0 can
+meet the reset, and it is discarded.
+
+The lane's reset register keeps the lane's ``rst_n`` port to a single load:
+the reset reaches the lane's roughly 2,000 reset terms from inside the lane,
+not through the lane's input budget.
 
 The outside units are reset with ``rst_n``. A result or object ray from
 before a reset that still arrives for a slot that is not waiting for one is

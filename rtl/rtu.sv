@@ -32,6 +32,7 @@ module rtu
   // reset and clocks
   logic                   top_rst_n;
   logic [LANES-1:0]       lane_rst_n;
+  logic [LANES-1:0]       lane_state_rst_n;
   logic                   ports_open;
   logic [LANES-1:0]       lane_clk;
   logic                   store_clk;
@@ -139,6 +140,7 @@ module rtu
     .rst_n(rst_n),
     .top_rst_n(top_rst_n),
     .lane_rst_n(lane_rst_n),
+    .lane_state_rst_n(lane_state_rst_n),
     .ports_open(ports_open)
   );
 
@@ -185,7 +187,7 @@ module rtu
   rtu_admit u_admit (
     .clk(clk),
     .rst_n(top_rst_n),
-    .lane_rst_n(lane_rst_n),
+    .lane_rst_n(lane_state_rst_n),
     .ray_valid(ray_valid),
     .ray_taken(ray_taken),
     .ray_id(ray_id),
@@ -228,7 +230,7 @@ module rtu
   rtu_result_steer u_result_steer (
     .clk(clk),
     .rst_n(top_rst_n),
-    .lane_rst_n(lane_rst_n),
+    .lane_rst_n(lane_state_rst_n),
     .ports_open(ports_open),
     .node_res_valid(node_res_valid),
     .node_res_ready(node_res_ready),
@@ -248,7 +250,7 @@ module rtu
   rtu_obj_steer u_obj_steer (
     .clk(clk),
     .rst_n(top_rst_n),
-    .lane_rst_n(lane_rst_n),
+    .lane_rst_n(lane_state_rst_n),
     .ports_open(ports_open),
     .obj_ray_valid(obj_ray_valid),
     .obj_ray_ready(obj_ray_ready),
@@ -265,7 +267,7 @@ module rtu
   rtu_step_arb u_step_arb (
     .clk(clk),
     .rst_n(top_rst_n),
-    .lane_rst_n(lane_rst_n),
+    .lane_rst_n(lane_state_rst_n),
     .ports_open(ports_open),
     .step_valid(step_valid),
     .step_slot(step_slot),
@@ -296,7 +298,7 @@ module rtu
   rtu_hit_merge u_hit_merge (
     .clk(clk),
     .rst_n(top_rst_n),
-    .lane_rst_n(lane_rst_n),
+    .lane_rst_n(lane_state_rst_n),
     .ports_open(ports_open),
     .lane_hit_valid(lane_hit_valid),
     .lane_hit_slot(lane_hit_slot),

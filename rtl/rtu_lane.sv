@@ -98,9 +98,17 @@ module rtu_lane
   logic                       object_take;
   logic                       lane_holding;
 
+  // The lane registers its reset once, so that the reset leaves the lane's
+  // port in one flip-flop and reaches the lane's registers from inside.
+  logic lane_rst_q;
+
+  always_ff @(posedge clk) begin
+    lane_rst_q <= rst_n;
+  end
+
   rtu_lane_in u_in (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (lane_rst_q),
     .res_valid        (res_valid),
     .res_slot         (res_slot),
     .res_kind         (res_kind),
@@ -158,7 +166,7 @@ module rtu_lane
   logic [RAY_W-1:0]  ray_rdata;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!lane_rst_q) begin
       bist_active <= 1'b0;
       bist_check <= 1'b0;
       bist_was_active <= 1'b0;
@@ -180,7 +188,7 @@ module rtu_lane
 
   // fail flags clear on the first BIST cycle and stay set to the next run
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!lane_rst_q) begin
       bist_fail <= '0;
     end else if (bist_active && !bist_was_active) begin
       bist_fail <= '0;
@@ -270,7 +278,7 @@ module rtu_lane
 
   rtu_ray_table u_table (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (lane_rst_q),
     .wr_traversal       (wr_traversal),
     .wr_hit             (wr_hit),
     .wr_init            (wr_init),
@@ -452,7 +460,7 @@ module rtu_lane
 
   rtu_lane_ctrl u_ctrl (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (lane_rst_q),
     .cfg_root           (cfg_root),
     .cfg_restart_limit  (cfg_restart_limit),
     .step_grant         (step_grant),

@@ -16,11 +16,14 @@ module rtu_tb;
   localparam int LATENCY_LIMIT = 10;
   localparam int MARCH_LIMIT = 6000;
   localparam int STALL_LIMIT = 6000;
-  localparam int RESET_SETTLE = 3;
+  localparam int RESET_SETTLE = 4;
   localparam int IDLE_GAP = 24;
   localparam int INJECT_WAIT = 4000;
   localparam int PIPE_CLEAR = 16;
   localparam int DROP_SETTLE = 24;
+  localparam int MARCH_OPERATIONS = 10 * 256;
+  localparam int PARK_RAYS = 176;
+  localparam int CHAIN_LEVEL = 24;
 
   // bench phases of a ray
   localparam int IDLE = 0;
@@ -151,6 +154,7 @@ module rtu_tb;
   longint tag_step_cycle [TAGS];
   longint tag_result_cycle [TAGS];
   bit tag_instance_seen [TAGS];
+  longint tag_instance_cycle [TAGS];
   bit lane_admitted [LANES];
   longint lane_instance_cycle [LANES];
 
@@ -240,6 +244,20 @@ module rtu_tb;
   int trace_events [$];
   int traces [2][$];
 
+  // lane phase and world steps
+  int lane_rays [LANES];
+  int lane_parity [LANES];
+  longint lane_last_request [LANES];
+  longint last_transfer = -100;
+  longint nc_waiting_cycle [$];
+  longint isect_waiting_cycle [$];
+  int step_split = 0;
+  bit tag_after_object [TAGS];
+  bit quiet_lanes = 1'b0;
+  int phase_samples = 0;
+  int world_checks = 0;
+  int ray_lanes [MAX_RAYS];
+
   // failures
 
   function automatic void fail(string message);
@@ -325,6 +343,7 @@ module rtu_tb;
     for (int r = 0; r < ray_count; r++) begin
       ray_shared[r] = 1'b0;
       ray_phase[r] = IDLE;
+      ray_lanes[r] = 0;
     end
     for (int a = 0; a < ray_count; a++) begin
       for (int b = a + 1; b < ray_count; b++) begin
@@ -462,6 +481,9 @@ module rtu_tb;
       tag_ray[tag] = r;
       tag_entry[tag] = -1;
       lane_admitted[tag / SLOTS] = 1'b1;
+      lane_rays[tag / SLOTS]++;
+      ray_lanes[r] |= 1 << (tag / SLOTS);
+      tag_after_object[tag] = 1'b0;
       if (node != case_root || level != 0) begin
         fail($sformatf("tag %0d ray %0d: first step to node %h level %0d, not ROOT at level 0", tag,
                        ray_id(r), node, level));
@@ -471,6 +493,20 @@ module rtu_tb;
       fail($sformatf("tag %0d: object-space step with no ray on the tag", tag));
       return;
     end
+
+    // With one ray stepping in each lane, a reload always finds an admission credit and lands before the
+    // ray's next step, so only the first world-space step after object space takes the world ray from the
+    // store, which shows as an isect_ray transfer one cycle after its nc_req.
+    if (quiet_lanes) begin
+      if (object ? step_split != 0 : step_split != 0 && step_split != 1) begin
+        fail($sformatf("tag %0d ray %0d: isect_ray %0d cycles after nc_req with every output ready", tag,
+                       ray_id(r), step_split));
+      end else if (!object && step_split == 1 && !tag_after_object[tag]) begin
+        fail($sformatf("tag %0d ray %0d: world step after a step in world space", tag, ray_id(r)));
+      end
+      world_checks++;
+    end
+    tag_after_object[tag] = object;
 
     // ray fields
     if (object) begin
@@ -630,10 +666,12 @@ module rtu_tb;
       if (isect_waiting[0][7:0] != nc[7:0]) begin
         fail($sformatf("nc_req tag %0d pairs with isect_ray tag %0d", nc[7:0], isect_waiting[0][7:0]));
       end
+      step_split = int'(isect_waiting_cycle.pop_front() - cycle);
       run_step(nc, isect_waiting.pop_front());
     end else begin
       start_half(nc[7:0]);
       nc_waiting.push_back(nc);
+      nc_waiting_cycle.push_back(cycle);
     end
   endfunction
 
@@ -643,11 +681,35 @@ module rtu_tb;
       if (nc_waiting[0][7:0] != ray[7:0]) begin
         fail($sformatf("isect_ray tag %0d pairs with nc_req tag %0d", ray[7:0], nc_waiting[0][7:0]));
       end
+      step_split = int'(cycle - nc_waiting_cycle.pop_front());
       run_step(nc_waiting.pop_front(), ray);
     end else begin
       start_half(ray[7:0]);
       isect_waiting.push_back(ray);
+      isect_waiting_cycle.push_back(cycle);
     end
+  endfunction
+
+  // A lane's clock runs while any of its slots holds a ray, and its phase alternates with it, so every
+  // request that no other transfer held back leaves on one cycle parity until the lane is empty. A
+  // request waited when the cycle before it carried another transfer or its lane's previous request.
+  function automatic void check_phase(int tag);
+    int lane;
+    int parity;
+    lane = tag / SLOTS;
+    if (ready_mode == READY_FULL && capacity == 0 && tag_ray[tag] >= 0 && lane_rays[lane] > 0 &&
+        last_transfer != cycle - 1 && lane_last_request[lane] != cycle - 2) begin
+      parity = int'(cycle % 2);
+      if (lane_parity[lane] < 0) begin
+        lane_parity[lane] = parity;
+      end else if (lane_parity[lane] != parity) begin
+        fail($sformatf("lane %0d: request of tag %0d in cycle %0d is out of the phase held since the lane's first ray",
+                       lane, tag, cycle));
+        lane_parity[lane] = parity;
+      end
+      phase_samples++;
+    end
+    lane_last_request[lane] = cycle;
   endfunction
 
   // hit and status records
@@ -692,6 +754,12 @@ module rtu_tb;
       tag_ray[ray_tag[r]] = -1;
       tag_entry[ray_tag[r]] = -1;
       tag_armed[ray_tag[r]] = -1;
+    end
+    if (ray_phase[r] == BOUND || ray_phase[r] == ENDED) begin
+      lane_rays[ray_tag[r] / SLOTS]--;
+      if (lane_rays[ray_tag[r] / SLOTS] == 0) begin
+        lane_parity[ray_tag[r] / SLOTS] = -1;
+      end
     end
 
     // against the steps returned to this ray
@@ -769,6 +837,7 @@ module rtu_tb;
     if (result.data[9:8] == RES_INSTANCE) begin
       object_t item;
       tag_instance_seen[result.tag] = 1'b1;
+      tag_instance_cycle[result.tag] = cycle;
       lane_instance_cycle[result.tag / SLOTS] = cycle;
       if (result.nested) begin
         expected_drops++;
@@ -829,6 +898,8 @@ module rtu_tb;
       tag_step_cycle[t] = 0;
       tag_result_cycle[t] = 0;
       tag_instance_seen[t] = 1'b0;
+      tag_instance_cycle[t] = -1;
+      tag_after_object[t] = 1'b0;
     end
     for (int r = 0; r < ray_count; r++) begin
       if (ray_phase[r] != DONE) begin
@@ -838,7 +909,13 @@ module rtu_tb;
     for (int k = 0; k < LANES; k++) begin
       lane_admitted[k] = 1'b0;
       lane_instance_cycle[k] = -1;
+      lane_rays[k] = 0;
+      lane_parity[k] = -1;
+      lane_last_request[k] = -100;
     end
+    nc_waiting_cycle.delete();
+    isect_waiting_cycle.delete();
+    last_transfer = -100;
     for (int i = 0; i < (1 << RAY_ID_W); i++) begin
       id_ray[i] = -1;
     end
@@ -1084,6 +1161,12 @@ module rtu_tb;
       if (hit_fire) begin
         take_record(hit_data);
       end
+      if (nc_fire) begin
+        check_phase(nc_req_data[7:0]);
+      end
+      if (nc_fire || isect_fire) begin
+        last_transfer = cycle;
+      end
     end
 
     // watchdog
@@ -1312,7 +1395,7 @@ module rtu_tb;
     finish_run(1'b0, '0);
   endtask
 
-  task automatic test_traffic();
+  task automatic run_traffic();
     start(4);
     ready_mode = READY_RANDOM;
     ready_percent = 80;
@@ -1326,7 +1409,156 @@ module rtu_tb;
     obj_delay_max = 12;
     uncull_percent = 30;
     push_all();
-    finish_run(1'b0, '0);
+    wait_rays();
+  endtask
+
+  function automatic int deepest_level(int r);
+    int deepest;
+    deepest = 0;
+    for (int i = ray_word(r, 14); i < ray_word(r, 14) + ray_word(r, 15); i++) begin
+      if (node_word(i, 17) > deepest) begin
+        deepest = node_word(i, 17);
+      end
+    end
+    return deepest;
+  endfunction
+
+  // The deep chains again until each has run in every lane, so that every lane resumes a restart at every
+  // level that the chains give. With no other ray sent, admissions go round the lanes in order, and a pass
+  // of n rays moves the next pass on by n lanes, so a pass with an even count takes one more ray.
+  task automatic chain_lanes();
+    int chains [$];
+    int spacer;
+    int passes;
+    bit covered;
+    ready_mode = READY_FULL;
+    sh_gap_percent = 0;
+    res_gap_percent = 0;
+    obj_gap_percent = 0;
+    latency_min = 1;
+    latency_max = 2;
+    obj_delay_min = 1;
+    obj_delay_max = 2;
+    spacer = -1;
+    for (int r = 0; r < ray_count; r++) begin
+      if (deepest_level(r) >= CHAIN_LEVEL) begin
+        chains.push_back(r);
+      end else begin
+        spacer = r;
+      end
+    end
+    if (chains.size() == 0) begin
+      fail($sformatf("no ray of %s reaches level %0d", case_path, CHAIN_LEVEL));
+      return;
+    end
+    covered = 1'b0;
+    passes = 0;
+    while (!covered && passes < 2 * LANES) begin
+      foreach (chains[i]) begin
+        push_ray(chains[i]);
+      end
+      if (chains.size() % 2 == 0 && spacer >= 0) begin
+        push_ray(spacer);
+      end
+      wait_rays();
+      passes++;
+      covered = 1'b1;
+      foreach (chains[i]) begin
+        covered &= ray_lanes[chains[i]] == (1 << LANES) - 1;
+      end
+    end
+    foreach (chains[i]) begin
+      if (ray_lanes[chains[i]] != (1 << LANES) - 1) begin
+        fail($sformatf("ray %0d, which reaches level %0d, ran only in lanes %b", ray_id(chains[i]),
+                       deepest_level(chains[i]), ray_lanes[chains[i]][LANES-1:0]));
+      end
+    end
+    $display("%0d rays reaching level %0d or deeper run in every lane, %0d passes", chains.size(), CHAIN_LEVEL,
+             passes);
+  endtask
+
+  // Rays are parked in the low slots of every lane with their first results held, and then run one slot
+  // at a time in each lane. A lane's last ray runs alone, in slot 15 + 8 * lane so that empty slots lie on
+  // both sides of it, with latencies long enough for a lane with no ray to stop its clock.
+  task automatic lone_rays();
+    int first;
+    int tag;
+    int survivor [LANES];
+    int active [$];
+    int samples;
+    bit running;
+    ready_mode = READY_FULL;
+    sh_gap_percent = 0;
+    res_gap_percent = 0;
+    obj_gap_percent = 0;
+    nested_percent = 0;
+    latency_min = 1;
+    latency_max = 4;
+    obj_delay_min = 1;
+    obj_delay_max = 4;
+    first = ray_count - PARK_RAYS;
+    if (first < 0) begin
+      fail($sformatf("%s holds %0d rays, %0d are parked", case_path, ray_count, PARK_RAYS));
+      return;
+    end
+
+    // park
+    for (int t = 0; t < TAGS; t++) begin
+      tag_hold[t] = cycle + 100000000;
+    end
+    for (int r = first; r < ray_count; r++) begin
+      push_ray(r);
+    end
+    while (packets.size() > 0 || sh_shown_valid || unbound.size() > 0) begin
+      @(negedge clk);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      survivor[lane] = lane * SLOTS + 15 + 8 * lane;
+      if (tag_ray[survivor[lane]] < 0) begin
+        fail($sformatf("no ray parked on tag %0d", survivor[lane]));
+      end
+    end
+
+    // one slot at a time
+    quiet_lanes = 1'b1;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      active.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        tag = lane * SLOTS + slot;
+        if (tag_ray[tag] >= 0 && tag != survivor[lane]) begin
+          active.push_back(tag_ray[tag]);
+          tag_hold[tag] = cycle;
+        end
+      end
+      running = active.size() > 0;
+      while (running) begin
+        @(negedge clk);
+        running = 1'b0;
+        foreach (active[i]) begin
+          running |= ray_phase[active[i]] != DONE;
+        end
+      end
+    end
+
+    // alone in the lane
+    samples = phase_samples;
+    latency_min = 12;
+    latency_max = 40;
+    obj_delay_min = 12;
+    obj_delay_max = 40;
+    for (int lane = 0; lane < LANES; lane++) begin
+      tag_hold[survivor[lane]] = cycle;
+    end
+    wait_rays();
+    quiet_lanes = 1'b0;
+    for (int t = 0; t < TAGS; t++) begin
+      tag_hold[t] = 0;
+    end
+    if (phase_samples == samples) begin
+      fail("no request of a ray alone in its lane was timed against the lane's phase");
+    end
+    $display("%0d parked rays run one a lane, %0d steps checked for world steps, %0d requests timed against lane phase",
+             PARK_RAYS, world_checks, phase_samples);
   endtask
 
   task automatic test_special();
@@ -1462,7 +1694,8 @@ module rtu_tb;
     // lane that has taken one for another slot since the slot's last step, where a stale mark of an
     // instance leaf on its way would keep it. A result waits until the slot's own instance leaf has
     // left the lane pipeline, because one right behind it is checked against the slot's state before
-    // that leaf is written.
+    // that leaf is written. Eight more object rays, two in each lane, go to a slot after another lane
+    // has taken an instance leaf for the same slot number, which crosses the shared result bus.
     obj_delay_min = 60;
     obj_delay_max = 80;
     latency_min = 300;
@@ -1471,7 +1704,10 @@ module rtu_tb;
     missed = 0;
     next = 0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      for (int kind = 0; kind < (slot % 8 == 7 ? 2 : 1); kind++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        if ((kind == 1 && slot % 8 != 7) || (kind == 2 && slot % 8 != 3)) begin
+          continue;
+        end
         found = 1'b0;
         for (int wait_cycles = 0; wait_cycles < INJECT_WAIT && !found; wait_cycles++) begin
           if (rays_active + rays_queued < TAGS && ray_phase[next] inside {IDLE, DONE}) begin
@@ -1483,6 +1719,9 @@ module rtu_tb;
           if (kind == 1) begin
             tag = $urandom_range(TAGS - 1);
           end
+          if (kind == 2) begin
+            tag = (slot / 8) % LANES * SLOTS + $urandom_range(SLOTS - 1);
+          end
           if (tag_ray[tag] < 0 || tag_hold[tag] > cycle) begin
             continue;
           end
@@ -1493,6 +1732,10 @@ module rtu_tb;
           end else if (kind == 1 && tag_await_object[tag] && !(obj_shown_valid && obj_shown.tag == tag) &&
                        cycle - tag_result_cycle[tag] > PIPE_CLEAR) begin
             inject_result(tag);
+            found = 1'b1;
+          end else if (kind == 2 && tag_result_pending[tag] && !(res_shown_valid && res_shown.tag == tag) &&
+                       other_instance(tag)) begin
+            inject_object(tag);
             found = 1'b1;
           end
         end
@@ -1511,6 +1754,15 @@ module rtu_tb;
     end
     finish_run(1'b0, '0);
   endtask
+
+  function automatic bit other_instance(int tag);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != tag / SLOTS && tag_instance_cycle[lane * SLOTS + tag % SLOTS] > tag_step_cycle[tag]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // the injected transfer is counted while the slot's own transfer is still held outside
   task automatic check_drop(int tag);
@@ -1669,6 +1921,10 @@ module rtu_tb;
           finished = 1'b1;
           cycles = int'(status_record_sent - bist_accept_cycle);
           failed = status_record[17:4];
+          if (cycles < MARCH_OPERATIONS) begin
+            fail($sformatf("march test done after %0d cycles, fewer than its %0d operations on the store pair",
+                           cycles, MARCH_OPERATIONS));
+          end
         end
       end
     end
@@ -1827,12 +2083,21 @@ module rtu_tb;
     join_none
     case (test_name)
       "workload": test_workload();
-      "restart": test_traffic();
+      "restart": begin
+        run_traffic();
+        chain_lanes();
+        finish_run(1'b0, '0);
+      end
       "instance": begin
         nested_percent = 20;
-        test_traffic();
+        run_traffic();
+        lone_rays();
+        finish_run(1'b0, '0);
       end
-      "limit": test_traffic();
+      "limit": begin
+        run_traffic();
+        finish_run(1'b0, '0);
+      end
       "special": test_special();
       "stalls": test_stalls();
       "reset": test_reset();
