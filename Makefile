@@ -13,22 +13,23 @@ LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rtu_lane/config.mk WORK_HOME=$(LANE_WORK) \
   NUM_CORES=8 DONT_USE_CELLS='$(LANE_DONT_USE)'
 LANE_STAGE = python3 flow/scripts/stages.py --flow "$(LANE_FLOW)" \
-  --extra synth:constraints/rtu_lane_common.sdc
+  --extra synth:constraints/rtu_lane_common.sdc --extra cts:flow/scripts/place_clock_gates.tcl
 LANE_SOURCES = $(shell python3 -c "import json; print(*json.load(open('designs/rtu_lane.json'))['files'])")
 LANE_SDC = flow func bist shift
 
-.PHONY: ci model-test function rtu-early lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early
+.PHONY: ci model-test function rtu-early scan-flush-lane scan-flush-top four-state script-tests lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early \
+  lane-cts lane-grt lane-route lane-final lane-views
 
 # the test command: function at both levels, the lane through placement and
 # its checks, and the constraints of both levels
-ci: model-test function lane-place lane-early rtu-early
+ci: model-test function lane-place lane-early rtu-early four-state scan-flush-lane script-tests
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 
 function:
-	signoff run signoff/rtu_lane.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function_rtu_lane
-	signoff run signoff/rtu.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function_rtu
+	signoff run signoff/rtu_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function_rtu_lane
+	signoff run signoff/rtu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function_rtu
 
 lane-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module rtu_lane flow/rtu_lane/lint.vlt $(LANE_SOURCES) tb/rtu_fault_pkg.sv tb/macros/fakeram7_64x256.sv
@@ -50,6 +51,22 @@ lane-place: lane-floorplan
 	$(LANE_STAGE) place place
 	$(MAKE) --no-print-directory lane-check
 
+lane-cts: lane-place
+	$(LANE_STAGE) cts cts
+
+lane-grt: lane-cts
+	$(LANE_STAGE) grt grt
+
+lane-route: lane-grt
+	$(LANE_STAGE) route route
+
+lane-final: lane-route
+	$(LANE_STAGE) final finish
+
+# the lane's hand-off views for the top, from its routed database
+lane-views: lane-final
+	$(MAKE) --no-print-directory rtu-lane-views
+
 lane-check:
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_lane_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
 	  CHECK_DB=$(LANE_RESULTS)/3_place.odb START_DB=$(LANE_RESULTS)/1_synth.odb
@@ -64,7 +81,35 @@ lane-image:
 lane-early:
 	signoff run signoff/rtu_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/early_rtu_lane
 
+# Scan flush through every chain, from the placed or routed database, which
+# the check reads as a copy because the flow rewrites its results.
+SCAN_STAGE ?= 3_place
+
+scan-flush-lane:
+	mkdir -p build/scan/lane
+	cp $(LANE_RESULTS)/$(SCAN_STAGE).odb build/scan/lane/rtu_lane.odb
+	cp $(LANE_RESULTS)/scan_chains.txt build/scan/lane/
+	python3 scripts/scan_flush.py build/scan/lane/rtu_lane.odb --work build/scan/flush_lane
+
+scan-flush-top: scan-flush-lane
+	mkdir -p build/scan/top
+	cp $(RTU_RESULTS)/$(SCAN_STAGE).odb build/scan/top/rtu.odb
+	cp $(RTU_RESULTS)/scan_chains.txt build/scan/top/
+	python3 scripts/scan_flush.py build/scan/top/rtu.odb --lane build/scan/lane/rtu_lane.odb --work build/scan/flush_top
+
+# no control output unknown after the shortest reset, in a four-state run
+four-state:
+	python3 scripts/four_state_reset.py --work build/scan/four_state
+
+# each of the project's own checks fails on its bad inputs
+script-tests: scan-flush-lane
+	SCAN_FLUSH_LANE=$(CURDIR)/build/scan/lane/rtu_lane.odb python3 -m pytest -q -p no:cacheprovider tests
+
 include flow/rtu.mk
 
-rtu-early: rtu-synth
+# the top's constraints on its synthesis, with views of the placed lane
+EARLY_VIEWS = LANE_VIEWS=$(CURDIR)/build/rtu_lane_views LANE_DB=$(LANE_RESULTS)/3_place.odb
+
+rtu-early:
+	$(MAKE) --no-print-directory rtu-synth $(EARLY_VIEWS)
 	signoff run signoff/rtu.toml --early $(RTU_RESULTS)/1_2_yosys.v --out build/signoff/early_rtu

@@ -10,33 +10,49 @@ RTU_REPORTS := $(RTU_WORK)/reports/asap7/rtu/base
 RTU_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* \
   SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
 RTU_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RTU_CONFIG) \
-  WORK_HOME=$(RTU_WORK) NUM_CORES=8 DONT_USE_CELLS='$(RTU_DONT_USE)'
+  WORK_HOME=$(RTU_WORK) NUM_CORES=8 DONT_USE_CELLS='$(RTU_DONT_USE)' LANE_VIEWS=$(LANE_VIEWS)
+RTU_STAGE = python3 flow/scripts/stages.py --flow "$(RTU_FLOW)" \
+  --extra synth:constraints/rtu_common.sdc --extra cts:flow/scripts/post_cts.tcl --extra cts:flow/scripts/place_clock_gates.tcl
 
-# lane views: the lane's own abstract once it is routed, else one made here
-# from the lane's placed database, each corner in a session of its own
-LANE_VIEWS ?= $(CURDIR)/build/rtu_lane_views
-LANE_DB ?= $(CURDIR)/build/rtu_lane/results/asap7/rtu_lane/base/3_place.odb
+# Lane views, each corner in a session of its own: from the routed lane for
+# the top's layout, or from the placed lane for an early synthesis of the top.
+LANE_VIEWS ?= $(CURDIR)/build/views
+LANE_DB ?= $(CURDIR)/build/rtu_lane/results/asap7/rtu_lane/base/6_final.odb
 export LANE_VIEWS
 
-.PHONY: rtu-lane-views rtu-synth rtu-floorplan rtu-place rtu-report rtu-check rtu-check-fault rtu-image rtu-clean
+.PHONY: rtu-lane-views rtu-synth rtu-floorplan rtu-place rtu-cts rtu-grt rtu-route rtu-final rtu-report rtu-check rtu-check-fault rtu-image rtu-clean
 
 rtu-lane-views: $(LANE_VIEWS)/rtu_lane.lef
 
-$(LANE_VIEWS)/rtu_lane.lef: $(wildcard $(LANE_DB)) flow/rtu/lane_views.tcl
+$(LANE_VIEWS)/rtu_lane.lef: $(wildcard $(LANE_DB)) flow/scripts/block_views.tcl
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typical fast; do \
-	  LANE_DB=$(LANE_DB) CORNER_NAME=$$corner openroad -no_init -exit -threads 8 flow/rtu/lane_views.tcl \
+	  BLOCK_NAME=rtu_lane BLOCK_DB=$(LANE_DB) BLOCK_VIEWS=$(LANE_VIEWS) CORNER_NAME=$$corner \
+	    BLOCK_LIBS='$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib' \
+	    openroad -no_init -exit -threads 8 flow/scripts/block_views.tcl \
 	    > $(LANE_VIEWS)/$$corner.log 2>&1 || { tail -20 $(LANE_VIEWS)/$$corner.log; exit 1; }; \
 	done
 
-rtu-synth:
-	$(RTU_FLOW) synth
+rtu-synth: rtu-lane-views
+	$(RTU_STAGE) synth synth
 
-rtu-floorplan: rtu-lane-views
-	$(RTU_FLOW) floorplan
+rtu-floorplan: rtu-synth
+	$(RTU_STAGE) floorplan floorplan
 
-rtu-place: rtu-lane-views
-	$(RTU_FLOW) place
+rtu-place: rtu-floorplan
+	$(RTU_STAGE) place place
+
+rtu-cts: rtu-place
+	$(RTU_STAGE) cts cts
+
+rtu-grt: rtu-cts
+	$(RTU_STAGE) grt grt
+
+rtu-route: rtu-grt
+	$(RTU_STAGE) route route
+
+rtu-final: rtu-route
+	$(RTU_STAGE) final finish
 
 rtu-report:
 	$(RTU_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rtu/report.tcl RUN_LOG_NAME_STEM=rtu_report

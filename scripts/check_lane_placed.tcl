@@ -50,13 +50,8 @@ foreach inst [$block getInsts] {
 }
 if {$held_gates} {
   unset_case_analysis [get_ports scan_en]
-  set scan_enables {}
-  foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend scan_enables [$inst getName]/SE
-    }
-  }
-  set_case_analysis 1 [get_pins $scan_enables]
+  set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+  set_case_analysis 1 $scan_enables
   puts "note setup: scan_en = 1 moved from $held_gates clock gates to [llength $scan_enables] scan flops"
 }
 

@@ -12,7 +12,7 @@ export SYNTH_BLACKBOXES = rtu_lane
 export SDC_FILE = $(ROOT)/constraints/rtu_flow.sdc
 
 # macros: the hardened lane by its abstract, and the ray-store SRAMs
-LANE_VIEWS ?= $(ROOT)/build/rtu_lane_views
+LANE_VIEWS ?= $(ROOT)/build/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LANE_VIEWS)/rtu_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
@@ -75,3 +75,21 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 export NUM_CORES = 8
+
+# scan: the top's own chains, stitched by location; the rest pass through
+# the lanes
+export SCAN_OWN_CHAINS = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/scripts/scan_stitch.tcl
+
+# clock tree: SRAM clock pins on the register tree, and timing repaired once
+# the port budgets are read again on the built tree
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12f_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ROOT)/flow/rtu/pre_cts.tcl
+export POST_CTS_TCL = $(ROOT)/flow/rtu/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+export SKIP_REPORT_METRICS = 1
+
+# final: the routed lane's layout is merged into the top's GDS
+export ADDITIONAL_GDS = $(ROOT)/build/rtu_lane/results/asap7/rtu_lane/base/6_final.gds

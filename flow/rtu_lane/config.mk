@@ -59,3 +59,15 @@ export IO_PLACER_V = M5
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# clock tree: port budgets count from the tree's mean arrival, so timing is
+# repaired only once the constraints are read again on the built tree
+# Nearly every flop sits behind one of about 200 inferred clock gates, so the
+# tree keeps the same number of levels across gated and free branches.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12f_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ROOT)/flow/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+export SKIP_REPORT_METRICS = 1

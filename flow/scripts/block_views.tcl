@@ -1,8 +1,8 @@
-# Views of the lane from its placed database, for the top until the lane's own
-# routed abstract is there. Each corner is written in a session of its own,
-# because with several corners loaded every view gets the slow clock-to-output.
+# Each corner is written in a session of its own, because with several
+# corners loaded every view gets the slow clock-to-output.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER_NAME)
+set design $::env(BLOCK_NAME)
 set process [dict get {slow SS typical TT fast FF} $corner]
 
 foreach vt {RVT LVT SLVT} {
@@ -12,25 +12,38 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_$library
   }
 }
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-read_db $::env(LANE_DB)
+foreach library $::env(BLOCK_LIBS) {
+  read_liberty [string map [list CORNER $corner] $library]
+}
+read_db $::env(BLOCK_DB)
 
-# The lane's functional constraints, read without a driving cell on the clock
-# port, which write_timing_model would count into every arc of a built tree.
+# The functional constraints, read without a driving cell on the clock port,
+# which write_timing_model would count into every arc of a built tree.
+set routed [expr {[file exists [file rootname $::env(BLOCK_DB)].spef]}]
+set ::clock_tree_built [expr {$routed || [info exists ::env(BLOCK_TREE)]}]
 rename set_driving_cell set_driving_cell_all
 proc set_driving_cell {args} {
   set ports [lmap port [lindex $args end] {expr {[get_full_name $port] eq "clk" ? [continue] : $port}}]
   set_driving_cell_all {*}[lrange $args 0 end-1] $ports
 }
-read_sdc constraints/rtu_lane_func.sdc
+read_sdc constraints/${design}_func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_all set_driving_cell
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# a routed block by its extracted parasitics, a placed one by estimates
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$routed} {
+  read_spef [file rootname $::env(BLOCK_DB)].spef
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
-file mkdir $::env(LANE_VIEWS)
-write_timing_model -library_name rtu_lane_$corner -cell_name rtu_lane $::env(LANE_VIEWS)/rtu_lane_$corner.lib
+file mkdir $::env(BLOCK_VIEWS)
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(BLOCK_VIEWS)/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEWS)/rtu_lane.lef
+  write_abstract_lef -bloat_occupied_layers $::env(BLOCK_VIEWS)/$design.lef
 }

@@ -7,9 +7,15 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
-  incr chains
+# At the top, the first scan ports are its own chains and the rest pass
+# through the lanes, so the flow gives the count.
+if {[info exists ::env(SCAN_OWN_CHAINS)]} {
+  set chains $::env(SCAN_OWN_CHAINS)
+} else {
+  set chains 0
+  while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+    incr chains
+  }
 }
 if {!$chains || ![llength $flops]} {
   utl::error FLW 9401 "nothing to stitch: $chains chains, [llength $flops] scan flops"
@@ -17,17 +23,43 @@ if {!$chains || ![llength $flops]} {
 set length [expr {([llength $flops] + $chains - 1) / $chains}]
 utl::info FLW 9402 "[llength $flops] scan flops on $chains chains of at most $length"
 
-# Each chain takes a horizontal band of flops. It runs west along the upper
-# half of its band and back east along the lower half, so that both of its
-# ends lie on the east side, where the scan pins are.
+# Flops are taken in groups by clock net, so that a shift path stays inside
+# one gated branch of the tree, where skew is small, and crosses branches
+# only where one group ends. Groups are ordered by their centres from south
+# to north, and each group snakes through its own flops in rows 5 um high.
+# The sequence is then cut into chains of equal length.
+set groups [dict create]
+foreach flop $flops {
+  set net [[[lindex $flop 0] findITerm CLK] getNet]
+  dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $flop
+}
+set centres {}
+dict for {net members} $groups {
+  set sum 0
+  foreach member $members {
+    incr sum [lindex $member 2]
+  }
+  lappend centres [list $net [expr {$sum / [llength $members]}]]
+}
+set row [expr {5 * [$block getDbUnitsPerMicron]}]
+set sequence {}
+foreach entry [lsort -integer -index 1 $centres] {
+  set members {}
+  foreach member [dict get $groups [lindex $entry 0]] {
+    lappend members [linsert $member end [expr {[lindex $member 2] / $row}]]
+  }
+  foreach band [lsort -integer -unique [lmap member $members {lindex $member 3}]] {
+    set in_band [lsearch -all -inline -integer -index 3 $members $band]
+    if {$band % 2} {
+      lappend sequence {*}[lsort -integer -decreasing -index 1 $in_band]
+    } else {
+      lappend sequence {*}[lsort -integer -increasing -index 1 $in_band]
+    }
+  }
+}
 set order {}
-set by_height [lsort -integer -index 2 $flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set band [lrange $by_height [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  set half [expr {[llength $band] / 2}]
-  set lower [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-  lappend order [concat $upper $lower]
+  lappend order [lrange $sequence [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 }
 
 # A chain must not end on a flop that already drives a port, because the
