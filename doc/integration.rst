@@ -118,13 +118,16 @@ one fail bit for each.
 Power
 -----
 
-The unit has one supply and one ground. The top's grid ends in M7 straps over
-the whole die, and the chip grid must feed them where a chip-level grid
-crosses them. The pitch of those feed points is set with the top's power grid
-and will be given here with the first IR-drop run. Static IR drop inside the unit is
-budgeted at 2.0% at the top and 0.5% inside each lane, which leaves nothing of
-the 2.5% rail limit for the chip above the feed points. The SRAMs are taken at
-3 mW for each 64x256 and 5 mW for each 256x128 macro.
+The unit has one supply and one ground. The top's grid ends in M7 straps
+over the whole die, VDD and VSS alternating at a pitch of 5.4 um. The chip
+grid must join them from M8 straps of each net that cross the die at a pitch
+of at most 43.2 um, with a via stack at every crossing of an M8 strap with an
+M7 strap of its net. The IR-drop run of the top feeds each net at exactly
+those crossings (``signoff/rtu_feed.toml``, written by
+``scripts/feed_points.py``). Static IR drop inside the unit is budgeted at
+2.0% at the top and 0.5% inside each lane, which leaves nothing of the 2.5%
+rail limit for the chip above the feed points. The SRAMs are taken at 3 mW for
+each 64x256 and 5 mW for each 256x128 macro.
 
 Scan
 ----

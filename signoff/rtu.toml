@@ -1,4 +1,4 @@
-include = "signoff/rtu.limits.toml"
+include = ["signoff/rtu.limits.toml", "signoff/rtu_feed.toml"]
 design = "design.json"
 
 [files]

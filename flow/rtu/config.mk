@@ -81,9 +81,11 @@ export NUM_CORES = 8
 export SCAN_OWN_CHAINS = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/scripts/scan_stitch.tcl
 
-# clock tree: SRAM clock pins on the register tree, and timing repaired once
-# the port budgets are read again on the built tree
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12f_ASAP7_75t_R
+# clock tree: timing repaired once the port budgets are read again on the
+# built tree
+# As in the lane, the double-spaced rule on the gates' root nets overflowed
+# global routing, so the tree takes the default rule.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none -buf_list BUFx12f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ROOT)/flow/rtu/pre_cts.tcl
 export POST_CTS_TCL = $(ROOT)/flow/rtu/post_cts.tcl

@@ -63,8 +63,11 @@ export MAX_ROUTING_LAYER = M6
 # clock tree: port budgets count from the tree's mean arrival, so timing is
 # repaired only once the constraints are read again on the built tree
 # Nearly every flop sits behind one of about 200 inferred clock gates, so the
-# tree keeps the same number of levels across gated and free branches.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12f_ASAP7_75t_R
+# tree keeps the same number of levels across gated and free branches. The
+# gates' root nets meet where their flops share a region, and with the
+# default double-spaced rule on them global routing overflowed there by up
+# to 190 tracks a tile, so the tree takes the default rule.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none -buf_list BUFx12f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(ROOT)/flow/scripts/post_cts.tcl
