@@ -17,7 +17,8 @@ LANE_STAGE = python3 flow/scripts/stages.py --flow "$(LANE_FLOW)" \
 LANE_SOURCES = $(shell python3 -c "import json; print(*json.load(open('designs/rtu_lane.json'))['files'])")
 LANE_SDC = flow func bist shift
 
-.PHONY: ci model-test function rtu-early scan-flush-lane scan-flush-top four-state script-tests lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early \
+.PHONY: ci model-test function rtu-early scan-flush-lane scan-flush-top four-state script-tests \
+  slvt-share flat-timing views signoff own-checks lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early \
   lane-cts lane-grt lane-route lane-final lane-views
 
 # the test command: function at both levels, the lane through placement and
@@ -106,6 +107,39 @@ script-tests: scan-flush-lane
 	SCAN_FLUSH_LANE=$(CURDIR)/build/scan/lane/rtu_lane.odb python3 -m pytest -q -p no:cacheprovider tests
 
 include flow/rtu.mk
+
+# SLVT share of each level, at most 25% of its cells
+slvt-share:
+	SLVT_INPUTS="$(LANE_RESULTS)/6_final.odb $(RTU_RESULTS)/6_final.odb" openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
+
+# timing across both levels, flat, with each lane's parasitics at its instance
+flat-timing:
+	FLAT_TOP_NETLIST=$(RTU_RESULTS)/6_final.v FLAT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v \
+	  FLAT_TOP_PARASITICS=build/signoff/rtu/parasitics FLAT_LANE_PARASITICS=build/signoff/rtu_lane/parasitics \
+	  openroad -no_init -exit -threads 4 scripts/flat_timing.tcl
+
+# hand-off views of both levels: GDS, LEF, Liberty at three corners,
+# netlists, SPEF and constraints
+HANDOFF = build/handoff
+
+views: lane-views rtu-views
+	mkdir -p $(HANDOFF)
+	cp build/views/rtu_lane.lef build/views/rtu_lane_*.lib $(HANDOFF)/
+	for level in rtu_lane:$(LANE_RESULTS) rtu:$(RTU_RESULTS); do \
+	  for kind in gds v spef; do cp $${level#*:}/6_final.$$kind $(HANDOFF)/$${level%%:*}.$$kind || exit 1; done; \
+	done
+	cp constraints/*.sdc $(HANDOFF)/
+
+# Both levels rebuilt to GDS, the sign-off command at both levels, and the
+# project's own checks. Every part runs, and the target fails if any fails.
+signoff: views
+	status=0; \
+	signoff run signoff/rtu_lane.toml || status=1; \
+	signoff run signoff/rtu.toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks SCAN_STAGE=6_final || status=1; \
+	exit $$status
+
+own-checks: lane-check rtu-check four-state scan-flush-top slvt-share flat-timing
 
 # the top's constraints on its synthesis, with views of the placed lane
 EARLY_VIEWS = LANE_VIEWS=$(CURDIR)/build/rtu_lane_views LANE_DB=$(LANE_RESULTS)/3_place.odb

@@ -20,7 +20,7 @@ LANE_VIEWS ?= $(CURDIR)/build/views
 LANE_DB ?= $(CURDIR)/build/rtu_lane/results/asap7/rtu_lane/base/6_final.odb
 export LANE_VIEWS
 
-.PHONY: rtu-lane-views rtu-synth rtu-floorplan rtu-place rtu-cts rtu-grt rtu-route rtu-final rtu-report rtu-check rtu-check-fault rtu-image rtu-clean
+.PHONY: rtu-views rtu-lane-views rtu-synth rtu-floorplan rtu-place rtu-cts rtu-grt rtu-route rtu-final rtu-report rtu-check rtu-check-fault rtu-image rtu-clean
 
 rtu-lane-views: $(LANE_VIEWS)/rtu_lane.lef
 
@@ -53,6 +53,16 @@ rtu-route: rtu-grt
 
 rtu-final: rtu-route
 	$(RTU_STAGE) final finish
+
+# the top's own views, each corner in a session of its own
+rtu-views: rtu-final
+	mkdir -p build/handoff
+	for corner in slow typical fast; do \
+	  BLOCK_NAME=rtu BLOCK_DB=$(RTU_RESULTS)/6_final.odb BLOCK_VIEWS=$(CURDIR)/build/handoff CORNER_NAME=$$corner \
+	    BLOCK_LIBS='$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/rtu_lane_CORNER.lib' \
+	    openroad -no_init -exit -threads 8 flow/scripts/block_views.tcl \
+	    > build/handoff/rtu_$$corner.log 2>&1 || { tail -20 build/handoff/rtu_$$corner.log; exit 1; }; \
+	done
 
 rtu-report:
 	$(RTU_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rtu/report.tcl RUN_LOG_NAME_STEM=rtu_report

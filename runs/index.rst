@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run that decided something. Slacks are at the SS corner with
-5% OCV, 33 ps setup and 8 ps hold uncertainty, ideal clocks, scan flip-flops
-and clock gates in the netlist. Hold before the clock tree is not repaired and
-is shown for the record only. No run has reached global routing, so overflow
-and DRC counts do not exist yet.
+5% OCV, 33 ps setup and 8 ps hold uncertainty, and scan flip-flops and clock
+gates in the netlist. Up to placement the clocks are ideal and hold is not
+repaired, so it is shown for the record only. From the clock tree on, clocks
+are propagated, and the routed lane's figures are those of
+``signoff run`` on extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +61,29 @@ and DRC counts do not exist yet.
      - 75 (global-route trial)
      - not run
      - 388.3 x 395.0 um die, 16,210 cells of its own
+   * - lane first full pass
+     - ``rtu_lane``
+     - 7e0676f flow of 5fe10ef
+     - GDS and sign-off
+     - -71.4
+     - -757.5
+     - passes
+     - 0
+     - 0
+     - 161.0 x 185.0 um die
+   * - top first full pass
+     - ``rtu``
+     - 7e0676f flow of 5fe10ef
+     - global routing, stopped
+     - -396.4
+     - not counted
+     - +9.8
+     - 67,118 after 5 extra iterations
+     - not run
+     - 388.3 x 395.0 um die
 
-The records are ``lane_first_synthesis.rst``, ``lane_placement.rst`` and
-``top_placement.rst``. The pictures are ``rtu_lane_place.png`` and
-``rtu_place.png``.
+The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
+``top_placement.rst``, ``lane_first_pass.rst`` and ``top_first_pass.rst``.
+The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
+``rtu_lane_route.png`` (the routed lane) and ``rtu_cts.png`` (the top after
+its clock tree).
