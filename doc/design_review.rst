@@ -80,8 +80,9 @@ bench runs are named by their plusargs (``test=NAME``).
      - Every clock gate, instantiated or inferred, has its test enable on
        ``scan_en``.
      - scan flush simulation through every chain of both levels
-       (``make scan-flush-top``): 43 of 43 lane chains and 180 of 180 top
-       chains flush on the placed databases, with 79,902 flip-flops shifted
+       (``make scan-flush-top``): 43 of 43 chains of the routed lane and
+       180 of 180 chains of the top after its clock tree flush, with 79,902
+       flip-flops shifted
    * - R9
      - A distance of -0.0 compared above +inf as an unsigned integer, so after
        a restart the sorted positions changed and a child was never visited.

@@ -33,7 +33,7 @@ for {set stage 0} {$stage < $delay_stages} {incr stage} {
   $buffer setLocation $chain_x [expr {$chain_y + ($stage + 1) * 270}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $previous
-  set previous [odb::dbNet_create $block clock_delay_$stage]
+  set previous [odb::dbNet_create $block clock_delayed_$stage]
   $previous setSigType CLOCK
   [$buffer findITerm Y] connect $previous
 }
