@@ -18,7 +18,7 @@ LANE_SOURCES = $(shell python3 -c "import json; print(*json.load(open('designs/r
 LANE_SDC = flow func bist shift
 
 .PHONY: ci model-test function rtu-early scan-flush-lane scan-flush-top four-state script-tests \
-  slvt-share flat-timing views signoff own-checks lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early \
+  slvt-share flat-timing idle-power own-faults views signoff own-checks lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early \
   lane-cts lane-grt lane-route lane-final lane-views
 
 # the test command: function at both levels, the lane through placement and
@@ -112,11 +112,18 @@ include flow/rtu.mk
 slvt-share:
 	SLVT_INPUTS="$(LANE_RESULTS)/6_final.odb $(RTU_RESULTS)/6_final.odb" openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
 
-# timing across both levels, flat, with each lane's parasitics at its instance
+# timing across both levels, flat, with each lane's parasitics at its
+# instance, one session for each mode and corner
 flat-timing:
-	FLAT_TOP_NETLIST=$(RTU_RESULTS)/6_final.v FLAT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v \
-	  FLAT_TOP_PARASITICS=build/signoff/rtu/parasitics FLAT_LANE_PARASITICS=build/signoff/rtu_lane/parasitics \
-	  openroad -no_init -exit -threads 4 scripts/flat_timing.tcl
+	sta -no_init -exit -threads 4 scripts/flat_timing.tcl
+
+# standard-cell power while idle against the sustained workload
+idle-power:
+	python3 scripts/idle_power.py
+
+# each of the checks above fails on its bad inputs
+own-faults:
+	scripts/check_faults.sh all
 
 # hand-off views of both levels: GDS, LEF, Liberty at three corners,
 # netlists, SPEF and constraints
@@ -139,7 +146,7 @@ signoff: views
 	$(MAKE) --no-print-directory -k own-checks SCAN_STAGE=6_final || status=1; \
 	exit $$status
 
-own-checks: lane-check rtu-check four-state scan-flush-top slvt-share flat-timing
+own-checks: lane-check rtu-check four-state scan-flush-top slvt-share flat-timing idle-power
 
 # the top's constraints on its synthesis, with views of the placed lane
 EARLY_VIEWS = LANE_VIEWS=$(CURDIR)/build/rtu_lane_views LANE_DB=$(LANE_RESULTS)/3_place.odb
