@@ -64,6 +64,44 @@ buses and the buffers of setup and hold repair meet. The placement trial of
 the previous pass gave 75 at the same spine width, before the tree and
 repair.
 
+Flat timing and idle power, trial
+---------------------------------
+
+The project's flat timing (``make flat-timing``) ran on a placed top without a
+clock tree, with ideal clocks and parasitics estimated from placement, around
+the routed lane's netlist and SPEF. These are trial figures, not sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - func
+     - slow
+     - -218.4 (614 endpoints)
+     - +15.5
+   * - func
+     - fast
+     - +184.5
+     - +4.4
+   * - bist
+     - slow
+     - -218.4 (598 endpoints)
+     - +15.5
+   * - shift
+     - slow and fast
+     - +4,339.0 and +4,568.7
+     - +15.5 and +4.4
+
+The worst path is the same ``u_lane1/step_valid`` to ``u_ingress`` enable as
+above. The idle-power run on a placed top and the synthesized lane gave
+0.786 mW idle against 22.12 mW of standard-cell power under the workload
+(3.55%, against 15%), but its bench failed on those netlists, which predate
+the reset change, so the check reports a failure and the figure is only an
+indication. The SLVT share of that placed top is 1.37% by count.
+
 Causes and next steps
 ---------------------
 
