@@ -44,6 +44,8 @@ at its clock tree and global routing.
 | scan chains | at most 500 flip-flops | lane 43 of at most 446, top 8 of at most 418 | scan stitching |
 | scan flush | every chain | 43 of 43 lane chains (routed), 180 of 180 top chains (placed) | `make scan-flush-lane`, `scripts/scan_flush.py` |
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state` |
+| SLVT share | at most 25% a level | lane 0.81% of cells (routed), top 1.37% (placed) | `make slvt-share` |
+| idle power | at most 15% of the workload's | 3.6%, trial only | `make idle-power` |
 
 ## Status
 
@@ -72,8 +74,11 @@ Open work, with its cause:
   stopped on missing global routes, and the second was stopped by the
   machine's memory limit in detailed routing while the sign-off ran beside
   it. It is not yet part of the final stage.
-- Flat timing across both levels, the SLVT share and the idle power need the
-  routed top, so they have not run.
+- Flat timing across both levels and the idle power need the routed top for
+  sign-off figures. They have run only as trials on the placed top
+  (`runs/top_first_pass.rst`), where flat setup misses by 218 ps at the slow
+  corner and idle power is 3.6% of the workload's, on netlists older than
+  the reset change.
 - The lane is 2.2 times its cell estimate (design review R17), so the unit
   is about 225,000 cells against the plan's 109,000.
 - The collar selects are held by case analysis on the lane's `bist_en` port,
@@ -112,6 +117,8 @@ Other targets:
 | `make signoff` | both levels rebuilt, `signoff run` at both levels, and the project's own checks; fails if any fails |
 | `make scan-flush-top` | scan flush through all 180 chains of the top with the lane's netlist |
 | `make four-state` | four-state reset run of the RTL |
+| `make flat-timing`, `make slvt-share`, `make idle-power` | the project's flat timing, SLVT share and idle power on the routed levels |
+| `make own-faults` | each of those checks run on bad inputs, which it must fail |
 | `make rtu-check` | floorplan rules of the placed top |
 | `make lane-check` | floorplan and scan rules of the placed lane |
 | `python3 -m pytest model/tests` | reference model tests |
