@@ -72,21 +72,33 @@ Routing and sign-off
 --------------------
 
 Detailed routing converged in 6 iterations to 0 violations (28,916 after the
-first). ``signoff run signoff/rtu_lane.toml`` on the routed lane:
+first). ``signoff run signoff/rtu_lane.toml --record`` on the routed lane took
+51 minutes at 6 jobs and wrote ``runs/signoff.csv``:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - lock, design, bench, coverage, placement, size, structure, grid, lvs,
-       equiv, crossings, parasitics, corners, macros
+   * - lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+       structure, crossings, placement, macros, grid, routing, power, ir,
+       drc, lvs, corners, parasitics, sdc, constrained, exceptions
      - pass
    * - slack
      - setup -71.4 ps at SS in func and bist, ``obj_valid`` to a clock-gate
-       enable, 46 of 39,278 endpoints; hold passes
+       enable, 46 of 39,278 endpoints (TNS -757.5 ps); hold passes with
+       +2.8 ps
    * - electrical
      - slew over 0.32 ns on 46 pins at SS and 41 at FF, worst 0.350 ns
+   * - clocks
+     - clock-pin slew 61.6 ps at TT on 4 of 19,140 pins, against 60 ps
+   * - antenna, frozen, rebuilt, levels, goals, faults
+     - not applicable (no antenna rules in the kit, nothing listed)
+
+Figures of the run: 29,782 um2 die, 29,039 um2 core, 12,022 um2 of cells,
+755,150 um of signal wire, 24.3 mW on the workload. The ASAP7 deck has no
+LVS, so lvs traced the GDS's metal to the cells' pins, and drc ran on 65 of
+the die's 323 windows, as the tool notes.
 
 Every setup miss runs from an input port (``res_valid``, ``obj_valid``) to
 the enable of a clock gate. The port's budget counts from the mean clock
@@ -96,6 +108,9 @@ the 35% left inside the lane. Repair cannot recover it. The fix is in the RTL:
 the enables of the arrival registers must come from a registered copy of the
 port, or those registers go ungated.
 
-Not run or not judged in this pass: the ECO stage on the routed lane (its
-first runs stopped on missing global routes, see ``flow/scripts/eco.tcl``),
-gatesim, mutants and the rest of the checks as listed in ``lane_signoff.txt``.
+The ECO stage (``flow/scripts/eco.tcl``) did not complete on the routed lane.
+Its first run stopped because the routed database keeps no global routes
+(RSZ-0074), and the second, with global routing redone, was stopped by the
+machine's memory limit in detailed routing while the sign-off ran beside it.
+It measured -69.0 ps setup and +2.8 ps hold on the extracted lane before
+repair. It is not yet part of the final stage.
