@@ -56,7 +56,8 @@ bench runs are named by their plusargs (``test=NAME``).
        port at 450 ps and the 500, 550 and 600 ps budgets were never read.
      - high
      - Named entries first, ``*`` last in each mode.
-     - ``signoff run`` sdc check at the top
+     - ``signoff run`` sdc check at the top, which passes on the top's
+       synthesis in ``make ci`` (``--early``)
    * - R6
      - Work issued before a reset returned after it to a reused tag, so the
        slot had two steps in flight and could be freed twice.
@@ -110,7 +111,8 @@ bench runs are named by their plusargs (``test=NAME``).
        drop 3.0% against 2.5%.
      - high
      - Lane limit 0.5%, top 2.0%.
-     - ``signoff run`` ir check at both levels
+     - ``signoff run`` ir check at both levels: the routed lane passes, and
+       the top has not yet been routed
    * - R13
      - The size limits are twice the estimates (48,000 and 26,000 cells), so
        the size check passes up to three times the plan.
