@@ -72,7 +72,12 @@ Units
 A ray arrives on ``sh_in``. The ingress cleans its distances and
 ``rtu_admit`` picks a lane with a free slot, round robin, and the lowest free
 slot in it. In one cycle the world ray is written to the ray store at its tag
-and sent to the lane on the admission bus. The lane writes it to its ray SRAM
+and sent to the lane on the admission bus. When a world step reads the ray
+store in that cycle, the store write is deferred to the next cycle, from a
+register that every admission loads, and no ray is admitted in that cycle.
+No step is granted in the cycle after a world-step read, so a deferred write
+never meets another read. Every term of the admission decision comes from a
+register, so no lane output reaches it. The lane writes it to its ray SRAM
 and makes the ray ready for its first step, at the node ``ROOT``.
 
 A step leaves the lane's step register, is granted by ``rtu_step_arb``, and
@@ -296,8 +301,13 @@ pipeline waits for ``node_res_ready``.
 Credits and grants
 ------------------
 
-Inside the lane the result buffer is three port-capture entries and a head
-register, four entries in all. The ray table is read for the head when it is
+Inside the lane the result buffer is three entries and a head register, four
+entries in all. Each of the lane's three input buffers (results, admissions
+and reloads, object rays) captures its port in a landing register that is
+loaded at every edge and is not clock-gated, so that no lane input reaches
+the enable of a clock gate. A landed transfer passes straight to the head of
+its buffer when the buffer is empty, and is otherwise stored behind the
+waiting entries, so the landing register adds no cycle and no entry. The ray table is read for the head when it is
 loaded, one cycle ahead of sort stage 1, and the result credit returns when
 the head enters the sort. The step output is a port register with one spare
 entry behind it. Ready rays are picked lowest slot first from a registered

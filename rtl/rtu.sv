@@ -56,6 +56,7 @@ module rtu
   logic [RAY_W-1:0]       ray;
   logic                   store_write;
   logic [TAG_W-1:0]       store_write_tag;
+  logic [RAY_W-1:0]       store_write_ray;
   logic                   store_read;
   logic [TAG_W-1:0]       store_read_tag;
   logic [RAY_W-1:0]       store_read_ray;
@@ -208,6 +209,7 @@ module rtu
     .adm_ray(adm_ray),
     .store_write(store_write),
     .store_write_tag(store_write_tag),
+    .store_write_ray(store_write_ray),
     .in_flight(in_flight),
     .in_flight_zero(in_flight_zero),
     .lane_active(admit_active)
@@ -217,7 +219,7 @@ module rtu
     .clk(store_clk),
     .write_valid(store_write),
     .write_tag(store_write_tag),
-    .write_ray(ray),
+    .write_ray(store_write_ray),
     .read_valid(store_read),
     .read_tag(store_read_tag),
     .read_ray(store_read_ray),

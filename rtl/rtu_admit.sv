@@ -24,6 +24,7 @@ module rtu_admit
   output logic [RAY_W-1:0]     adm_ray,
   output logic                 store_write,
   output logic [TAG_W-1:0]     store_write_tag,
+  output logic [RAY_W-1:0]     store_write_ray,
   output logic [8:0]           in_flight,
   output logic                 in_flight_zero,
   output logic [LANES-1:0]     lane_active
@@ -47,6 +48,10 @@ module rtu_admit
   logic [SLOT_W-1:0]            free_slot;
   logic                         reload_fire;
   logic                         admit_fire;
+  logic [TAG_W-1:0]             admit_tag;
+  logic                         deferred;
+  logic [TAG_W-1:0]             deferred_tag;
+  logic [RAY_W-1:0]             deferred_ray;
 
   // lowest set bit of 64, as eight groups of eight
   function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
@@ -90,13 +95,37 @@ module rtu_admit
     end
   end
 
-  // no ray is admitted in a reload cycle, because the reload takes the shared admission registers
+  // No ray is admitted in a reload cycle, because the reload takes the shared
+  // admission registers, nor while a store write is deferred. Every term comes
+  // from a register, so the lanes' step outputs never reach the decision.
   assign reload_lane = reload_tag[7:6];
   assign reload_fire = reload_valid && has_credit[reload_lane];
-  assign admit_fire = ray_valid && chosen_any && !store_read && !reload_fire;
+  assign admit_fire = ray_valid && chosen_any && !deferred && !reload_fire;
   assign ray_taken = admit_fire;
-  assign store_write = admit_fire;
-  assign store_write_tag = {chosen, lowest_free[chosen]};
+  assign admit_tag = {chosen, lowest_free[chosen]};
+
+  // The ray store has one port, and a world step's read takes it. An admission
+  // in a read cycle writes the store in the next cycle, from the deferred
+  // register, which every admission loads. No step is granted in the cycle
+  // after a world-step read, so the deferred write never meets another read.
+  assign store_write = (admit_fire && !store_read) || deferred;
+  assign store_write_tag = deferred ? deferred_tag : admit_tag;
+  assign store_write_ray = deferred ? deferred_ray : ray;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deferred <= 1'b0;
+    end else begin
+      deferred <= admit_fire && store_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit_fire) begin
+      deferred_tag <= admit_tag;
+      deferred_ray <= ray;
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin

@@ -67,7 +67,9 @@ module rtu_lane_in
   logic                       admit_holding;
   logic                       object_holding;
 
-  // node results: three queued entries and the head register make the four entries of the buffer
+  // node results: three queued entries and the head register make the four
+  // entries of the buffer; the landing register of each port buffer holds a
+  // transfer for one cycle only and adds no entry
   rtu_port_buffer #(
     .WIDTH (RESULT_W),
     .DEPTH (3)

@@ -15,28 +15,54 @@ module rtu_port_buffer #(
   localparam int INDEX_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam logic [INDEX_W-1:0] LAST = INDEX_W'(DEPTH - 1);
 
-  logic [WIDTH-1:0]   entry [DEPTH];
-  logic [DEPTH-1:0]   full;
+  logic             land_valid;
+  logic [WIDTH-1:0] land_data;
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [DEPTH-1:0] full;
   logic [INDEX_W-1:0] write_index;
   logic [INDEX_W-1:0] read_index;
+  logic               stored;
   logic               taken;
+  logic               bypass;
+  logic               write;
 
-  assign head_valid = full[read_index];
-  assign taken = head_take && head_valid;
-  assign holding = |full;
-
-  always_comb begin
-    head_data = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      head_data = head_data | ({WIDTH{read_index == INDEX_W'(i)}} & entry[i]);
+  // landing register, loaded at every edge, so that the port reaches register
+  // inputs only and never the enable of a clock gate
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_valid <= 1'b0;
+    end else begin
+      land_valid <= in_valid;
     end
   end
 
-  // entries capture the port directly, so the port sees no logic ahead of a register
+  always_ff @(posedge clk) begin
+    land_data <= in_data;
+  end
+
+  // the oldest entry leaves first; a landed transfer passes straight to the
+  // head when no entry is stored, and is otherwise stored behind them
+  assign stored = |full;
+  assign head_valid = stored || land_valid;
+  assign taken = head_take && head_valid;
+  assign bypass = taken && !stored;
+  assign write = land_valid && !bypass;
+  assign holding = stored || land_valid;
+
+  always_comb begin
+    head_data = land_data;
+    if (stored) begin
+      head_data = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        head_data = head_data | ({WIDTH{read_index == INDEX_W'(i)}} & entry[i]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (in_valid && write_index == INDEX_W'(i)) begin
-        entry[i] <= in_data;
+      if (write && write_index == INDEX_W'(i)) begin
+        entry[i] <= land_data;
       end
     end
   end
@@ -48,18 +74,18 @@ module rtu_port_buffer #(
       read_index <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (in_valid && write_index == INDEX_W'(i)) begin
+        if (write && write_index == INDEX_W'(i)) begin
           full[i] <= 1'b1;
-        end else if (taken && read_index == INDEX_W'(i)) begin
+        end else if (taken && stored && read_index == INDEX_W'(i)) begin
           full[i] <= 1'b0;
         end
       end
 
-      if (in_valid) begin
+      if (write) begin
         write_index <= (write_index == LAST) ? '0 : write_index + 1'b1;
       end
 
-      if (taken) begin
+      if (taken && stored) begin
         read_index <= (read_index == LAST) ? '0 : read_index + 1'b1;
       end
     end

@@ -17,7 +17,7 @@ module rtu_ray_store
   logic             enable;
   logic [TAG_W-1:0] address;
 
-  // the admission never writes in a cycle with a world-step read
+  // an admission defers its write out of a cycle with a world-step read
   assign enable = read_valid || write_valid;
   assign address = read_valid ? read_tag : write_tag;
 
