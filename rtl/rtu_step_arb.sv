@@ -77,7 +77,10 @@ module rtu_step_arb
   assign selected_tag = {selected, step_slot[selected]};
   assign selected_flags = step_flags[selected];
   assign reload_valid = world_pending;
-  assign reload_tag = selected_tag;
+
+  // the reload's lane comes from the register, so that the admission's credit
+  // check never waits for the arbitration
+  assign reload_tag = {world_lane, step_slot[world_lane]};
 
   assign nc_push = grant_fire;
   assign nc_entry = {selected_flags[11:8], step_inst[selected], step_object[selected], step_level[selected], step_node[selected], selected_tag};
