@@ -64,6 +64,8 @@ module rtu
   logic [TAG_W-1:0]       reload_tag;
   logic                   free_valid;
   logic [TAG_W-1:0]       free_tag;
+  logic                   released_valid;
+  logic [TAG_W-1:0]       released_tag;
   logic                   store_active;
 
   // bist
@@ -198,8 +200,8 @@ module rtu
     .reload_valid(reload_valid),
     .reload_tag(reload_tag),
     .reload_ray(store_read_ray[VEC_W-1:0]),
-    .free_valid(free_valid),
-    .free_tag(free_tag),
+    .free_valid(released_valid),
+    .free_tag(released_tag),
     .adm_credit(adm_credit),
     .adm_valid(adm_valid),
     .adm_reload(adm_reload),
@@ -214,6 +216,21 @@ module rtu
     .in_flight_zero(in_flight_zero),
     .lane_active(admit_active)
   );
+
+  // A hit record's tag is released to the admission one cycle after its grant,
+  // so that the lanes' hit outputs never reach the free-slot registers in the
+  // cycle that they arrive.
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      released_valid <= 1'b0;
+    end else begin
+      released_valid <= free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    released_tag <= free_tag;
+  end
 
   rtu_ray_store u_ray_store (
     .clk(store_clk),

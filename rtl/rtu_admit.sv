@@ -95,12 +95,13 @@ module rtu_admit
     end
   end
 
-  // No ray is admitted in a reload cycle, because the reload takes the shared
-  // admission registers, nor while a store write is deferred. Every term comes
-  // from a register, so the lanes' step outputs never reach the decision.
+  // No ray is admitted in a cycle that may carry a reload, because the reload
+  // takes the shared admission registers, nor while a store write is
+  // deferred. The decision does not wait for the reload lane's credit, and no
+  // lane output reaches it.
   assign reload_lane = reload_tag[7:6];
   assign reload_fire = reload_valid && has_credit[reload_lane];
-  assign admit_fire = ray_valid && chosen_any && !deferred && !reload_fire;
+  assign admit_fire = ray_valid && chosen_any && !deferred && !reload_valid;
   assign ray_taken = admit_fire;
   assign admit_tag = {chosen, lowest_free[chosen]};
 

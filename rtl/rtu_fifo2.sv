@@ -11,34 +11,46 @@ module rtu_fifo2 #(
   output logic [WIDTH-1:0] head_data
 );
 
-  logic             tail_valid;
-  logic [WIDTH-1:0] tail_data;
-  logic             head_load;
-  logic             tail_load;
+  logic [WIDTH-1:0] entry [2];
+  logic [1:0]       stored;
+  logic             write_index;
+  logic             read_index;
 
-  assign head_load = (pop && (tail_valid || push)) || (push && !head_valid);
-  assign tail_load = push && head_valid && (tail_valid || !pop);
-  assign full = tail_valid;
+  assign head_valid = stored[read_index];
+  assign full = &stored;
+  assign head_data = read_index ? entry[1] : entry[0];
+
+  // Entries are loaded on a push only, and a pop moves the read index, so the
+  // pop never reaches the enable of an entry's clock gate.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (push && write_index == 1'(i)) begin
+        entry[i] <= push_data;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      tail_valid <= 1'b0;
+      stored <= '0;
+      write_index <= 1'b0;
+      read_index <= 1'b0;
     end else begin
-      head_valid <= push || tail_valid || (head_valid && !pop);
-      tail_valid <= pop ? (tail_valid && push) : (tail_valid || (push && head_valid));
-    end
-  end
+      for (int i = 0; i < 2; i++) begin
+        if (push && write_index == 1'(i)) begin
+          stored[i] <= 1'b1;
+        end else if (pop && head_valid && read_index == 1'(i)) begin
+          stored[i] <= 1'b0;
+        end
+      end
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_data <= tail_valid ? tail_data : push_data;
-    end
-  end
+      if (push) begin
+        write_index <= !write_index;
+      end
 
-  always_ff @(posedge clk) begin
-    if (tail_load) begin
-      tail_data <= push_data;
+      if (pop && head_valid) begin
+        read_index <= !read_index;
+      end
     end
   end
 

@@ -21,6 +21,8 @@ module rtu_obj_steer
   localparam logic [1:0] OBJ_CREDITS = 2'd2;
 
   logic [OBJECT_W-1:0]    port_entry;
+  logic                   landed_valid;
+  logic [OBJECT_W-1:0]    landed_entry;
   logic [OBJECT_W-1:0]    skid_entry;
   logic [OBJECT_W-1:0]    candidate;
   logic [OBJECT_W-LANE_W-1:0] sent_entry;
@@ -35,11 +37,26 @@ module rtu_obj_steer
 
   assign port_entry = {obj_ray_data[7:0], |obj_ray_data[31:8], obj_ray_data[223:32]};
 
-  // input register, with a skid entry while the lane has no credit
-  assign obj_ray_ready = !skid_valid && ports_open;
+  // The port lands in a register that is loaded at every edge and is not
+  // clock-gated. The port comes from the chip's edge late in the cycle, and a
+  // clock gate takes the clock ahead of its registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landed_valid <= 1'b0;
+    end else begin
+      landed_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    landed_entry <= port_entry;
+  end
+
+  // skid entry while the lane has no credit
+  assign obj_ray_ready = ports_open && !skid_valid && !(landed_valid && !candidate_sent);
   assign accept = obj_ray_valid && obj_ray_ready;
-  assign candidate_valid = skid_valid || accept;
-  assign candidate = skid_valid ? skid_entry : port_entry;
+  assign candidate_valid = skid_valid || landed_valid;
+  assign candidate = skid_valid ? skid_entry : landed_entry;
   assign candidate_lane = candidate[OBJECT_W-1 -: LANE_W];
   // An object ray must not overtake its instance-leaf result, which can still
   // wait in the result steer's skid entry for a credit of the same lane.
@@ -60,8 +77,8 @@ module rtu_obj_steer
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      skid_entry <= port_entry;
+    if (landed_valid && !skid_valid) begin
+      skid_entry <= landed_entry;
     end
   end
 

@@ -91,6 +91,9 @@ export PRE_CTS_TCL = $(ROOT)/flow/rtu/pre_cts.tcl
 export POST_CTS_TCL = $(ROOT)/flow/rtu/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
+# slew and capacitance repaired with 20% and 10% to spare, as in the lane
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # final: the routed lane's layout is merged into the top's GDS

@@ -7,12 +7,14 @@ set ::env(CLOCK_GATES_KEPT) "u_clock_ctrl*"
 source flow/scripts/place_clock_gates.tcl
 
 # The lanes are clocked through their root gates and then through their own
-# trees, which the lane views give as about 420 ps at SS. The top's registers
-# and its inferred gates take the clock through a chain of buffers at the
-# spine's centre, so that they are balanced against the lanes' registers.
-# Nine BUFx12f stages give about 300 ps at SS, the lanes' 420 ps less the
-# top's own tree below the chain.
-set delay_stages 9
+# trees. The top's registers, its inferred gates and the ray store's gate with
+# its enable registers take the clock through a chain of buffers at the
+# spine's centre, so that they and the store's SRAMs are balanced against the
+# lanes' registers. Only the lanes' root gates and their enable registers stay
+# on the root net. The lanes' registers take the clock about 460 ps at SS
+# after their clk pins, and the top's own tree below the chain takes about
+# 200 ps, so sixteen BUFx12f stages of about 22 ps each make up the rest.
+set delay_stages 16
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
@@ -22,10 +24,18 @@ if {$gate eq "NULL"} {
 }
 lassign [$gate getLocation] chain_x chain_y
 set loads {}
+set root_loads 0
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && ![string match u_clock_ctrl* [[$iterm getInst] getName]]} {
+  if {![$iterm isInputSignal]} continue
+  set name [[$iterm getInst] getName]
+  if {[string match u_clock_ctrl/u_lane_gate* $name] || [string match u_clock_ctrl/lane_hold* $name]} {
+    incr root_loads
+  } else {
     lappend loads $iterm
   }
+}
+if {$root_loads != 4 * 2 + 4 * 3} {
+  utl::error FLW 9523 "expected 20 root-net loads (four lane gates, their enables and hold counters), found $root_loads"
 }
 set previous $clock_net
 for {set stage 0} {$stage < $delay_stages} {incr stage} {
@@ -44,3 +54,17 @@ foreach iterm $loads {
 global_connect
 detailed_placement
 utl::info FLW 9522 "[llength $loads] top clock pins behind $delay_stages delay buffers"
+
+# The tree builder builds only the nets listed: the root, the net behind the
+# chain and each clock gate's output. Left to itself it buffered the chain
+# again and balanced the lanes' root gates against it, which undid the chain.
+set tree_nets [list [$clock_net getName] [$previous getName]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    lappend tree_nets [$net getName]
+  }
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
+utl::info FLW 9524 "clock tree on [llength $tree_nets] nets"

@@ -39,10 +39,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export CLOCK_GATE_MIN_FLOPS = 8
 export POST_SYNTH_TCL = $(ROOT)/flow/scripts/scan_replace.tcl
 
-# floorplan: the core of 158.868 x 182.79 um (1.15:1) holds the cells after
-# scan replacement and the three SRAMs at 52% (15,093 um2 at the first synthesis)
-export DIE_AREA = 0 0 161.028 184.950
-export CORE_AREA = 1.08 1.08 159.948 183.870
+# floorplan: the core of 162.27 x 186.84 um (1.15:1) holds the cells after
+# scan replacement and the three SRAMs at 52% (15,754 um2 with the landing
+# registers of the input ports)
+export DIE_AREA = 0 0 164.430 189.000
+export CORE_AREA = 1.08 1.08 163.350 187.920
 export PRE_FLOORPLAN_TCL = $(ROOT)/flow/scripts/floorplan_dont_use.tcl
 export POST_FLOORPLAN_TCL = $(ROOT)/flow/scripts/rtu_lane_macros.tcl
 export MACRO_ROWS_HALO_X = 4
@@ -59,6 +60,7 @@ export IO_PLACER_V = M5
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/scripts/pre_grt.tcl
 
 # clock tree: port budgets count from the tree's mean arrival, so timing is
 # repaired only once the constraints are read again on the built tree
@@ -73,4 +75,9 @@ export PRE_CTS_TCL = $(ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
+# Repair fixes slew and capacitance with 20% and 10% to spare: in the first
+# full pass, repair on estimated wires left 46 pins of the routed and
+# extracted lane up to 30 ps over the 0.32 ns slew limit at SS.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
