@@ -75,6 +75,8 @@ slot in it. In one cycle the world ray is written to the ray store at its tag
 and sent to the lane on the admission bus. When a world step reads the ray
 store in that cycle, the store write is deferred to the next cycle, from a
 register that every admission loads, and no ray is admitted in that cycle.
+No ray is admitted in the cycle after a world-step read either, because it
+may carry a reload, which takes the shared admission registers.
 No step is granted in the cycle after a world-step read, so a deferred write
 never meets another read. Every term of the admission decision comes from a
 register, so no lane output reaches it. The lane writes it to its ray SRAM
@@ -85,7 +87,7 @@ goes out as one ``nc_req`` and one ``isect_ray`` transfer. Its node result
 comes back on ``node_res``. ``rtu_result_steer`` passes it to the lane, which
 sorts the children, updates the trail and the stack, and decides the next
 node. When the ray ends, its hit record goes through ``rtu_hit_merge`` to
-``hit_data`` and the tag is freed.
+``hit_data``, and the tag is freed one cycle after the hit record is granted.
 
 Traversal
 ---------
@@ -314,9 +316,10 @@ entry behind it. Ready rays are picked lowest slot first from a registered
 pick, and a lane sends at most one hit record every four cycles. An object ray
 that arrives while its slot still waits for a result is kept only while an
 instance-leaf result for that slot is inside the lane, and is otherwise
-dropped and counted. At the top, an object ray for a lane is held back while
-a result for the same lane waits in the result steer's skid entry, so an
-object ray never overtakes its instance leaf.
+dropped and counted. At the top, an object ray lands in a register that
+is not clock-gated, one cycle before it is steered, and is held back while a
+result for the same lane waits in the result steer's skid entry, so an object
+ray never overtakes its instance leaf.
 
 Every signal between the top and a lane leaves a register and is captured by a
 register. The top sends a result, an admission or reload, or an object ray to
@@ -396,10 +399,10 @@ Clocks
 ------
 
 One clock, ``clk``, enters at the south edge and runs straight to the centre
-of the spine. Five clock gates sit at the root of the top tree: one for each
-lane's ``clk`` pin and one for the ray store. Their enable registers stand in
-``rtu_clock_ctrl`` beside the gates and are timed against the gates' early
-clock arrival. A lane's gate is open while its reset is active, while any of
+of the spine. Five clock gates sit at the centre of the spine: one for each
+lane's ``clk`` pin and one for the ray store. The four lane gates and their
+enable registers in ``rtu_clock_ctrl`` are on the root of the top tree, and
+the enables are timed against the gates' early clock arrival. A lane's gate is open while its reset is active, while any of
 its slots is occupied, while a transfer or credit to or from it is pending,
 while its ``busy`` output is high, and during BIST, and for four cycles after
 the last of these. The enable registers are loaded from the next state of the
@@ -407,9 +410,14 @@ send decisions, so that a gate opens on the edge at which a transfer is
 launched and the lane clocks it in on the next one. The store's gate is open
 for admission writes, world-step reads, BIST and reset.
 
-The top's own registers use clock gates inferred by synthesis. The top's tree
-is balanced against the lanes' insertion delay as given by the lane's abstract,
-and the SRAM clock pins are on the register tree.
+The top's own registers use clock gates inferred by synthesis. They, the ray
+store's gate and its enable registers take the clock through a chain of 16
+buffers at the centre of the spine, which stands for the lanes' insertion
+delay (460 ps at SS from the lane's ``clk`` pin to the mean of its registers,
+after the lane's tree). The SRAM clock pins are behind the store's gate on
+that part of the tree. The tree builder builds the root, the chain's end and
+each gate's output separately, so that it neither buffers the chain again nor
+delays the lane gates to match it.
 
 Reset
 -----
