@@ -400,9 +400,10 @@ Clocks
 
 One clock, ``clk``, enters at the south edge and runs straight to the centre
 of the spine. Five clock gates sit at the centre of the spine: one for each
-lane's ``clk`` pin and one for the ray store. The four lane gates and their
-enable registers in ``rtu_clock_ctrl`` are on the root of the top tree, and
-the enables are timed against the gates' early clock arrival. A lane's gate is open while its reset is active, while any of
+lane's ``clk`` pin and one for the ray store. The four lane gates are on the
+root of the top tree. Their enable registers in ``rtu_clock_ctrl`` take the
+clock with the top's other registers, later than the gates, so the enables
+are timed against the gates' early arrival with most of a cycle to spare. A lane's gate is open while its reset is active, while any of
 its slots is occupied, while a transfer or credit to or from it is pending,
 while its ``busy`` output is high, and during BIST, and for four cycles after
 the last of these. The enable registers are loaded from the next state of the
@@ -410,8 +411,10 @@ send decisions, so that a gate opens on the edge at which a transfer is
 launched and the lane clocks it in on the next one. The store's gate is open
 for admission writes, world-step reads, BIST and reset.
 
-The top's own registers use clock gates inferred by synthesis. They, the ray
-store's gate and its enable registers take the clock through a chain of 16
+The top's own registers use clock gates inferred by synthesis, each cloned
+before the tree so that one gate clocks at most 24 flip-flops near it. The
+top's registers, its gates and the ray store's gate take the clock through a
+chain of 16
 buffers at the centre of the spine, which stands for the lanes' insertion
 delay (460 ps at SS from the lane's ``clk`` pin to the mean of its registers,
 after the lane's tree). The SRAM clock pins are behind the store's gate on

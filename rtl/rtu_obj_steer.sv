@@ -52,8 +52,9 @@ module rtu_obj_steer
     landed_entry <= port_entry;
   end
 
-  // skid entry while the lane has no credit
-  assign obj_ray_ready = ports_open && !skid_valid && !(landed_valid && !candidate_sent);
+  // skid entry while the lane has no credit; ready comes from registers only,
+  // so a landed ray holds the port for one cycle
+  assign obj_ray_ready = ports_open && !skid_valid && !landed_valid;
   assign accept = obj_ray_valid && obj_ray_ready;
   assign candidate_valid = skid_valid || landed_valid;
   assign candidate = skid_valid ? skid_entry : landed_entry;

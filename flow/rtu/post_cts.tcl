@@ -5,4 +5,23 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-source flow/scripts/post_cts.tcl
+# Port budgets count from the mean clock arrival at the registers, which is
+# known only now, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+read_sdc constraints/$::env(DESIGN_NAME)_flow.sdc
+set_propagated_clock [all_clocks]
+
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# The ports' hold counts from the mean arrival, about 800 ps into the tree at
+# SS, where the 5% derates alone take about 80 ps that no common path gives
+# back. Hold repair needs more buffers than the default fifth of the cells.
+repair_timing_helper -max_buffer_percent 60
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

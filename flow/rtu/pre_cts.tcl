@@ -2,16 +2,70 @@
 # on M5 at about 19, so the estimate takes M5's values.
 set_wire_rc -clock -layer M5
 
+# An inferred gate that clocks hundreds of flip-flops takes the clock about
+# 230 ps ahead of them, through its own subtree, and the tree builder does
+# not balance that subtree against the ungated registers. Each inferred gate
+# is therefore an ICGx4, cloned so that one gate drives at most 16 flip-flops
+# near it directly, without a subtree of its own.
+proc split_by_location {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set clones 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clock_ctrl* [$inst getName]]} continue
+  $inst swapMaster $gate_master
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set part 0
+  foreach group [lrange [split_by_location $sinks 16] 1 end] {
+    incr part
+    set clone [odb::dbInst_create $block $gate_master "[$inst getName]_part$part"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_part$part"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+    }
+    $clone setLocation {*}[$inst getLocation]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+utl::info FLW 9525 "$clones clock-gate clones added"
+
 # inferred gates to their flip-flops; the root gates stay at the spine's centre
 set ::env(CLOCK_GATES_KEPT) "u_clock_ctrl*"
 source flow/scripts/place_clock_gates.tcl
 
 # The lanes are clocked through their root gates and then through their own
-# trees. The top's registers, its inferred gates and the ray store's gate with
-# its enable registers take the clock through a chain of buffers at the
-# spine's centre, so that they and the store's SRAMs are balanced against the
-# lanes' registers. Only the lanes' root gates and their enable registers stay
-# on the root net. The lanes' registers take the clock about 460 ps at SS
+# trees. Every other register and gate of the top, the ray store's gate among
+# them, takes the clock through a chain of buffers at the spine's centre, so
+# that they and the store's SRAMs are balanced against the lanes' registers.
+# Only the four lane gates stay on the root net. Their enable registers are
+# behind the chain too: the gates then have most of a cycle for the enables,
+# and no shift path runs from an early register into a late one. The lanes' registers take the clock about 460 ps at SS
 # after their clk pins, and the top's own tree below the chain takes about
 # 200 ps, so sixteen BUFx12f stages of about 22 ps each make up the rest.
 set delay_stages 16
@@ -28,14 +82,14 @@ set root_loads 0
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set name [[$iterm getInst] getName]
-  if {[string match u_clock_ctrl/u_lane_gate* $name] || [string match u_clock_ctrl/lane_hold* $name]} {
+  if {[string match u_clock_ctrl/u_lane_gate*.u_icg $name]} {
     incr root_loads
   } else {
     lappend loads $iterm
   }
 }
-if {$root_loads != 4 * 2 + 4 * 3} {
-  utl::error FLW 9523 "expected 20 root-net loads (four lane gates, their enables and hold counters), found $root_loads"
+if {$root_loads != 4} {
+  utl::error FLW 9523 "expected the four lane gates on the root net, found $root_loads"
 }
 set previous $clock_net
 for {set stage 0} {$stage < $delay_stages} {incr stage} {
@@ -56,11 +110,11 @@ detailed_placement
 utl::info FLW 9522 "[llength $loads] top clock pins behind $delay_stages delay buffers"
 
 # The tree builder builds only the nets listed: the root, the net behind the
-# chain and each clock gate's output. Left to itself it buffered the chain
+# chain and the root gates' outputs. Left to itself it buffered the chain
 # again and balanced the lanes' root gates against it, which undid the chain.
 set tree_nets [list [$clock_net getName] [$previous getName]]
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match u_clock_ctrl* [$inst getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
   if {$net ne "NULL"} {
     lappend tree_nets [$net getName]
