@@ -73,6 +73,7 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # routing: M7 is the only layer over the lanes
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/rtu/pre_grt.tcl
 
 export NUM_CORES = 8
 
