@@ -81,9 +81,31 @@ are propagated, and the routed lane's figures are those of
      - 67,118 after 5 extra iterations
      - not run
      - 388.3 x 395.0 um die
+   * - lane second pass
+     - ``rtu_lane``
+     - 4487c65
+     - global routing (detailed routing running)
+     - -4.0
+     - -4.0
+     - +3.2
+     - 0
+     - not run
+     - 164.4 x 189.0 um die
+   * - top second pass
+     - ``rtu``
+     - 4487c65
+     - global routing
+     - -145.7
+     - -3,226.5
+     - -29.0
+     - 0
+     - not run
+     - 395.1 x 403.1 um die
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
-``top_placement.rst``, ``lane_first_pass.rst`` and ``top_first_pass.rst``.
+``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst`` and
+``second_pass.rst``.
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
-``rtu_lane_route.png`` (the routed lane) and ``rtu_cts.png`` (the top after
-its clock tree).
+``rtu_lane_route.png`` (the routed lane of the first pass), ``rtu_cts.png``
+(the top after its clock tree, first pass) and ``rtu_grt.png`` (the top after
+global routing, second pass).

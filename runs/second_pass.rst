@@ -53,8 +53,17 @@ rose to 54.3%, which the floorplan check failed::
 The core grew to 162.27 x 186.84 um (die 164.43 x 189.00 um), which gives
 52.0%. Global routing then overflowed by 210 tracks, at most 7 in a tile,
 along the pin edge where the landing registers meet the buffers toward the
-core. Keeping 20% of each layer back instead of the platform's 25%
-(``flow/scripts/pre_grt.tcl``) removed it.
+core. At 20% of each layer kept back instead of the platform's 25%, global
+routing needed all 30 of its extra iterations, and its reroute after repair
+had not ended after 40 minutes, so it was stopped. At 15%
+(``flow/scripts/pre_grt.tcl``) global routing took 862 s with no overflow,
+and repair left setup at -4.0 ps on one clock-gate enable and hold at
++3.2 ps on estimated wires::
+
+   final |  105 |   65 | ... |  -3.994 |  -4.0 |  -4.0 |  1 | _88072_/ENA
+
+Detailed routing was down to 210 violations in its later iterations when
+this record was written. No ``signoff run`` of the new lane has been made.
 
 Top clock tree
 --------------
@@ -107,3 +116,20 @@ north lanes' ``scan_in`` pins, which the lane's timing view checks in every
 mode. The hold buffers sit on the ports: their budgets count from the mean
 arrival, about 800 ps into the tree at SS, where the 5% derates alone take
 about 80 ps that no common path gives back.
+
+Global routing of the top overflowed by 256 tracks at the platform's 25%,
+at most 3 in a tile, all on vertical layers beside the ray-store SRAMs. At
+20% (``flow/rtu/pre_grt.tcl``) it has no overflow. Repair on global-route
+parasitics then left::
+
+   setup  final | ... | -145.717 | -1115.3 | -3226.5 |  66 | u_clock_ctrl/u_lane_gate1.enable
+   hold   final | ... |  -29.026 |   -76.2 | u_mbist/fail[5]$_SDFFE_PP0P_/D
+   [INFO RSZ-0032] Inserted 171 hold buffers.
+
+The picture after global routing is ``rtu_grt.png``. The top used lane
+views written after the lane's tree (``BLOCK_TREE=1``), not those of the
+routed lane.
+
+Not run in this pass: the top's detailed routing, fill and GDS, its
+``signoff run``, flat timing and idle power on routed netlists, the scan
+flush of the new top, and the ECO stage in the final stage of either level.

@@ -17,70 +17,72 @@ the notes for chip integration in `doc/integration.rst`.
 
 ## Targets and results
 
-Measured on the runs named in the last column, from the RTL of commit
-7e0676f (records in `runs/`). The lane's figures after routing are those of
-`signoff run signoff/rtu_lane.toml` on extracted parasitics; the top's stop
-at its clock tree and global routing.
+Measured on the runs named in the last column (records in `runs/`). Figures
+of the RTL and the bench are from the current RTL. The lane's layout figures
+after routing are those of `signoff run signoff/rtu_lane.toml` on extracted
+parasitics; the top's stop at global routing.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | node steps a cycle, sustained | at least 0.95 | 0.958 | bench `test=workload` |
 | result to next request, no contention | at most 10 cycles | 10 (world-space step), 9 otherwise | bench `test=workload` |
 | March C- of all 14 macros | at most 6,000 cycles | 2,564 | bench `test=bist` |
-| bench runs passing | 12 of 12 | 12 of 12 at both levels | `signoff run --only bench` |
-| line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff run --only coverage` |
-| lane mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run signoff/rtu_lane.toml --only mutants` |
-| top mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff run signoff/rtu.toml --only mutants` |
-| lane cells (estimate) | about 24,000 | 52,269 at synthesis | lane first synthesis |
-| top cells without lanes (estimate) | about 13,000 | 16,210 at synthesis | `make rtu-synth` |
-| lane setup, SS, routed | 0 ps or better | -71.4 ps, 46 endpoints | lane first full pass |
-| lane hold, routed | 0 ps or better | passes at SS and FF | lane first full pass |
-| lane DRC markers, LVS | none | 0, LVS passes | lane first full pass |
-| lane IR drop | at most 0.5% | passes | lane first full pass |
-| top setup, SS, after clock tree | 0 ps or better | -396.4 ps | top first full pass |
-| top global-route overflow | none | 67,118 | top first full pass |
-| lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.6% | `make lane-check` |
-| top outline | at most 1.3:1 | 1.02:1, 388.3 x 395.0 um, spine 64 um | top placement |
-| scan chains | at most 500 flip-flops | lane 43 of at most 446, top 8 of at most 418 | scan stitching |
-| scan flush | every chain | 43 of 43 lane chains (routed), 180 of 180 top chains (placed) | `make scan-flush-lane`, `scripts/scan_flush.py` |
+| bench runs passing | every run | 15 of 15 at both levels | `make function` |
+| line and branch coverage | at least 90% | 100% and 100% at both levels | `make function` |
+| lane mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (3 equivalent) | `make function` |
+| top mutants caught | 26 of 30, 14 of 20 | 28 caught, 1 hung and 1 set aside of 31, and 20 of 20 (1 equivalent) | `make function` |
+| lane cells (estimate) | about 24,000 | 55,801 instances at synthesis | second pass |
+| lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.0%, 164.43 x 189.00 um die | `make lane-check`, second pass |
+| top outline | at most 1.3:1 | 1.02:1, 395.06 x 403.11 um die, spine 64 um | second pass |
+| lane setup and hold, SS, after global routing | 0 ps or better | -4.0 ps on 1 endpoint, hold +3.2 ps (estimated wires) | second pass |
+| lane DRC markers, LVS, IR drop | none, at most 0.5% | first pass only: 0, LVS passes, IR passes; the second pass was still in detailed routing when this was written | lane first full pass |
+| top setup, SS, after global routing | 0 ps or better | -145.7 ps, 66 endpoints | second pass |
+| top hold after global routing | 0 ps or better | -29.0 ps, after 7,776 hold buffers | second pass |
+| top global-route overflow | none | 0 | second pass |
+| scan chains | at most 500 flip-flops | lane 43 of at most 465, top 8 | scan stitching |
+| scan flush | every chain | 43 of 43 lane chains (placed lane, `make ci`); the top's 180 chains last flushed in the first pass | `make scan-flush-lane` |
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state` |
-| SLVT share | at most 25% a level | lane 0.81% of cells (routed), top 1.37% (placed) | `make slvt-share` |
-| idle power | at most 15% of the workload's | 3.6%, trial only | `make idle-power` |
+| SLVT share | at most 25% a level | first pass: lane 0.81% (routed), top 1.37% (placed) | `make slvt-share` |
+| idle power | at most 15% of the workload's | 3.6%, first-pass trial only | `make idle-power` |
 
 ## Status
 
 Neither level is signed off, and the RTL is not frozen.
 
-The lane has been through the whole flow to GDS and through every check of
-`signoff run`. Its open items stand in `signoff/pending`: 46 clock-gate
-enables fed from input ports miss setup by up to 71 ps, and 46 pins exceed
-the slew limit.
+The second pass (`runs/second_pass.rst`) moved every lane input and the
+top's admission off clock-gate enables, grew the lane to keep 52% at the
+start, and rebuilt the top's clock tree. The lane went through the whole
+flow again up to detailed routing; no `signoff run` of the new lane has been
+made yet, so the recorded lane sign-off (`runs/signoff.csv`) is that of the
+first pass and predates the RTL changes. The top was built with
+lane views written after the lane's clock tree, and stops after global
+routing with no overflow. Its open items are:
 
-The top stopped in global routing on its first full pass, with lane views
-written from the lane's database after its clock tree. Its lane-to-top paths
-that end at clock-gate enables miss by about 400 ps, and the spine overflows.
-No full `signoff run` of the top has been made, since it needs the routed
-top.
+- 66 setup misses, up to 146 ps, from `scan_in` ports to the north lanes'
+  `scan_in` pins, which the lane's timing view checks in every mode, and
+  from `node_res_valid` through the result steer to the lane gates' enable
+  registers at the centre of the spine.
+- Hold on the ports: their budgets count from the mean clock arrival, about
+  800 ps into the tree at SS, where the 5% derates take about 80 ps that no
+  common path gives back, so repair put 7,776 hold buffers on the port paths.
+- No detailed routing, GDS or `signoff run` of the top yet, and no flat
+  timing or idle power on routed netlists. `make signoff` has not been run
+  from a clean checkout.
 
-Open work, with its cause:
+Other open items, with their cause:
 
-- The lane's and the top's clock-gate enables that come from ports or from
-  lane outputs need registering in the RTL (the lane's `rtu_lane_in`, the
-  top's step arbiter and admission logic), which is why the RTL is not frozen.
-- The lane's tree has about 350 ps of skew between the clock gates and the
-  registers behind them, and the top's tree balances away the delay chain
-  meant to match the lanes' insertion delay.
-- The ECO stage (`flow/scripts/eco.tcl`) has not completed a run: the first
-  stopped on missing global routes, and the second was stopped by the
-  machine's memory limit in detailed routing while the sign-off ran beside
-  it. It is not yet part of the final stage.
-- Flat timing across both levels and the idle power need the routed top for
-  sign-off figures. They have run only as trials on the placed top
-  (`runs/top_first_pass.rst`), where flat setup misses by 218 ps at the slow
-  corner and idle power is 3.6% of the workload's, on netlists older than
-  the reset change.
-- The lane is 2.2 times its cell estimate (design review R17), so the unit
-  is about 225,000 cells against the plan's 109,000.
+- The lane's tree has about 370 ps of skew (177 to 546 ps at SS after its
+  tree), between its ungated registers and those behind its 207 inferred
+  clock gates. The top's gates were cloned to drive their flip-flops
+  directly, which the lane's have not been yet.
+- `-balance_levels`, still among the tree options of both levels, is
+  obsolete in this OpenROAD and does nothing.
+- The ECO stage (`flow/scripts/eco.tcl`) is not yet part of the final stage.
+  Trials on the first-pass lane measured the misses on extracted wires and
+  resized clock buffers, but their detailed routing was stopped at about
+  16 GB each time before it finished.
+- The lane is 2.3 times its cell estimate (design review R17), so the unit
+  is about 240,000 cells against the plan's 109,000.
 - The collar selects are held by case analysis on the lane's `bist_en` port,
   which stops at the lane's BIST register, so func and bist time the collar
   muxes both ways (pessimistic).
@@ -89,10 +91,20 @@ Open work, with its cause:
   comes before the previous result's write-back. The bench waits 16 cycles
   before injecting stale results. Outside units that keep the protocol never
   send such a result.
-- One top mutant survives: a slot-address bit of the ray table's live-slot
-  read. It feeds only the lane's busy output, whose clock-gate term the top's
-  free-slot mask already covers, so no bench can see it. This rests on the
-  code and on identical traces, not on a proof.
+- A top mutant on a slot-address bit of the ray table's live-slot read
+  survives. It feeds only the lane's busy output, whose clock-gate term the
+  top's free-slot mask already covers, so no bench can see it. This rests on
+  the code and on identical traces, not on a proof.
+- A lane mutant survives in the new port buffer: with the read-index compare
+  of the full bits stuck at 1, a take clears every stored entry. Its survival
+  shows that no bench run takes from the result buffer while two or more
+  entries wait in it. A test that fills the buffer behind a busy sort is
+  still to be written.
+- Object rays are taken at most every second cycle, since the port's ready
+  comes from registers and a landed ray holds the port for one cycle.
+- The clock-pin slew limit is not set in the SDC (no set_max_transition
+  -clock_path), so the project measures no clock slew of its own. The
+  60 ps limit at typical is `signoff run`'s clocks check.
 
 ## Building and testing
 
@@ -112,7 +124,7 @@ Other targets:
 | target | result |
 |---|---|
 | `make lane-views` | rtu_lane to GDS, and its LEF and Liberty at three corners in `build/views` |
-| `make rtu-final` | rtu to GDS with the lane's views (stops in global routing at present) |
+| `make rtu-final` | rtu to GDS with the lane's views (not yet past global routing) |
 | `make views` | hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC |
 | `make signoff` | both levels rebuilt, `signoff run` at both levels, and the project's own checks; fails if any fails |
 | `make scan-flush-top` | scan flush through all 180 chains of the top with the lane's netlist |
