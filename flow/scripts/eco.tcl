@@ -1,73 +1,244 @@
-# Timing ECO on the routed database, before fill and the final report. The
-# routed wires are extracted, the last setup and hold misses are repaired,
-# only the nets whose pins were touched lose their wires, and those are routed
-# again.
-set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
+# The final stage has already copied 5_route.odb to 6_1_fill.odb. It is
+# removed first, so that a failed ECO leaves no database for 6_report.
+file delete $::env(RESULTS_DIR)/6_1_fill.odb
 
-proc extract_corners {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
+foreach name {RCX_RULES CORNERS DONT_USE_CELLS REPORTS_DIR LOG_DIR OBJECTS_DIR} {
+  if {![env_var_exists_and_non_empty $name]} {
+    utl::error FLW 9601 "eco: $name is not set"
   }
 }
 
-proc report_misses {label} {
-  puts "eco $label"
-  report_worst_slack -max
-  report_tns
-  report_worst_slack -min
+proc read_corners {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
-extract_corners
-report_misses before
-
-# cells and their places before repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc extract_corners {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_corners $spef
 }
 
-# The routed database keeps no global routes, which repair needs for the
-# nets it rebuffers, so they are made again first.
-remove_fillers
-global_route -congestion_iterations 30
-global_route -start_incremental
-repair_design
-# the final stage clears the flow's margins, so the ECO keeps its own
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 5
-detailed_placement
+proc clock_pin_slew {pin scenes} {
+  set vertex [lindex [$pin vertices] 0]
+  set worst 0.0
+  foreach transition {rise fall} {
+    set worst [expr {max($worst, [$vertex slew_scenes_string $transition $scenes max 0 3])}]
+  }
+  return $worst
+}
 
-# nets of every cell that is new, resized or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+proc report_misses {stage clock_slew_limit} {
+  set misses 0
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    set setup_total [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    set hold_total [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]
+
+    foreach check {max_slew max_capacitance} {
+      sta::redirect_string_begin
+      set failed [catch {report_check_types -scenes $corner -$check -violators} message]
+      set text [sta::redirect_string_end]
+      if {$failed} {
+        utl::error FLW 9602 "eco: $check report at $corner failed: $message"
+      }
+      puts $text
+      set violators($check) [regexp -all {\(VIOLATED\)} $text]
+    }
+
+    set over 0
+    set worst 0.0
+    foreach pin [all_registers -clock_pins] {
+      set slew [clock_pin_slew $pin [list $scene]]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $clock_slew_limit} {
+        incr over
+      }
+    }
+
+    utl::info FLW 9603 [format \
+      "eco %s, %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d slew and %d capacitance violators, %d clock pins over %g ps (worst %.1f)" \
+      $stage $corner $setup $setup_total $hold $hold_total \
+      $violators(max_slew) $violators(max_capacitance) $over $clock_slew_limit $worst]
+    incr misses [expr {($setup < 0) + ($hold < 0) + $violators(max_slew) + $violators(max_capacitance) + $over}]
+  }
+  return $misses
+}
+
+proc cell_signature {inst} {
+  set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation] $nets]
+}
+
+# Sign-off holds register clock pins to 60 ps at the typical corner. The ECO
+# applies that limit at the corners that it loads, which are slower.
+set clock_slew_limit 60
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+
+# before repair
+set before_spef $::env(OBJECTS_DIR)/eco_before.spef
+extract_corners $before_spef
+set misses [report_misses "before repair" $clock_slew_limit]
+
+if {$misses == 0} {
+  utl::info FLW 9604 "eco: no setup, hold, slew, capacitance or clock-pin slew miss, 6_1_fill.odb is the routed database unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  return
+}
+
+# FILL_CELLS is not passed to the final stage, so the fillers are taken from
+# the database.
+set fillers [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    dict set fillers [$master getName] 1
+  }
+}
+remove_fillers
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_signature $inst]
+}
+
+# clock leaf drivers, one size up until their clock pins meet the limit
+set scenes [lmap corner $::env(CORNERS) {sta::find_scene $corner}]
+set leaf_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[clock_pin_slew $pin $scenes] > $clock_slew_limit} {
+    dict lappend leaf_nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+dict for {name pins} $leaf_nets {
+  set net [get_nets -of_objects [lindex $pins 0]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set master [expr {$driver eq "" ? "a port" : [get_property [get_cells -of_objects $driver] ref_name]}]
+  set size [lsearch -exact $clock_buffers $master]
+  if {$size < 0} {
+    utl::warn FLW 9605 "eco: clock net $name is driven by $master, which the ECO does not size"
+    continue
+  }
+  set driver [get_cells -of_objects $driver]
+  set worst [tcl::mathfunc::max {*}[lmap pin $pins {clock_pin_slew $pin $scenes}]]
+  foreach larger [lrange $clock_buffers [expr {$size + 1}] end] {
+    replace_cell $driver $larger
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {clock_pin_slew $pin $scenes}]]
+    if {$worst <= $clock_slew_limit} {
+      break
+    }
+  }
+  utl::info FLW 9606 [format "eco: %s from %s to %s for %d clock pins over the limit, now %.1f ps worst" \
+    [get_full_name $driver] $master [get_property $driver ref_name] [llength $pins] $worst]
+}
+
+# The routed database holds no global routes, and global_route leaves the
+# routed nets alone, so it only readies the router for incremental work.
+# Estimating from it replaces the extracted parasitics, which are read again.
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+read_corners $before_spef
+global_route -start_incremental
+
+# repair
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+# Cells that kept their master are locked, so that only new and resized
+# cells move and the global routes of other nets stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Changed nets are those of new, resized or moved cells, and on other cells
+# those that a pin left or joined. They lose their wires, so that the
+# incremental global route gives them new routes.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [cell_signature $inst]
+  set old [expr {[dict exists $before $name] ? [dict get $before $name] : ""}]
+  if {$old eq "" || [lrange $old 0 3] ne [lrange $now 0 3]} {
+    foreach net [concat [lindex $old 4] [lindex $now 4]] {
+      dict set changed $net 1
+    }
+    continue
+  }
+  foreach old_net [lindex $old 4] new_net [lindex $now 4] {
+    if {$old_net ne $new_net} {
+      dict set changed $old_net 1
+      dict set changed $new_net 1
     }
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+dict unset changed {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 9601 "[dict size $touched] nets rerouted after repair"
+utl::info FLW 9607 "eco: [dict size $changed] nets changed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-global_route -end_incremental
+# The detailed router does not take routed wires back cleanly. On the routed
+# lane it flags the wires of nets that it was not asked to route, and the
+# violation count ran past a million in the first pass. Every signal wire is
+# therefore removed, and the whole lane is routed again on its global routes,
+# those of the changed nets new and the others as first made.
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[$net getTermCount] > 1 && ![$net isConnectedByAbutment] && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  utl::error FLW 9608 "eco: $unguided nets have no global route"
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
+
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 9609 "eco: detailed routing left $violations violations ($::env(REPORTS_DIR)/eco_route_drc.rpt)"
+}
+if {![design_is_routed]} {
+  utl::error FLW 9610 "eco: detailed routing left unrouted nets"
+}
+
+filler_placement [dict keys $fillers]
 global_connect
 check_placement
 
-extract_corners
-report_misses after
+# after repair
+extract_corners $::env(OBJECTS_DIR)/eco_after.spef
+report_misses "after repair" $clock_slew_limit
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

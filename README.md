@@ -78,9 +78,11 @@ Other open items, with their cause:
 - `-balance_levels`, still among the tree options of both levels, is
   obsolete in this OpenROAD and does nothing.
 - The ECO stage (`flow/scripts/eco.tcl`) is not yet part of the final stage.
-  Trials on the first-pass lane measured the misses on extracted wires and
-  resized clock buffers, but their detailed routing was stopped at about
-  16 GB each time before it finished.
+  On a copy of the first-pass lane it ran to GDS with 0 DRC markers in
+  75 minutes at 4 threads (16.5 GB): clock pins at typical fell from 61.6 ps
+  to 49.7 ps, but 36 pins at SS stay over the slew limit on one 84-load net
+  that the full reroute made worse. Routing only the touched nets failed,
+  so it routes the whole lane again.
 - The lane is 2.3 times its cell estimate (design review R17), so the unit
   is about 240,000 cells against the plan's 109,000.
 - The collar selects are held by case analysis on the lane's `bist_en` port,
