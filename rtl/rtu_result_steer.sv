@@ -34,6 +34,7 @@ module rtu_result_steer
   logic                       accept;
   logic                       candidate_valid;
   logic [LANE_W-1:0]          candidate_lane;
+  logic [LANE_W-1:0]          skid_lane;
   logic                       candidate_sent;
   logic [LANES-1:0]           send;
   logic [LANES-1:0][2:0]      credits;
@@ -64,10 +65,15 @@ module rtu_result_steer
     end
   end
 
-  // a result waiting in the skid entry holds back object rays to its lane
+  // A result waiting in the skid entry holds back object rays to its lane.
+  // The hold is taken from the skid entry and the credits alone, which is the
+  // candidate whenever the skid entry is full, so that no path runs from the
+  // result port into the object steer.
+  assign skid_lane = skid_entry[RESULT_W-1 -: LANE_W];
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_held[lane] = skid_valid && !candidate_sent && candidate_lane == LANE_W'(lane);
+      lane_held[lane] = skid_valid && credits[skid_lane] == 3'd0 && skid_lane == LANE_W'(lane);
     end
   end
 
@@ -109,10 +115,15 @@ module rtu_result_steer
   assign {res_slot, sent_error, res_kind, res_mask, res_dist, res_ptr} = sent_entry;
   assign format_error = sent_error && |res_valid;
 
-  // the gate request uses the candidate lane without its credit, to keep the port path short
+  // The gate request uses the candidate lane without its credit. The port
+  // term is written apart from the skid term, with the lane field taken
+  // straight from the port, so that the port reaches the gate's enable
+  // register through a few gates only; an accepted result never meets a full
+  // skid entry.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_active[lane] = (candidate_valid && candidate_lane == LANE_W'(lane)) || credits[lane] != RES_CREDITS;
+      lane_active[lane] = (accept && node_res_data[7 -: LANE_W] == LANE_W'(lane))
+        || (skid_valid && skid_lane == LANE_W'(lane)) || credits[lane] != RES_CREDITS;
     end
   end
 
