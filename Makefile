@@ -18,7 +18,7 @@ LANE_SOURCES = $(shell python3 -c "import json; print(*json.load(open('designs/r
 LANE_SDC = flow func bist shift
 
 .PHONY: ci model-test function rtu-early scan-flush-lane scan-flush-top four-state script-tests \
-  slvt-share flat-timing idle-power own-faults views signoff own-checks lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early \
+  slvt-share flat-timing idle-power own-faults scan-inputs views signoff own-checks lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early \
   lane-cts lane-grt lane-route lane-final lane-views
 
 # the test command: function at both levels, the lane through placement and
@@ -98,6 +98,11 @@ scan-flush-top: scan-flush-lane
 	cp $(RTU_RESULTS)/scan_chains.txt build/scan/top/
 	python3 scripts/scan_flush.py build/scan/top/rtu.odb --lane build/scan/lane/rtu_lane.odb --work build/scan/flush_top
 
+# scan data reaches only scan inputs of flip-flops on scan_en, for the top's
+# setup-only false path from scan_in into the lanes outside shift
+scan-inputs:
+	SCAN_INPUTS_DB=$(LANE_RESULTS)/$(SCAN_STAGE).odb openroad -no_init -exit -threads 1 scripts/check_scan_inputs.tcl
+
 # no control output unknown after the shortest reset, in a four-state run
 four-state:
 	python3 scripts/four_state_reset.py --work build/scan/four_state
@@ -146,7 +151,7 @@ signoff: views
 	$(MAKE) --no-print-directory -k own-checks SCAN_STAGE=6_final || status=1; \
 	exit $$status
 
-own-checks: lane-check rtu-check four-state scan-flush-top slvt-share flat-timing idle-power
+own-checks: lane-check rtu-check four-state scan-inputs scan-flush-top slvt-share flat-timing idle-power
 
 # the top's constraints on its synthesis, with views of the placed lane
 EARLY_VIEWS = LANE_VIEWS=$(CURDIR)/build/rtu_lane_views LANE_DB=$(LANE_RESULTS)/3_place.odb

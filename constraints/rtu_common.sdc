@@ -70,3 +70,15 @@ set_input_delay {*}$outside -max [dict get $budget control] $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max [dict get $budget control] $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
+
+# Scan data into the lanes, setup only. With scan_en held at 0 in func and
+# bist, every scan flip-flop of a lane takes its functional input, so a
+# lane's scan_in reaches no state there; scan data is timed in shift, at the
+# shift clock. In the flow's own mode scan_en is free, for hold repair of the
+# shift paths, and the shift clock's setup is not at stake either. Every mode
+# keeps the hold check. scripts/check_scan_inputs.tcl shows on the lane's
+# netlist that each scan_in reaches only SI pins of scan flip-flops whose SE
+# is scan_en.
+if {$rtu_mode in {func bist flow}} {
+  set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_pins {u_lane*/scan_in[*]}]
+}
