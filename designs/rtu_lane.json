@@ -61,7 +61,7 @@
       "+test=bist +inject=all",
       "+test=special",
       "+test=limit",
-      "+test=deadlock",
+      "+test=deadlock +then=backlog",
       "+test=counters"
     ],
     "instance": "dut.u_lane0",

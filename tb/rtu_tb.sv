@@ -24,6 +24,12 @@ module rtu_tb;
   localparam int MARCH_OPERATIONS = 10 * 256;
   localparam int PARK_RAYS = 176;
   localparam int CHAIN_LEVEL = 24;
+  localparam int BACKLOG_LANE_RAYS = 12;
+  localparam int BACKLOG_MIN_STEPS = 6;
+  localparam int BACKLOG_SMALLEST = 4;
+  localparam int BACKLOG_LARGEST = 8;
+  localparam int BACKLOG_ROUNDS = 2;
+  localparam int BACKLOG_BOUND = 64;
 
   // bench phases of a ray
   localparam int IDLE = 0;
@@ -97,6 +103,8 @@ module rtu_tb;
   string test_name = "workload";
   string case_path = "";
   string inject = "";
+  string then_name = "";
+  bit cycles_shown = 1'b0;
   int seed = 1;
   bit verbose = 1'b0;
   int ray_limit = 0;
@@ -1305,7 +1313,14 @@ module rtu_tb;
     quiet_check = 1'b0;
     check_status(bist_done, bist_fail);
     $display("%0d rays, %0d steps, %0d cycles", records_total, steps_total, cycle);
-    $display("FIGURE cycles %0d", cycle);
+    if (!cycles_shown) begin
+      $display("FIGURE cycles %0d", cycle);
+      cycles_shown = 1'b1;
+    end
+    if (errors == 0 && then_name != "") begin
+      $display("test %s passed, test %s follows in the same run", test_name, then_name);
+      return;
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1613,6 +1628,168 @@ module rtu_tb;
     obj_delay_min = 1;
     obj_delay_max = 4;
     push_all();
+    finish_run(1'b0, '0);
+  endtask
+
+  // Bursts of 4 to 8 results to one lane, back to back, queue in its result buffer, since the sort takes
+  // one every second cycle. Each result's successor is held outside, so a result that the buffer loses
+  // leaves its ray waiting. Bursts start in even and odd cycles, because a loss depends on which entry
+  // waits behind the one being read.
+  int backlog_waits = 0;
+  bit backlog_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (backlog_on && rst_n && node_res_valid && !node_res_ready) begin
+      backlog_waits++;
+    end
+  end
+
+  task automatic test_backlog();
+    int picked;
+    int lane_count [LANES];
+    int burst [$];
+    int burst_ray [$];
+    longint taken_at [$];
+    bit progressed [$];
+    longint released;
+    longint last_taken;
+    int left;
+    int taken;
+    int waits;
+    int bursts;
+    int full_bursts;
+    int lane_full [LANES];
+    int most;
+    start(4);
+    ready_mode = READY_FULL;
+    ready_percent = 100;
+    hit_ready_percent = 100;
+    sh_gap_percent = 0;
+    res_gap_percent = 0;
+    obj_gap_percent = 0;
+    capacity = 0;
+    malformed_percent = 0;
+    uncull_percent = 0;
+    nested_percent = 0;
+    latency_min = 1;
+    latency_max = 4;
+    obj_delay_min = 1;
+    obj_delay_max = 4;
+
+    // park: with no other ray sent, admissions go round the lanes in order
+    for (int t = 0; t < TAGS; t++) begin
+      tag_hold[t] = cycle + 100000000;
+    end
+    picked = 0;
+    for (int r = 0; r < ray_count && picked < LANES * BACKLOG_LANE_RAYS; r++) begin
+      if (!ray_shared[r] && !enters_instance(r) && ray_word(r, 16) >= BACKLOG_MIN_STEPS) begin
+        push_ray(r);
+        picked++;
+      end
+    end
+    while (packets.size() > 0 || sh_shown_valid || unbound.size() > 0) begin
+      @(negedge clk);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_count[lane] = 0;
+      lane_full[lane] = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        lane_count[lane] += tag_ray[lane * SLOTS + slot] >= 0;
+      end
+      if (lane_count[lane] < BACKLOG_LARGEST) begin
+        fail($sformatf("lane %0d: %0d rays parked, fewer than %0d", lane, lane_count[lane], BACKLOG_LARGEST));
+      end
+    end
+
+    // bursts
+    bursts = 0;
+    full_bursts = 0;
+    most = 0;
+    for (int round = 0; round < BACKLOG_ROUNDS; round++) begin
+      for (int size = BACKLOG_SMALLEST; size <= BACKLOG_LARGEST; size++) begin
+        for (int burst_at = 0; burst_at < 2 * LANES; burst_at++) begin
+          int lane;
+          lane = burst_at / 2;
+          burst.delete();
+          burst_ray.delete();
+          taken_at.delete();
+          progressed.delete();
+          for (int slot = 0; slot < SLOTS && burst.size() < size; slot++) begin
+            if (tag_ray[lane * SLOTS + slot] >= 0 && tag_result_pending[lane * SLOTS + slot]) begin
+              burst.push_back(lane * SLOTS + slot);
+              burst_ray.push_back(tag_ray[lane * SLOTS + slot]);
+              taken_at.push_back(-1);
+              progressed.push_back(1'b0);
+            end
+          end
+          if (burst.size() < BACKLOG_SMALLEST) begin
+            continue;
+          end
+
+          // release the burst in an even or odd cycle, hold each result's successor, and wait for a step or
+          // record of each
+          while (cycle % 2 != burst_at % 2) begin
+            @(negedge clk);
+          end
+          waits = backlog_waits;
+          backlog_on = 1'b1;
+          released = cycle;
+          foreach (burst[i]) begin
+            tag_hold[burst[i]] = cycle;
+          end
+          left = burst.size();
+          taken = 0;
+          last_taken = cycle;
+          while (left > 0) begin
+            @(negedge clk);
+            foreach (burst[i]) begin
+              if (taken_at[i] < 0 && !tag_result_pending[burst[i]]) begin
+                taken_at[i] = cycle;
+                taken++;
+                last_taken = cycle;
+                tag_hold[burst[i]] = cycle + 100000000;
+              end
+              if (taken_at[i] >= 0 && !progressed[i] && (tag_busy[burst[i]] || ray_phase[burst_ray[i]] == DONE)) begin
+                progressed[i] = 1'b1;
+                left--;
+                if (int'(cycle - released) > most) begin
+                  most = int'(cycle - released);
+                end
+              end
+            end
+            if (left > 0 && cycle - last_taken > BACKLOG_BOUND) begin
+              foreach (burst[i]) begin
+                if (taken_at[i] < 0) begin
+                  stop($sformatf("lane %0d: node_res took %0d of a burst of %0d results in %0d cycles, not the result for tag %0d",
+                                 lane, taken, burst.size(), cycle - released, burst[i]));
+                end else if (!progressed[i]) begin
+                  stop($sformatf("lane %0d: the result for tag %0d (ray %0d), taken by node_res %0d cycles ago in a burst of %0d results to the lane, led to no step and no hit record: the lane lost it",
+                                 lane, burst[i], ray_id(burst_ray[i]), cycle - taken_at[i], burst.size()));
+                end
+              end
+            end
+          end
+          backlog_on = 1'b0;
+          bursts++;
+          if (backlog_waits > waits) begin
+            full_bursts++;
+            lane_full[lane]++;
+          end
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_full[lane] == 0) begin
+        fail($sformatf("lane %0d: no burst used all four of the lane's result credits", lane));
+      end
+    end
+    $display("%0d bursts of results to one lane, %0d of them held back by node_res_ready, %0d cycles of node_res_ready low; every result led on within %0d cycles of its release",
+             bursts, full_bursts, backlog_waits, most);
+
+    // the parked rays to their end
+    for (int t = 0; t < TAGS; t++) begin
+      tag_hold[t] = 0;
+    end
     finish_run(1'b0, '0);
   endtask
 
@@ -2040,6 +2217,7 @@ module rtu_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("rays=%d", ray_limit));
     void'($value$plusargs("inject=%s", inject));
+    void'($value$plusargs("then=%s", then_name));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     case (test_name)
@@ -2053,6 +2231,7 @@ module rtu_tb;
       "special": default_case = "special";
       "limit": default_case = "limit";
       "deadlock": default_case = "workload";
+      "backlog": default_case = "workload";
       default: default_case = "small";
     endcase
     if (!$value$plusargs("case=%s", case_path)) begin
@@ -2105,8 +2284,24 @@ module rtu_tb;
       "bist": test_bist();
       "deadlock": test_deadlock();
       "counters": test_counters();
+      "backlog": test_backlog();
       default: stop($sformatf("unknown test %s", test_name));
     endcase
+
+    // a second test in the same run (+then=NAME), from a reset and with its own case file
+    if (then_name != "") begin
+      test_name = then_name;
+      then_name = "";
+      ray_limit = 0;
+      case (test_name)
+        "backlog": begin
+          case_path = "tests/cases/workload.mem";
+          load_case();
+          test_backlog();
+        end
+        default: stop($sformatf("unknown test %s to follow", test_name));
+      endcase
+    end
   end
 
 endmodule
