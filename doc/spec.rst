@@ -412,15 +412,21 @@ launched and the lane clocks it in on the next one. The store's gate is open
 for admission writes, world-step reads, BIST and reset.
 
 The top's own registers use clock gates inferred by synthesis, each cloned
-before the tree so that one gate clocks at most 24 flip-flops near it. The
-top's registers, its gates and the ray store's gate take the clock through a
-chain of 16
+before the tree so that one gate clocks at most 16 flip-flops near it. The
+top's gates and the ray store's gate take the clock through a chain of 14
 buffers at the centre of the spine, which stands for the lanes' insertion
 delay (460 ps at SS from the lane's ``clk`` pin to the mean of its registers,
-after the lane's tree). The SRAM clock pins are behind the store's gate on
-that part of the tree. The tree builder builds the root, the chain's end and
-each gate's output separately, so that it neither buffers the chain again nor
-delays the lane gates to match it.
+after the lane's tree). The ungated registers branch off one stage before
+the chain's end and pass four buffers of their own, which stand for the gate
+that the others pass. The SRAM clock pins are behind the store's gate on
+that part of the tree. The tree builder builds the root, the chain's end, the
+branch's end and each root gate's output separately, so that it neither
+buffers the chain again nor delays the lane gates to match it.
+
+Scan data is timed for setup in ``shift`` only. In ``func`` and ``bist``
+``scan_en`` is held low, so no lane flip-flop takes its scan input, and the
+top's constraints do not check setup from the ``scan_in`` ports to the lanes'
+``scan_in`` pins. Hold is checked in every mode.
 
 Reset
 -----

@@ -67,8 +67,18 @@ source flow/scripts/place_clock_gates.tcl
 # behind the chain too: the gates then have most of a cycle for the enables,
 # and no shift path runs from an early register into a late one. The lanes' registers take the clock about 460 ps at SS
 # after their clk pins, and the top's own tree below the chain takes about
-# 200 ps, so sixteen BUFx12f stages of about 22 ps each make up the rest.
-set delay_stages 16
+# 200 ps, so BUFx12f stages of about 22 ps each make up the rest.
+# In the second pass, with sixteen stages for every sink, the registers behind
+# the inferred gates took the clock at 877 ps on average at SS, the ungated
+# registers at 800 ps and the lanes' registers at about 840 ps. The chain is
+# therefore two stages shorter, and the ungated registers take a branch of
+# their own, 17 stages in all, for the gate and its leaf wire that they lack.
+# The branch leaves the chain one stage before its end: the tree builder
+# balances every load of a net that it builds, and a branch hung on the
+# chain's end took the clock at the gates' leaf level, 230 ps late.
+set delay_stages 14
+set register_tap [expr {$delay_stages - 2}]
+set register_stages 4
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
@@ -100,19 +110,45 @@ for {set stage 0} {$stage < $delay_stages} {incr stage} {
   set previous [odb::dbNet_create $block clock_delayed_$stage]
   $previous setSigType CLOCK
   [$buffer findITerm Y] connect $previous
+  if {$stage == $register_tap} {
+    set tap $previous
+  }
 }
+set chain_end $previous
+set registers {}
 foreach iterm $loads {
   $iterm disconnect
-  $iterm connect $previous
+  if {[string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
+    lappend registers $iterm
+  } else {
+    $iterm connect $chain_end
+  }
+}
+if {![llength $registers]} {
+  utl::error FLW 9526 "no ungated flip-flop on the clock net"
+}
+set previous $tap
+for {set stage 0} {$stage < $register_stages} {incr stage} {
+  set buffer [odb::dbInst_create $block $master clock_register_delay_$stage]
+  $buffer setLocation [expr {$chain_x + 1080}] [expr {$chain_y + ($delay_stages + $stage + 1) * 270}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set previous [odb::dbNet_create $block clock_register_delayed_$stage]
+  $previous setSigType CLOCK
+  [$buffer findITerm Y] connect $previous
+}
+set register_end $previous
+foreach iterm $registers {
+  $iterm connect $register_end
 }
 global_connect
 detailed_placement
-utl::info FLW 9522 "[llength $loads] top clock pins behind $delay_stages delay buffers"
+utl::info FLW 9522 "[expr {[llength $loads] - [llength $registers]}] top clock pins behind $delay_stages delay buffers, [llength $registers] ungated flip-flops behind [expr {$register_tap + 1 + $register_stages}]"
 
 # The tree builder builds only the nets listed: the root, the net behind the
 # chain and the root gates' outputs. Left to itself it buffered the chain
 # again and balanced the lanes' root gates against it, which undid the chain.
-set tree_nets [list [$clock_net getName] [$previous getName]]
+set tree_nets [list [$clock_net getName] [$chain_end getName] [$register_end getName]]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || ![string match u_clock_ctrl* [$inst getName]]} continue
   set net [[$inst findITerm GCLK] getNet]

@@ -1,0 +1,129 @@
+Third pass
+==========
+
+The second pass left the top at -145.7 ps of setup and -29.0 ps of hold
+after global routing, on two groups of port paths. This pass changed one
+top unit, the top's constraints for scan data and the top's clock tree, and
+took both levels to detailed routing and sign-off.
+
+Top setup after the second pass
+-------------------------------
+
+The worst endpoints after the second pass's global routing, read again on
+its database at SS with placement parasitics::
+
+   u_lane3/scan_in[37] (rtu_lane)                       1509.95 1697.89 -187.94 (VIOLATED)
+   u_clock_ctrl/u_lane_gate1.enable$_SDFF_PP1_/D         1735.78 1915.06 -179.28 (VIOLATED)
+   u_obj_steer/credits[3]$_SDFFE_PN1P_/D                 1734.08 1910.84 -176.77 (VIOLATED)
+   u_hit_merge/u_hit_fifo.stored[0]$_SDFFE_PN0P_/D       1767.41 1858.01  -90.61 (VIOLATED)
+
+Three causes were found.
+
+- The result steer's ``lane_held`` was decoded from the candidate entry,
+  which is the port's entry when the skid entry is empty, so ``node_res_data``
+  ran through the object steer's credit logic into the lane gates' enable
+  registers (12 levels). It now reads the skid entry and the credits only.
+  ``scripts/equiv_module.sh`` proves the new ``rtu_result_steer``
+  sequentially equivalent to the old one (2,175 equivalence cells, all
+  proven), and fails on a copy that tests the wrong credit count.
+- The lanes' timing views check setup on ``scan_in`` in every mode, 129 ps
+  after the lane's clock pin, while the ports' budget is 450 ps after the
+  mean arrival. With ``scan_en`` held low no lane flip-flop takes its scan
+  input, so the top's constraints no longer check that setup outside
+  shift. ``scripts/check_scan_inputs.tcl`` shows on the lane's database that
+  each of its 43 scan inputs reaches, through buffers only, an SI pin whose
+  SE is on ``scan_en``, and it fails when a D input is moved onto a scan
+  input.
+- The ungated registers, which capture most ports, took the clock 77 ps
+  before those behind the inferred gates, so the ports' budgets, counted
+  from the mean, reached them early.
+
+.. list-table:: clock arrival at SS, late, second pass global-route database
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - registers behind inferred gates
+     - 3,064
+     - 839.4
+     - 877.1
+     - 924.4
+   * - ungated registers
+     - 698
+     - 775.5
+     - 799.9
+     - 854.9
+   * - lane clock pins
+     - 4
+     - 342.0
+     - 355.2
+     - 362.5
+
+Top clock tree
+--------------
+
+The chain is now 14 stages, and the ungated registers take four stages of
+their own, 17 in all (``flow/rtu/pre_cts.tcl``). The first try hung that
+branch on the chain's end, which the tree builder also builds, and the
+branch was balanced as one of the gates' leaves::
+
+   reg ungated          n=  698 min= 1022.1 mean= 1058.7 max= 1098.8
+   worst slack min -59.43   (released_tag[0] from u_lane1, after hold repair)
+
+That run was stopped in global routing. The branch now leaves the chain one
+stage before its end, on a net that the tree builder does not build.
+
+.. list-table:: clock arrival at SS, late, after the tree (estimated parasitics)
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - registers behind inferred gates
+     - 3,064
+     - 767.3
+     - 819.5
+     - 889.4
+   * - ungated registers
+     - 698
+     - 755.1
+     - 791.6
+     - 831.8
+   * - lane clock pins
+     - 4
+     - 340.1
+     - 350.7
+     - 365.1
+
+Top after the tree and global routing
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, SS
+     - second pass
+     - third pass
+   * - after the tree, before repair: setup
+     - -352.4 ps
+     - -273.5 ps
+   * - after the tree and repair: setup, hold
+     - -161.6 ps, +9.9 ps
+     - -0.4 ps, +9.3 ps
+   * - hold buffers after the tree
+     - 7,605
+     - 7,674
+   * - global routing overflow
+     - 0
+     - 0, after 17 extra iterations
+   * - after global routing and repair: setup, hold
+     - -145.7 ps, -29.0 ps
+     - +6.3 ps, +5.4 ps
+
+Both levels were built with lane views written after the lane's tree
+(``build/views_cts2``), because the routed lane was not ready.
