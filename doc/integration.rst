@@ -119,7 +119,8 @@ Power
 -----
 
 The unit has one supply and one ground. The top's grid ends in M7 straps
-over the whole die, VDD and VSS alternating at a pitch of 5.4 um. The chip
+over the whole core, VDD and VSS alternating at a pitch of 5.4 um. They stop
+at the core's edge, 1.08 um inside the die, clear of the ports' M7 pins. The chip
 grid must join them from M8 straps of each net that cross the die at a pitch
 of at most 43.2 um, with a via stack at every crossing of an M8 strap with an
 M7 strap of its net. The IR-drop run of the top feeds each net at exactly

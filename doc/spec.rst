@@ -489,7 +489,7 @@ the sustained-workload figure. It rests on the root clock gates: an idle lane
 and an idle ray store receive no clock.
 
 The lane's grid runs on M1 to M6 and its supply pins are M6 straps. The top
-adds M7 straps over the whole die, joined to every lane's M6 pins. Static IR
+adds M7 straps over the whole core, joined to every lane's M6 pins. Static IR
 drop is shared out as 0.5% inside the lane and 2.0% at the top, 2.5% a rail
 together, with 3 mW for each 64x256 and 5 mW for each 256x128 macro.
 
