@@ -127,3 +127,32 @@ Top after the tree and global routing
 
 Both levels were built with lane views written after the lane's tree
 (``build/views_cts2``), because the routed lane was not ready.
+
+Top detailed routing
+--------------------
+
+The first detailed routing of the top stopped improving at 32 violations
+from its 6th iteration on. Every one lay within 0.25 um of the north or
+south die edge, between a port's M7 pin and the end of an M7 strap that ran
+to the boundary, and in the router's escapes from those pins on M6 and V6::
+
+   Metal Spacing | net:node_res_data[1] net:VDD | (203.2960, 402.8690) - (203.3080, 403.1100) on Layer M7
+   Short         | net:sh_in_data[256] net:VDD  | (203.8400, 0.0000) - (203.8520, 0.1710) on Layer M7
+   Metal Spacing | net:scan_out[111] net:scan_in[99] | (170.8590, 0.0640) - (170.8690, 0.0960) on Layer M6
+
+The M7 straps now end at the core's edge, 1.08 um inside the die
+(``flow/rtu/pdn.tcl``), and the top was built again from its floorplan. The
+IR feed points do not change.
+
+Lane detailed routing
+---------------------
+
+The lane's detailed routing ran 0 violations in 38 minutes in the first
+pass. With the landing registers of the second pass it starts from 53,755
+violations and takes about 2.5 minutes an iteration after the 12th, with
+one thread busy for most of each late iteration. The violations that remain
+after the 20th iteration lie between 4 and 9 um from the pin edge, 140 of
+194 of them at y = 40 to 50 um, beside the admission ports (293 pins on M4
+over 38.6 um, one pin every 2.7 tracks). That band holds the first column of
+M5 straps inside the pin edge, whose M2 to M5 via stacks cross M3 and M4 at
+every rail. This is the likely cause, and it has not been tested.

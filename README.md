@@ -29,16 +29,16 @@ parasitics; the top's stop at global routing.
 | March C- of all 14 macros | at most 6,000 cycles | 2,564 | bench `test=bist` |
 | bench runs passing | every run | 15 of 15 at both levels | `make function` |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | `make function` |
-| lane mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (3 equivalent) | `make function` |
-| top mutants caught | 26 of 30, 14 of 20 | 28 caught, 1 hung and 1 set aside of 31, and 20 of 20 (1 equivalent) | `make function` |
+| lane mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 (3 equivalent) | `make function`, 9de2087 |
+| top mutants caught | 26 of 30, 14 of 20 | 28 caught, 1 survived, 1 hung and 1 set aside of 31, and 20 of 20 (1 equivalent) | `make function`, 9de2087 |
 | lane cells (estimate) | about 24,000 | 55,801 instances at synthesis | second pass |
 | lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.0%, 164.43 x 189.00 um die | `make lane-check`, second pass |
 | top outline | at most 1.3:1 | 1.02:1, 395.06 x 403.11 um die, spine 64 um | second pass |
 | lane setup and hold, SS, after global routing | 0 ps or better | -4.0 ps on 1 endpoint, hold +3.2 ps (estimated wires) | second pass |
 | lane DRC markers, LVS, IR drop | none, at most 0.5% | first pass only: 0, LVS passes, IR passes; the second pass was still in detailed routing when this was written | lane first full pass |
-| top setup, SS, after global routing | 0 ps or better | -145.7 ps, 66 endpoints | second pass |
-| top hold after global routing | 0 ps or better | -29.0 ps, after 7,776 hold buffers | second pass |
-| top global-route overflow | none | 0 | second pass |
+| top setup, SS, after global routing | 0 ps or better | -10.7 ps, 8 endpoints | third pass, a1868c8 |
+| top hold after global routing | 0 ps or better | +10.0 ps, after 7,665 hold buffers at the tree and 546 after global routing | third pass, a1868c8 |
+| top global-route overflow | none | 0 | third pass, a1868c8 |
 | scan chains | at most 500 flip-flops | lane 43 of at most 465, top 8 | scan stitching |
 | scan flush | every chain | 43 of 43 lane chains (placed lane, `make ci`); the top's 180 chains last flushed in the first pass | `make scan-flush-lane` |
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state` |
@@ -49,25 +49,28 @@ parasitics; the top's stop at global routing.
 
 Neither level is signed off, and the RTL is not frozen.
 
-The second pass (`runs/second_pass.rst`) moved every lane input and the
-top's admission off clock-gate enables, grew the lane to keep 52% at the
-start, and rebuilt the top's clock tree. The lane went through the whole
-flow again up to detailed routing; no `signoff run` of the new lane has been
-made yet, so the recorded lane sign-off (`runs/signoff.csv`) is that of the
-first pass and predates the RTL changes. The top was built with
-lane views written after the lane's clock tree, and stops after global
-routing with no overflow. Its open items are:
+The third pass (`runs/third_pass.rst`) took the last timing misses of the
+top's port paths off the RTL and the clock tree. The result steer's hold on
+object rays now comes from its skid entry alone, proven equivalent to the
+old module (`scripts/equiv_module.sh`). Scan data into the lanes is timed
+for setup in shift only, which `scripts/check_scan_inputs.tcl` justifies on
+the lane's netlist. The top's ungated registers take a clock branch of their
+own, and the top's M7 straps end at the core's edge. With these the top
+reaches global routing with no overflow, setup at -10.7 ps on 8 endpoints
+and hold at +10.0 ps.
 
-- 66 setup misses, up to 146 ps, from `scan_in` ports to the north lanes'
-  `scan_in` pins, which the lane's timing view checks in every mode, and
-  from `node_res_valid` through the result steer to the lane gates' enable
-  registers at the centre of the spine.
-- Hold on the ports: their budgets count from the mean clock arrival, about
-  800 ps into the tree at SS, where the 5% derates take about 80 ps that no
-  common path gives back, so repair put 7,776 hold buffers on the port paths.
-- No detailed routing, GDS or `signoff run` of the top yet, and no flat
-  timing or idle power on routed netlists. `make signoff` has not been run
-  from a clean checkout.
+Open items of the routed levels:
+
+- The lane's detailed routing no longer converges quickly. Since the
+  landing registers were added it starts from 53,755 violations and keeps
+  about 100 after its 35th iteration, between 4 and 9 um from the pin edge
+  beside the admission ports. No routed lane of the current RTL exists, so
+  the recorded lane sign-off (`runs/signoff.csv`) is still that of the
+  first pass.
+- The top was placed and routed with lane views written after the lane's
+  clock tree, and it has had no final stage, GDS or `signoff run`. Flat
+  timing and idle power have not run on routed netlists of the current RTL.
+- `make signoff` has not been run from a clean checkout.
 
 Other open items, with their cause:
 
@@ -97,11 +100,10 @@ Other open items, with their cause:
   survives. It feeds only the lane's busy output, whose clock-gate term the
   top's free-slot mask already covers, so no bench can see it. This rests on
   the code and on identical traces, not on a proof.
-- A lane mutant survives in the new port buffer: with the read-index compare
-  of the full bits stuck at 1, a take clears every stored entry. Its survival
-  shows that no bench run takes from the result buffer while two or more
-  entries wait in it. A test that fills the buffer behind a busy sort is
-  still to be written.
+- The lane mutant that survived in the new port buffer (one entry's
+  read-index compare stuck at 1) is caught by the bench's backlog phase,
+  which runs after the deadlock run (`+test=deadlock +then=backlog`),
+  because the bench allows twelve runs.
 - Object rays are taken at most every second cycle, since the port's ready
   comes from registers and a landed ray holds the port for one cycle.
 - The clock-pin slew limit is not set in the SDC (no set_max_transition
