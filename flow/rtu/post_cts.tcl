@@ -19,6 +19,10 @@ report_worst_slack -min
 # The ports' hold counts from the mean arrival, about 800 ps into the tree at
 # SS, where the 5% derates alone take about 80 ps that no common path gives
 # back. Hold repair needs more buffers than the default fifth of the cells.
+# Hold repair may use the HB delay cells, which the platform bars along with
+# its weak xp cells. In the lane they did the work of 7,626 BUFx2 hold
+# buffers with 2,604 cells.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose

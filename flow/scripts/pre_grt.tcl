@@ -4,3 +4,6 @@
 # its extra iterations, and rerouting after repair did not end in 40
 # minutes, so 15% is kept back.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+
+# hold repair may use the HB delay cells, as after the tree
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
