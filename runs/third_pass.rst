@@ -142,7 +142,48 @@ to the boundary, and in the router's escapes from those pins on M6 and V6::
 
 The M7 straps now end at the core's edge, 1.08 um inside the die
 (``flow/rtu/pdn.tcl``), and the top was built again from its floorplan. The
-IR feed points do not change.
+IR feed points do not change. Global routing then had no overflow after 17
+extra iterations; repair left setup at -10.7 ps on 8 endpoints (the lane
+gates' enables among them) and hold at +10.0 ps, with 546 more hold buffers.
+Detailed routing reached 0 violations in 16 minutes.
+
+Top on extracted parasitics
+---------------------------
+
+The routed lane's GDS did not exist, so of the top's final stage only the
+fill and report steps ran, without the GDS merge. Their extraction
+(``6_final.spef``) was read at SS and FF in the func mode, one corner a
+session, with the lane views written after the lane's tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup WNS, TNS
+     - -138.2 ps, -17,791 ps
+     - 0, 0
+   * - hold WNS, TNS
+     - -92.3 ps, -8,097 ps
+     - -55.7 ps, -2,699 ps
+
+The setup misses are on outputs (``isect_ray_data``, ``hit_data``), the
+hold misses on inputs (``obj_ray_data`` into the object steer's landing
+register). Both come from registers that take the clock later than the tree
+was built for::
+
+   reg gated            n= 3064 min=  781.2 mean=  871.4 max=  926.5
+   reg ungated          n=  698 min=  827.9 mean=  875.5 max=  966.3
+
+Against the estimate after the tree (mean 814 ps) the registers are 58 ps
+later on average, and the ungated ones 84 ps later. On the worst hold path
+the last leaf buffer of the ungated branch takes 127.9 ps on extracted
+wires, against about 65 ps estimated, so the landing register is clocked
+170 ps after the input's reference register. The flow repaired hold on
+wire estimates, which saw no miss there, so no hold buffer was put on that
+input. This is not yet fixed: the tree has to be judged, and the ungated
+branch set, on extracted parasitics.
 
 Lane detailed routing
 ---------------------
@@ -156,3 +197,38 @@ after the 20th iteration lie between 4 and 9 um from the pin edge, 140 of
 over 38.6 um, one pin every 2.7 tracks). That band holds the first column of
 M5 straps inside the pin edge, whose M2 to M5 via stacks cross M3 and M4 at
 every rail. This is the likely cause, and it has not been tested.
+
+A count of cells on the lane's global-route database showed the cause. In
+the 8 um beside the admission and object ports (x from 155 um, y from 20 to
+70 um) cells filled 93 to 97% of the rows, and 1,948 of the lane's 7,626
+hold buffers (BUFx2) stood there. Every input port counts its hold from the
+mean clock arrival, and the 5% derates on about 480 ps of tree need more
+than one buffer a port at FF. The platform's ``*xp*`` pattern also bars the
+HB delay cells. A trial from the placed lane with HB1xp67 to HB4xp67 freed
+for hold repair, in the hooks after the tree and before global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane, SS
+     - BUFx2 only
+     - HB cells freed
+   * - hold cells after the tree
+     - 7,626 BUFx2
+     - 2,604 HB4xp67
+   * - of them beside the ports
+     - 1,948
+     - 757
+   * - row fill beside the ports, y 20 to 70 um
+     - 93 to 97%
+     - 67 to 86%
+   * - global routing, extra iterations
+     - 11
+     - 2
+   * - after global routing: setup, hold
+     - -4.0 ps, +3.2 ps
+     - -6.5 ps (the same gate enable), +1.5 ps
+
+The hooks now free the HB cells at both levels (``flow/scripts/post_cts.tcl``,
+``flow/scripts/pre_grt.tcl``, ``flow/rtu/post_cts.tcl``,
+``flow/rtu/pre_grt.tcl``).
