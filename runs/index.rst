@@ -84,7 +84,7 @@ are propagated, and the routed lane's figures are those of
    * - lane second pass
      - ``rtu_lane``
      - 4487c65
-     - global routing (detailed routing running)
+     - detailed routing, stopped at 70 violations in its 46th iteration
      - -4.0
      - -4.0
      - +3.2
@@ -102,10 +102,32 @@ are propagated, and the routed lane's figures are those of
      - not run
      - 395.1 x 403.1 um die
 
+   * - top third pass
+     - ``rtu``
+     - a1868c8
+     - detailed routing, final report without GDS
+     - -138.2 (extracted; -10.7 at global routing)
+     - -17,791 (extracted)
+     - -92.3 (extracted; +10.0 at global routing)
+     - 0
+     - 0 (router)
+     - 395.1 x 403.1 um die
+   * - lane third pass trial, HB cells freed
+     - ``rtu_lane``
+     - e8b182f hooks on the placed lane of 4487c65
+     - global routing (detailed routing running)
+     - -6.5
+     - -6.5
+     - +1.5
+     - 0
+     - not run
+     - 164.4 x 189.0 um die
+
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
-``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst`` and
-``second_pass.rst``.
+``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,
+``second_pass.rst`` and ``third_pass.rst``.
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
 ``rtu_lane_route.png`` (the routed lane of the first pass), ``rtu_cts.png``
-(the top after its clock tree, first pass) and ``rtu_grt.png`` (the top after
-global routing, second pass).
+(the top after its clock tree, first pass), ``rtu_grt.png`` (the top after
+global routing, second pass) and ``rtu_route.png`` (the routed top, third
+pass).

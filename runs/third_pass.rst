@@ -196,7 +196,8 @@ after the 20th iteration lie between 4 and 9 um from the pin edge, 140 of
 194 of them at y = 40 to 50 um, beside the admission ports (293 pins on M4
 over 38.6 um, one pin every 2.7 tracks). That band holds the first column of
 M5 straps inside the pin edge, whose M2 to M5 via stacks cross M3 and M4 at
-every rail. This is the likely cause, and it has not been tested.
+every rail. That was the first guess. The run was stopped in its 46th
+iteration at 70 violations, 4 hours 39 minutes after it started.
 
 A count of cells on the lane's global-route database showed the cause. In
 the 8 um beside the admission and object ports (x from 155 um, y from 20 to

@@ -11,6 +11,8 @@ project's own Tcl hooks.
 
 ![routed rtu_lane](runs/rtu_lane_route.png)
 
+![routed rtu](runs/rtu_route.png)
+
 The specification is in `doc/spec.rst`, the ports, packets and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and
 the notes for chip integration in `doc/integration.rst`.
@@ -34,11 +36,13 @@ parasitics; the top's stop at global routing.
 | lane cells (estimate) | about 24,000 | 55,801 instances at synthesis | second pass |
 | lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.0%, 164.43 x 189.00 um die | `make lane-check`, second pass |
 | top outline | at most 1.3:1 | 1.02:1, 395.06 x 403.11 um die, spine 64 um | second pass |
-| lane setup and hold, SS, after global routing | 0 ps or better | -4.0 ps on 1 endpoint, hold +3.2 ps (estimated wires) | second pass |
-| lane DRC markers, LVS, IR drop | none, at most 0.5% | first pass only: 0, LVS passes, IR passes; the second pass was still in detailed routing when this was written | lane first full pass |
+| lane setup and hold, SS, after global routing | 0 ps or better | -6.5 ps on 1 endpoint, hold +1.5 ps (estimated wires), with the HB cells freed | third pass trial, e8b182f |
+| lane DRC markers, LVS, IR drop | none, at most 0.5% | first pass only: 0, LVS passes, IR passes; the lane of the current RTL is not routed | lane first full pass |
 | top setup, SS, after global routing | 0 ps or better | -10.7 ps, 8 endpoints | third pass, a1868c8 |
 | top hold after global routing | 0 ps or better | +10.0 ps, after 7,665 hold buffers at the tree and 546 after global routing | third pass, a1868c8 |
 | top global-route overflow | none | 0 | third pass, a1868c8 |
+| top detailed routing | no violations | 0, in 16 minutes | third pass, a1868c8 |
+| top setup and hold, SS, flow's extraction | 0 ps or better | setup -138.2 ps, hold -92.3 ps (FF -55.7 ps) | third pass, a1868c8 |
 | scan chains | at most 500 flip-flops | lane 43 of at most 465, top 8 | scan stitching |
 | scan flush | every chain | 43 of 43 lane chains (placed lane, `make ci`); the top's 180 chains last flushed in the first pass | `make scan-flush-lane` |
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state` |
@@ -59,18 +63,25 @@ own, and the top's M7 straps end at the core's edge. With these the top
 reaches global routing with no overflow, setup at -10.7 ps on 8 endpoints
 and hold at +10.0 ps.
 
-Open items of the routed levels:
+The top then routed with no violations. On the flow's own extraction it
+misses setup by -138.2 ps on outputs and hold by -92.3 ps at SS on inputs,
+because its registers take the clock 58 ps later than the estimate after the
+tree showed, and the ungated branch 84 ps later. Open items of the routed
+levels:
 
-- The lane's detailed routing no longer converges quickly. Since the
-  landing registers were added it starts from 53,755 violations and keeps
-  about 100 after its 35th iteration, between 4 and 9 um from the pin edge
-  beside the admission ports. No routed lane of the current RTL exists, so
-  the recorded lane sign-off (`runs/signoff.csv`) is still that of the
-  first pass.
-- The top was placed and routed with lane views written after the lane's
-  clock tree, and it has had no final stage, GDS or `signoff run`. Flat
-  timing and idle power have not run on routed netlists of the current RTL.
-- `make signoff` has not been run from a clean checkout.
+- The top's tree must be judged, and its ungated branch set, on extracted
+  parasitics. The top has had no GDS, `signoff run`, flat timing or idle
+  power with the current RTL.
+- The lane's detailed routing kept about 100 violations after its 35th
+  iteration, beside the admission and object ports, where 1,948 BUFx2 hold
+  buffers filled the rows to 93 to 97%. The hooks now free the HB delay
+  cells for hold repair, which cut the lane's hold cells to 2,604 and the
+  row fill there to 67 to 86% in a trial through global routing. No routed
+  lane of the current RTL exists yet, so the recorded lane sign-off
+  (`runs/signoff.csv`) is still that of the first pass.
+- `make signoff` has not been run from a clean checkout. Built as it is,
+  it routes the lane before the top starts; the lane's detailed routing has
+  taken over four hours.
 
 Other open items, with their cause:
 
@@ -128,7 +139,7 @@ Other targets:
 | target | result |
 |---|---|
 | `make lane-views` | rtu_lane to GDS, and its LEF and Liberty at three corners in `build/views` |
-| `make rtu-final` | rtu to GDS with the lane's views (not yet past global routing) |
+| `make rtu-final` | rtu to GDS with the lane's views (routed in the third pass; GDS not yet made) |
 | `make views` | hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC |
 | `make signoff` | both levels rebuilt, `signoff run` at both levels, and the project's own checks; fails if any fails |
 | `make scan-flush-top` | scan flush through all 180 chains of the top with the lane's netlist |
