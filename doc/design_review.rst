@@ -111,8 +111,8 @@ bench runs are named by their plusargs (``test=NAME``).
        drop 3.0% against 2.5%.
      - high
      - Lane limit 0.5%, top 2.0%.
-     - ``signoff run`` ir check at both levels: the routed lane passes, and
-       the top has not yet been routed
+     - ``signoff run`` ir check at both levels: the lane of the first pass
+       passes; the top is routed but has not yet been through the check
    * - R13
      - The size limits are twice the estimates (48,000 and 26,000 cells), so
        the size check passes up to three times the plan.
