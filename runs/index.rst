@@ -115,12 +115,12 @@ are propagated, and the routed lane's figures are those of
    * - lane third pass trial, HB cells freed
      - ``rtu_lane``
      - e8b182f hooks on the placed lane of 4487c65
-     - global routing (detailed routing running)
-     - -6.5
+     - detailed routing
+     - -6.5 (global routing)
      - -6.5
      - +1.5
      - 0
-     - not run
+     - 0 (router)
      - 164.4 x 189.0 um die
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,

@@ -229,7 +229,15 @@ for hold repair, in the hooks after the tree and before global routing:
    * - after global routing: setup, hold
      - -4.0 ps, +3.2 ps
      - -6.5 ps (the same gate enable), +1.5 ps
+   * - detailed routing, violations by iteration
+     - 53,755, 14,191, 12,587 ... 115 (27th) ... 70 (45th), stopped
+     - 47,367, 9,676, 7,883, 277, 10, 1, 1, 0
+   * - detailed routing time at 8 threads
+     - 4 h 39 min, unfinished
+     - 31 min
 
+The trial's detailed routing ran at 8 threads, and its CTS and global
+routing at 6, so the build from the committed hooks has still to repeat it.
 The hooks now free the HB cells at both levels (``flow/scripts/post_cts.tcl``,
 ``flow/scripts/pre_grt.tcl``, ``flow/rtu/post_cts.tcl``,
 ``flow/rtu/pre_grt.tcl``).

@@ -37,6 +37,7 @@ parasitics; the top's stop at global routing.
 | lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.0%, 164.43 x 189.00 um die | `make lane-check`, second pass |
 | top outline | at most 1.3:1 | 1.02:1, 395.06 x 403.11 um die, spine 64 um | second pass |
 | lane setup and hold, SS, after global routing | 0 ps or better | -6.5 ps on 1 endpoint, hold +1.5 ps (estimated wires), with the HB cells freed | third pass trial, e8b182f |
+| lane detailed routing | no violations | 0 in 31 minutes with the HB cells freed (trial); 70 after 4 h 39 min without | third pass |
 | lane DRC markers, LVS, IR drop | none, at most 0.5% | first pass only: 0, LVS passes, IR passes; the lane of the current RTL is not routed | lane first full pass |
 | top setup, SS, after global routing | 0 ps or better | -10.7 ps, 8 endpoints | third pass, a1868c8 |
 | top hold after global routing | 0 ps or better | +10.0 ps, after 7,665 hold buffers at the tree and 546 after global routing | third pass, a1868c8 |
@@ -75,10 +76,11 @@ levels:
 - The lane's detailed routing kept about 100 violations after its 35th
   iteration, beside the admission and object ports, where 1,948 BUFx2 hold
   buffers filled the rows to 93 to 97%. The hooks now free the HB delay
-  cells for hold repair, which cut the lane's hold cells to 2,604 and the
-  row fill there to 67 to 86% in a trial through global routing. No routed
-  lane of the current RTL exists yet, so the recorded lane sign-off
-  (`runs/signoff.csv`) is still that of the first pass.
+  cells for hold repair. In a trial from the placed lane this cut the hold
+  cells to 2,604 and the row fill there to 67 to 86%, and detailed routing
+  reached 0 violations in 31 minutes. The trial is not the committed build,
+  and that lane has had no final stage or `signoff run`. The recorded lane
+  sign-off (`runs/signoff.csv`) is still that of the first pass.
 - `make signoff` has not been run from a clean checkout. Built as it is,
   it routes the lane before the top starts; the lane's detailed routing has
   taken over four hours.
