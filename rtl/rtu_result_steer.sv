@@ -35,6 +35,7 @@ module rtu_result_steer
   logic                       candidate_valid;
   logic [LANE_W-1:0]          candidate_lane;
   logic [LANE_W-1:0]          skid_lane;
+  logic [LANE_W-1:0]          port_lane;
   logic                       candidate_sent;
   logic [LANES-1:0]           send;
   logic [LANES-1:0][2:0]      credits;
@@ -120,9 +121,11 @@ module rtu_result_steer
   // straight from the port, so that the port reaches the gate's enable
   // register through a few gates only; an accepted result never meets a full
   // skid entry.
+  assign port_lane = node_res_data[7 -: LANE_W];
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_active[lane] = (accept && node_res_data[7 -: LANE_W] == LANE_W'(lane))
+      lane_active[lane] = (accept && port_lane == LANE_W'(lane))
         || (skid_valid && skid_lane == LANE_W'(lane)) || credits[lane] != RES_CREDITS;
     end
   end
