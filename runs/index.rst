@@ -106,9 +106,9 @@ are propagated, and the routed lane's figures are those of
      - ``rtu``
      - a1868c8
      - detailed routing, final report without GDS
-     - -138.2 (extracted; -10.7 at global routing)
-     - -17,791 (extracted)
-     - -92.3 (extracted; +10.0 at global routing)
+     - -90.6 (extracted; -10.7 at global routing)
+     - -8,811 (extracted)
+     - -60.0 (extracted; +10.0 at global routing)
      - 0
      - 0 (router)
      - 395.1 x 403.1 um die

@@ -153,7 +153,9 @@ Top on extracted parasitics
 The routed lane's GDS did not exist, so of the top's final stage only the
 fill and report steps ran, without the GDS merge. Their extraction
 (``6_final.spef``) was read at SS and FF in the func mode, one corner a
-session, with the lane views written after the lane's tree:
+session, with the lane views written after the lane's tree. The constraints
+were read after the parasitics, as in sign-off, so that the register that
+the port budgets count from is chosen on extracted wires:
 
 .. list-table::
    :header-rows: 1
@@ -162,28 +164,36 @@ session, with the lane views written after the lane's tree:
      - SS
      - FF
    * - setup WNS, TNS
-     - -138.2 ps, -17,791 ps
+     - -90.6 ps, -8,811 ps
      - 0, 0
    * - hold WNS, TNS
-     - -92.3 ps, -8,097 ps
-     - -55.7 ps, -2,699 ps
+     - -60.0 ps, -2,125 ps
+     - -54.7 ps, -2,526 ps
 
-The setup misses are on outputs (``isect_ray_data``, ``hit_data``), the
-hold misses on inputs (``obj_ray_data`` into the object steer's landing
-register). Both come from registers that take the clock later than the tree
-was built for::
+A first reading, with the constraints read ahead of the parasitics, gave
+-138.2 ps and -92.3 ps. It chose the reference register without wires and
+is void.
 
-   reg gated            n= 3064 min=  781.2 mean=  871.4 max=  926.5
-   reg ungated          n=  698 min=  827.9 mean=  875.5 max=  966.3
+The setup misses are on outputs (``isect_ray_data``, ``hit_data``) and on
+the step arbiter's entry into its ``isect_ray`` buffer, the hold misses on
+inputs (``obj_ray_data`` into the object steer's landing register). The
+registers take the clock as follows, against the estimate after the tree::
 
-Against the estimate after the tree (mean 814 ps) the registers are 58 ps
-later on average, and the ungated ones 84 ps later. On the worst hold path
-the last leaf buffer of the ungated branch takes 127.9 ps on extracted
-wires, against about 65 ps estimated, so the landing register is clocked
-170 ps after the input's reference register. The flow repaired hold on
-wire estimates, which saw no miss there, so no hold buffer was put on that
-input. This is not yet fixed: the tree has to be judged, and the ungated
-branch set, on extracted parasitics.
+   estimate   reg gated  n= 3064 min=  767.3 mean=  819.5 max=  889.4
+              reg ungated n=  698 min=  755.1 mean=  791.6 max=  831.8
+   extracted  reg gated  n= 3064 min=  781.2 mean=  871.4 max=  926.5
+              reg ungated n=  698 min=  827.9 mean=  875.5 max=  966.3
+
+The gated registers' leaf nets come out 5 to 10 ps later than estimated,
+the ungated ones 118 to 145 ps later. The global-route estimate already
+shows it (892.6 ps at the worst hold path's register, against 885.6 ps
+extracted and 773.2 ps after the tree). The flow chose the port budgets'
+reference register (``u_hit_merge/format_errors[3]``) after the tree, at
+824 ps. It is an ungated register, and it takes the clock at 962 ps on
+extracted wires, 90 ps after the mean. The flow therefore repaired the
+ports against a reference 90 ps late, which is the gap between its
+figures after global routing and the extracted ones. The fix is in the
+fourth pass (``fourth_pass.rst``).
 
 Lane detailed routing
 ---------------------

@@ -43,7 +43,7 @@ parasitics; the top's stop at global routing.
 | top hold after global routing | 0 ps or better | +10.0 ps, after 7,665 hold buffers at the tree and 546 after global routing | third pass, a1868c8 |
 | top global-route overflow | none | 0 | third pass, a1868c8 |
 | top detailed routing | no violations | 0, in 16 minutes | third pass, a1868c8 |
-| top setup and hold, SS, flow's extraction | 0 ps or better | setup -138.2 ps, hold -92.3 ps (FF -55.7 ps) | third pass, a1868c8 |
+| top setup and hold, SS, flow's extraction | 0 ps or better | setup -90.6 ps, hold -60.0 ps (FF -54.7 ps) | third pass, a1868c8 |
 | scan chains | at most 500 flip-flops | lane 43 of at most 465, top 8 | scan stitching |
 | scan flush | every chain | 43 of 43 lane chains (placed lane, `make ci`); the top's 180 chains last flushed in the first pass | `make scan-flush-lane` |
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state` |
