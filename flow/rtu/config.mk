@@ -74,6 +74,15 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/rtu/pre_grt.tcl
+# The tree is routed on M6 and M7. With the platform's M4 and up, global
+# routing took detours that left the ungated registers 120 ps later than the
+# tree builder's estimate. On M6 and M7 the mean moved by 5 ps.
+export MIN_CLK_ROUTING_LAYER = M6
+# the same layers for the global route after the tree, where the flow has
+# already dropped its own routing-layer variables
+export SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export LAYER_ADJUSTMENT = 0.20
 
 export NUM_CORES = 8
 
@@ -99,3 +108,7 @@ export SKIP_REPORT_METRICS = 1
 
 # final: the routed lane's layout is merged into the top's GDS
 export ADDITIONAL_GDS = $(ROOT)/build/rtu_lane/results/asap7/rtu_lane/base/6_final.gds
+
+# The ECO repairs the routed top on its extracted parasitics, where the
+# global-route estimate of the clock and of long nets falls short.
+export POST_DENSITY_FILL_TCL = $(ROOT)/flow/scripts/eco_hook.tcl

@@ -7,12 +7,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Port budgets count from the mean clock arrival at the registers, which is
 # known only now, so the constraints are read again before timing repair.
+# The placement estimate put the ungated registers about 120 ps earlier than
+# global routing and extraction did, and the register that it picked as the
+# mean came out 90 ps late. The tree is therefore globally routed first, and
+# the mean and the repairs below take its wires from that route.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
+global_route -congestion_iterations 30
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
 set ::clock_tree_built 1
 read_sdc constraints/$::env(DESIGN_NAME)_flow.sdc
 set_propagated_clock [all_clocks]
-
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 

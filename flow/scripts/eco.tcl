@@ -1,12 +1,16 @@
-# The final stage has already copied 5_route.odb to 6_1_fill.odb. It is
-# removed first, so that a failed ECO leaves no database for 6_report.
-file delete $::env(RESULTS_DIR)/6_1_fill.odb
-
-foreach name {RCX_RULES CORNERS DONT_USE_CELLS REPORTS_DIR LOG_DIR OBJECTS_DIR} {
+# The ECO runs in a session of its own, started from the final stage. The
+# routed database is read without its stage's constraints, which name the
+# register that the port budgets count from as it was chosen after the tree.
+# The flow's constraints are read once the parasitics are extracted, so that
+# the budgets count from the extracted mean arrival, as in sign-off.
+source $::env(SCRIPTS_DIR)/load.tcl
+foreach name {RCX_RULES CORNERS DONT_USE_CELLS REPORTS_DIR LOG_DIR OBJECTS_DIR DESIGN_NAME LAYER_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 9601 "eco: $name is not set"
   }
 }
+close [open $::env(RESULTS_DIR)/eco_none.sdc w]
+load_design 5_route.odb eco_none.sdc
 
 proc read_corners {spef} {
   foreach corner $::env(CORNERS) {
@@ -64,6 +68,7 @@ proc report_misses {stage clock_slew_limit} {
       $stage $corner $setup $setup_total $hold $hold_total \
       $violators(max_slew) $violators(max_capacitance) $over $clock_slew_limit $worst]
     incr misses [expr {($setup < 0) + ($hold < 0) + $violators(max_slew) + $violators(max_capacitance) + $over}]
+    set ::worst_slack([string map {{ } _} $stage],$corner) [list $setup $hold]
   }
   return $misses
 }
@@ -82,12 +87,15 @@ proc cell_signature {inst} {
 set clock_slew_limit 60
 
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 
 # before repair
 set before_spef $::env(OBJECTS_DIR)/eco_before.spef
 extract_corners $before_spef
+set ::clock_tree_built 1
+read_sdc constraints/$::env(DESIGN_NAME)_flow.sdc
+set_propagated_clock [all_clocks]
+read_corners $before_spef
 set misses [report_misses "before repair" $clock_slew_limit]
 
 if {$misses == 0} {
@@ -143,22 +151,22 @@ dict for {name pins} $leaf_nets {
     [get_full_name $driver] $master [get_property $driver ref_name] [llength $pins] $worst]
 }
 
-# The routed database holds no global routes, and global_route leaves the
-# routed nets alone, so it only readies the router for incremental work.
-# Estimating from it replaces the extracted parasitics, which are read again.
-global_route -congestion_iterations 30
-estimate_parasitics -global_routing
+# Repair estimates the nets that it changes from placement and times the
+# others on their extracted parasitics. An incremental global route on the
+# routed top stopped with GRT-0228 (edge usage past its limit), so the whole
+# design is globally routed again after repair instead.
+estimate_parasitics -placement
 read_corners $before_spef
-global_route -start_incremental
 
-# repair
+# repair, with the HB delay cells for hold as after the tree
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_design_helper
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Cells that kept their master are locked, so that only new and resized
-# cells move and the global routes of other nets stay valid.
+# cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -173,51 +181,20 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Changed nets are those of new, resized or moved cells, and on other cells
-# those that a pin left or joined. They lose their wires, so that the
-# incremental global route gives them new routes.
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [cell_signature $inst]
-  set old [expr {[dict exists $before $name] ? [dict get $before $name] : ""}]
-  if {$old eq "" || [lrange $old 0 3] ne [lrange $now 0 3]} {
-    foreach net [concat [lindex $old 4] [lindex $now 4]] {
-      dict set changed $net 1
-    }
-    continue
-  }
-  foreach old_net [lindex $old 4] new_net [lindex $now 4] {
-    if {$old_net ne $new_net} {
-      dict set changed $old_net 1
-      dict set changed $new_net 1
-    }
-  }
-}
-dict unset changed {}
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+# The detailed router does not take routed wires back cleanly. On the routed
+# lane it flagged the wires of nets that it was not asked to route, and the
+# violation count ran past a million in the first pass. Every signal wire is
+# therefore removed, and the whole design is routed again.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 9607 "eco: [dict size $changed] nets changed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-# The detailed router does not take routed wires back cleanly. On the routed
-# lane it flags the wires of nets that it was not asked to route, and the
-# violation count ran past a million in the first pass. Every signal wire is
-# therefore removed, and the whole lane is routed again on its global routes,
-# those of the changed nets new and the others as first made.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set unguided 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {[$net getTermCount] > 1 && ![$net isConnectedByAbutment] && [llength [$net getGuides]] == 0} {
+  if {![$net isSpecial] && [$net getTermCount] > 1 && ![$net isConnectedByAbutment] && [llength [$net getGuides]] == 0} {
     incr unguided
   }
 }
@@ -241,4 +218,22 @@ check_placement
 # after repair
 extract_corners $::env(OBJECTS_DIR)/eco_after.spef
 report_misses "after repair" $clock_slew_limit
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# The whole design is routed again, clock nets too, so the clock's arrivals
+# move and hold can come out worse where repair did not reach. The repaired
+# database is kept only if no corner's worst setup or hold slack is worse.
+set worse {}
+foreach corner $::env(CORNERS) {
+  foreach check {setup hold} before $::worst_slack(before_repair,$corner) after $::worst_slack(after_repair,$corner) {
+    if {$after < 0 && $after < $before} {
+      lappend worse [format "%s %s %.1f ps from %.1f ps" $corner $check $after $before]
+    }
+  }
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill_eco.odb
+if {[llength $worse]} {
+  utl::warn FLW 9612 "eco: repaired database not kept, worse at [join $worse {, }]"
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+} else {
+  file rename -force $::env(RESULTS_DIR)/6_1_fill_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
+}
