@@ -42,3 +42,10 @@ reason = "scan flip-flops are swapped in and stitched after synthesis"
 what = "constant_output"
 names = ["isect_ray_data[21]", "isect_ray_data[22]", "isect_ray_data[23]", "hit_data[1]"]
 reason = "reserved field of isect_ray_data, and the upper bit of the record kind, which has two values so far"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan data is read only in shift; in func and bist every lane scan input reaches only SI pins whose scan enable is held low (scripts/check_scan_inputs.tcl), and the SDC times it for hold alone"

@@ -162,7 +162,11 @@ read_corners $before_spef
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_design_helper
-repair_timing -setup -setup_margin 5 -verbose
+# Setup repair keeps every buffer. On the routed lane, with buffer removal,
+# it took out 72, and hold at the object port's landing registers fell from
+# +9.6 to -33.1 ps. Without it hold there still fell to -17.2 ps, through
+# resizing, and hold repair found no room that kept setup.
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Cells that kept their master are locked, so that only new and resized
@@ -201,11 +205,21 @@ foreach net [$block getNets] {
 if {$unguided > 0} {
   utl::error FLW 9608 "eco: $unguided nets have no global route"
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set report_file $::env(REPORTS_DIR)/eco_route_drc.rpt
+file delete $report_file
+detailed_route -output_drc $report_file -verbose 1
 
-set violations [drt::detailed_route_num_drvs]
+# The count comes from the router's own report. On the routed top,
+# detailed_route_num_drvs gave a count that failed the test below while it
+# printed as 0, after a last iteration with 0 violations.
+if {![file exists $report_file]} {
+  utl::error FLW 9613 "eco: detailed routing wrote no report ($report_file)"
+}
+set report [open $report_file]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
 if {$violations > 0} {
-  utl::error FLW 9609 "eco: detailed routing left $violations violations ($::env(REPORTS_DIR)/eco_route_drc.rpt)"
+  utl::error FLW 9609 "eco: detailed routing left $violations violations ($report_file)"
 }
 if {![design_is_routed]} {
   utl::error FLW 9610 "eco: detailed routing left unrouted nets"
