@@ -57,7 +57,8 @@ bench runs are named by their plusargs (``test=NAME``).
      - high
      - Named entries first, ``*`` last in each mode.
      - ``signoff run`` sdc check at the top, which passes on the top's
-       synthesis in ``make ci`` (``--early``)
+       synthesis in ``make ci`` (``--early``) and on the routed top (fourth
+       pass)
    * - R6
      - Work issued before a reset returned after it to a reused tag, so the
        slot had two steps in flight and could be freed twice.
@@ -81,9 +82,9 @@ bench runs are named by their plusargs (``test=NAME``).
      - Every clock gate, instantiated or inferred, has its test enable on
        ``scan_en``.
      - scan flush simulation through every chain of both levels
-       (``make scan-flush-top``): 43 of 43 chains of the routed lane and
-       180 of 180 chains of the top after its clock tree flush, with 79,902
-       flip-flops shifted
+       (``make scan-flush-top SCAN_STAGE=6_final``): 43 of 43 chains of the
+       routed lane and 180 of 180 chains of the routed top flush, with
+       83,687 flip-flops shifted (fourth pass)
    * - R9
      - A distance of -0.0 compared above +inf as an unsigned integer, so after
        a restart the sorted positions changed and a child was never visited.
@@ -111,8 +112,8 @@ bench runs are named by their plusargs (``test=NAME``).
        drop 3.0% against 2.5%.
      - high
      - Lane limit 0.5%, top 2.0%.
-     - ``signoff run`` ir check at both levels: the lane of the first pass
-       passes; the top is routed but has not yet been through the check
+     - ``signoff run`` ir check at both levels, fourth pass: lane 0.44%,
+       top 1.50% with the feed points of the integration notes
    * - R13
      - The size limits are twice the estimates (48,000 and 26,000 cells), so
        the size check passes up to three times the plan.

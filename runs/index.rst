@@ -122,12 +122,62 @@ are propagated, and the routed lane's figures are those of
      - 0
      - 0 (router)
      - 164.4 x 189.0 um die
+   * - lane fourth pass
+     - ``rtu_lane``
+     - eebeadc hooks, bb4ba4b RTL
+     - GDS, ``signoff run`` (SIGNOFF OPEN)
+     - -55.6
+     - -1,485
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 164.4 x 189.0 um die, 12,386 um2 cells
+   * - lane fourth pass ECO trial
+     - ``rtu_lane``
+     - eco.tcl of cdc711e and eebeadc
+     - repair on extraction, stopped before routing ended
+     - -3.7 (repair estimate)
+     - -3.7
+     - -17.2 (repair estimate)
+     - 
+     - 
+     - 
+   * - top fourth pass
+     - ``rtu``
+     - eebeadc hooks, bb4ba4b RTL
+     - GDS, ``signoff run`` (SIGNOFF FAIL)
+     - -9.1
+     - -14.4
+     - -39.9 (SS), -24.2 (FF)
+     - 0
+     - 0
+     - 395.1 x 403.1 um die, 3,759 um2 cells
+   * - top fourth pass ECO, not kept
+     - ``rtu``
+     - eebeadc
+     - repaired and routed again
+     - -21.2 (flow's extraction)
+     - -132.7
+     - -11.9 (SS), -7.7 (FF)
+     - 0
+     - 0 (router)
+     - 
+   * - flat timing, fourth pass
+     - both
+     - eebeadc
+     - routed netlists, sign-off parasitics
+     - -80.9
+     - -9,194
+     - -30.2 (SS), -10.8 (FF)
+     - 
+     - 
+     - 
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,
-``second_pass.rst`` and ``third_pass.rst``.
+``second_pass.rst``, ``third_pass.rst`` and ``fourth_pass.rst``.
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
-``rtu_lane_route.png`` (the routed lane of the first pass), ``rtu_cts.png``
+``rtu_lane_route.png`` (the routed lane, fourth pass), ``rtu_cts.png``
 (the top after its clock tree, first pass), ``rtu_grt.png`` (the top after
-global routing, second pass) and ``rtu_route.png`` (the routed top, third
+global routing, second pass) and ``rtu_route.png`` (the routed top, fourth
 pass).

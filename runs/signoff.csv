@@ -1,21 +1,41 @@
 name,figure,value
-rtu_lane,bench_cycles,34986
-rtu_lane,bench_idle_end_ns,38812.8
-rtu_lane,bench_idle_start_ns,38146.2
+rtu,bench_cycles,35594
+rtu,bench_idle_end_ns,39488.3
+rtu,bench_idle_start_ns,38821.7
+rtu,bench_latency_cycles,10
+rtu,bench_march_cycles,2564
+rtu,bench_steps_per_cycle,0.9583
+rtu,bench_workload_end_ns,32950.6
+rtu,bench_workload_start_ns,4527.88
+rtu,cell_area_um2,3758.83
+rtu,core_area_um2,157535
+rtu,die_area_um2,159254
+rtu,excepted_endpoints,344
+rtu,exceptions,8
+rtu,hold_slack_ns,-0.039899
+rtu,period_ns,1.111
+rtu,power_mw,128.565
+rtu,setup_slack_ns,-0.009072
+rtu,synth_cells,16768
+rtu,timed_endpoints,37104
+rtu,wire_length_um,869952
+rtu_lane,bench_cycles,35594
+rtu_lane,bench_idle_end_ns,39488.3
+rtu_lane,bench_idle_start_ns,38821.7
 rtu_lane,bench_latency_cycles,10
 rtu_lane,bench_march_cycles,2564
-rtu_lane,bench_steps_per_cycle,0.9582
-rtu_lane,bench_workload_end_ns,32809.5
-rtu_lane,bench_workload_start_ns,4412.34
-rtu_lane,cell_area_um2,12022.4
-rtu_lane,core_area_um2,29039.5
-rtu_lane,die_area_um2,29782.1
+rtu_lane,bench_steps_per_cycle,0.9583
+rtu_lane,bench_workload_end_ns,32950.6
+rtu_lane,bench_workload_start_ns,4527.88
+rtu_lane,cell_area_um2,12385.9
+rtu_lane,core_area_um2,30318.5
+rtu_lane,die_area_um2,31077.3
 rtu_lane,excepted_endpoints,0
 rtu_lane,exceptions,5
-rtu_lane,hold_slack_ns,0.002844
+rtu_lane,hold_slack_ns,0.002269
 rtu_lane,period_ns,1.111
-rtu_lane,power_mw,24.2514
-rtu_lane,setup_slack_ns,-0.071418
-rtu_lane,synth_cells,52537
-rtu_lane,timed_endpoints,119276
-rtu_lane,wire_length_um,755151
+rtu_lane,power_mw,25.781
+rtu_lane,setup_slack_ns,-0.055618
+rtu_lane,synth_cells,55798
+rtu_lane,timed_endpoints,124310
+rtu_lane,wire_length_um,757352

@@ -20,85 +20,85 @@ the notes for chip integration in `doc/integration.rst`.
 ## Targets and results
 
 Measured on the runs named in the last column (records in `runs/`). Figures
-of the RTL and the bench are from the current RTL. The lane's layout figures
-after routing are those of `signoff run signoff/rtu_lane.toml` on extracted
-parasitics; the top's stop at global routing.
+of the RTL and the bench are from the current RTL. Layout figures are those
+of the fourth pass's `signoff run` at each level on extracted parasitics
+(`runs/fourth_pass.rst`, hooks of eebeadc, RTL of bb4ba4b), unless the row
+says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | node steps a cycle, sustained | at least 0.95 | 0.958 | bench `test=workload` |
 | result to next request, no contention | at most 10 cycles | 10 (world-space step), 9 otherwise | bench `test=workload` |
 | March C- of all 14 macros | at most 6,000 cycles | 2,564 | bench `test=bist` |
-| bench runs passing | every run | 15 of 15 at both levels | `make function` |
-| line and branch coverage | at least 90% | 100% and 100% at both levels | `make function` |
-| lane mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 (3 equivalent) | `make function`, 9de2087 |
-| top mutants caught | 26 of 30, 14 of 20 | 28 caught, 1 survived, 1 hung and 1 set aside of 31, and 20 of 20 (1 equivalent) | `make function`, 9de2087 |
-| lane cells (estimate) | about 24,000 | 55,801 instances at synthesis | second pass |
-| lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.0%, 164.43 x 189.00 um die | `make lane-check`, second pass |
-| top outline | at most 1.3:1 | 1.02:1, 395.06 x 403.11 um die, spine 64 um | second pass |
-| lane setup and hold, SS, after global routing | 0 ps or better | -6.5 ps on 1 endpoint, hold +1.5 ps (estimated wires), with the HB cells freed | third pass trial, e8b182f |
-| lane detailed routing | no violations | 0 in 31 minutes with the HB cells freed (trial); 70 after 4 h 39 min without | third pass |
-| lane DRC markers, LVS, IR drop | none, at most 0.5% | first pass only: 0, LVS passes, IR passes; the lane of the current RTL is not routed | lane first full pass |
-| top setup, SS, after global routing | 0 ps or better | -10.7 ps, 8 endpoints | third pass, a1868c8 |
-| top hold after global routing | 0 ps or better | +10.0 ps, after 7,665 hold buffers at the tree and 546 after global routing | third pass, a1868c8 |
-| top global-route overflow | none | 0 | third pass, a1868c8 |
-| top detailed routing | no violations | 0, in 16 minutes | third pass, a1868c8 |
-| top setup and hold, SS, flow's extraction | 0 ps or better | setup -90.6 ps, hold -60.0 ps (FF -54.7 ps) | third pass, a1868c8 |
-| scan chains | at most 500 flip-flops | lane 43 of at most 465, top 8 | scan stitching |
-| scan flush | every chain | 43 of 43 lane chains (placed lane, `make ci`); the top's 180 chains last flushed in the first pass | `make scan-flush-lane` |
+| bench runs passing | every run | 15 of 15 at both levels, on the RTL and the routed netlists | sign-off runs |
+| line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off runs |
+| lane mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | lane sign-off run |
+| top mutants caught | 26 of 30, 14 of 20 | 29 of 30 (1 survivor, 1 set aside) and 20 of 20 | top sign-off run |
+| lane cells (estimate) | about 24,000 | 55,798 at synthesis, 63,958 placed | lane sign-off run |
+| lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.0%, 164.43 x 189.00 um die, 162.27 x 186.84 um core | `make lane-check` |
+| top outline | at most 1.3:1 | 1.02:1, 395.06 x 403.11 um die, core inset 1.08 um, spine 64 um | `make rtu-check` |
+| lane setup, SS | 0 ps or better | -55.6 ps on 121 endpoints (TNS -1.49 ns) | lane sign-off run |
+| lane hold | 0 ps or better | +2.3 ps (FF) | lane sign-off run |
+| top setup, SS | 0 ps or better | -9.1 ps on 8 endpoints (TNS -14.4 ps) | top sign-off run |
+| top hold | 0 ps or better | -39.9 ps (SS), -24.2 ps (FF), object port inputs | top sign-off run |
+| slew, SS | at most 0.32 ns | lane: every pin; top: 201 pins over, worst 0.402 ns | sign-off runs |
+| register clock-pin slew, TT | at most 60 ps | lane 68.7 ps on 6 pins; top 52.7 ps | sign-off runs |
+| port registers against the mean | within 55.6 ps | lane 91.7 ps on 6 of 1,413; top 52.4 ps | sign-off runs |
+| detailed routing | no violations | lane 0 in 47 minutes, top 0 in 18 minutes | fourth pass |
+| DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass | sign-off runs |
+| static IR drop | lane 0.5%, top 2.0% | lane 0.44%, top 1.50% | sign-off runs |
+| flat timing across the levels | 0 ps or better | SS setup -80.9 ps (536 endpoints), hold -30.2 ps; FF hold -10.8 ps | `make flat-timing`, fourth pass |
+| scan chains | at most 500 flip-flops | lane 43 of at most 465, top 180 of 449 to 472 with the lanes | scan stitching |
+| scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists | `make scan-flush-top SCAN_STAGE=6_final` |
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state` |
-| SLVT share | at most 25% a level | first pass: lane 0.81% (routed), top 1.37% (placed) | `make slvt-share` |
-| idle power | at most 15% of the workload's | 3.6%, first-pass trial only | `make idle-power` |
+| SLVT share | at most 25% a level | lane 1.18%, top 0.78% (routed) | `make slvt-share` |
+| idle power | at most 15% of the workload's | IDLE_POWER | `make idle-power` |
 
 ## Status
 
 Neither level is signed off, and the RTL is not frozen.
 
-The third pass (`runs/third_pass.rst`) took the last timing misses of the
-top's port paths off the RTL and the clock tree. The result steer's hold on
-object rays now comes from its skid entry alone, proven equivalent to the
-old module (`scripts/equiv_module.sh`). Scan data into the lanes is timed
-for setup in shift only, which `scripts/check_scan_inputs.tcl` justifies on
-the lane's netlist. The top's ungated registers take a clock branch of their
-own, and the top's M7 straps end at the core's edge. With these the top
-reaches global routing with no overflow, setup at -10.7 ps on 8 endpoints
-and hold at +10.0 ps.
+The fourth pass (`runs/fourth_pass.rst`) rebuilt both levels from the
+committed files and ran `signoff run` in full at both, in all three modes.
+The lane is SIGNOFF OPEN: 25 checks pass, and setup, port skew and
+clock-pin slew stand in `signoff/pending`. The top is SIGNOFF FAIL: 25
+checks pass, clocks and IR drop among them, and setup, hold, slew and
+crossings fail. The crossings failure is mended in `signoff/rtu.toml`
+since that run (`signoff run --only crossings` passes), and the other misses
+stand in `signoff/pending`.
 
-The top then routed with no violations. On the flow's own extraction it
-misses setup by -138.2 ps on outputs and hold by -92.3 ps at SS on inputs,
-because its registers take the clock 58 ps later than the estimate after the
-tree showed, and the ungated branch 84 ps later. Open items of the routed
-levels:
+The top's timing moved from -90.6 ps setup and -60.0 ps hold to -9.1 ps and
+-39.9 ps on extracted parasitics. The port budgets' reference register is
+now chosen on the tree's global route, not on placement wires, and the
+top's clock nets route on M6 and M7, where global routing kept to the tree
+builder's estimate. The two-entry buffers keep one copy of their read index
+for each 64 bits of their head (RTL, bb4ba4b).
 
-- The top's tree must be judged, and its ungated branch set, on extracted
-  parasitics. The top has had no GDS, `signoff run`, flat timing or idle
-  power with the current RTL.
-- The lane's detailed routing kept about 100 violations after its 35th
-  iteration, beside the admission and object ports, where 1,948 BUFx2 hold
-  buffers filled the rows to 93 to 97%. The hooks now free the HB delay
-  cells for hold repair. In a trial from the placed lane this cut the hold
-  cells to 2,604 and the row fill there to 67 to 86%, and detailed routing
-  reached 0 violations in 31 minutes. The trial is not the committed build,
-  and that lane has had no final stage or `signoff run`. The recorded lane
-  sign-off (`runs/signoff.csv`) is still that of the first pass.
-- `make signoff` has not been run from a clean checkout. Built as it is,
-  it routes the lane before the top starts; the lane's detailed routing has
-  taken over four hours.
+Open items of the routed levels, with their cause:
+
+- The top's remaining setup, hold and slew misses are what extraction adds
+  to the global-route estimates. The ECO stage in the top's final stage
+  repairs them on extracted parasitics (setup +5.5 ps, hold -0.7 ps), but
+  it routes the whole top again, clock nets too, and after that route setup
+  read -21.2 ps. By its rule it then kept the routed database, so the GDS
+  is that of the top before the ECO.
+- The lane misses setup by 55.6 ps between ungated launch registers and
+  gated capture registers. An ECO trial repaired that but broke hold at the
+  object port's landing registers, which are tight both ways, so the lane
+  has no ECO stage. Six port registers are 91.7 ps early, and six clock pins
+  have 68.7 ps of slew at TT. Neither is diagnosed yet.
+- Flat timing (`make flat-timing`) finds the top's result paths into the
+  lanes 80.9 ps short at SS, 70 ps worse than the top's sign-off, which
+  times the lane by its Liberty view. This is not yet diagnosed. The lanes'
+  clock pins take the clock with 176 ps of slew from the root gates.
+- `make signoff` has not been run from a clean checkout. Built serially in
+  this pass, the lane took about 90 minutes to GDS from synthesis and the
+  top about 100, and the two sign-off runs 95 minutes.
 
 Other open items, with their cause:
 
-- The lane's tree has about 370 ps of skew (177 to 546 ps at SS after its
-  tree), between its ungated registers and those behind its 207 inferred
-  clock gates. The top's gates were cloned to drive their flip-flops
-  directly, which the lane's have not been yet.
 - `-balance_levels`, still among the tree options of both levels, is
   obsolete in this OpenROAD and does nothing.
-- The ECO stage (`flow/scripts/eco.tcl`) is not yet part of the final stage.
-  On a copy of the first-pass lane it ran to GDS with 0 DRC markers in
-  75 minutes at 4 threads (16.5 GB): clock pins at typical fell from 61.6 ps
-  to 49.7 ps, but 36 pins at SS stay over the slew limit on one 84-load net
-  that the full reroute made worse. Routing only the touched nets failed,
-  so it routes the whole lane again.
 - The lane is 2.3 times its cell estimate (design review R17), so the unit
   is about 240,000 cells against the plan's 109,000.
 - The collar selects are held by case analysis on the lane's `bist_en` port,
@@ -113,10 +113,10 @@ Other open items, with their cause:
   survives. It feeds only the lane's busy output, whose clock-gate term the
   top's free-slot mask already covers, so no bench can see it. This rests on
   the code and on identical traces, not on a proof.
-- The lane mutant that survived in the new port buffer (one entry's
-  read-index compare stuck at 1) is caught by the bench's backlog phase,
-  which runs after the deadlock run (`+test=deadlock +then=backlog`),
-  because the bench allows twelve runs.
+- The lane mutant that survived in the port buffer (one entry's read-index
+  compare stuck at 1) is caught by the bench's backlog phase, which runs
+  after the deadlock run (`+test=deadlock +then=backlog`), because the bench
+  allows twelve runs.
 - Object rays are taken at most every second cycle, since the port's ready
   comes from registers and a landed ray holds the port for one cycle.
 - The clock-pin slew limit is not set in the SDC (no set_max_transition
@@ -141,7 +141,7 @@ Other targets:
 | target | result |
 |---|---|
 | `make lane-views` | rtu_lane to GDS, and its LEF and Liberty at three corners in `build/views` |
-| `make rtu-final` | rtu to GDS with the lane's views (routed in the third pass; GDS not yet made) |
+| `make rtu-final` | rtu to GDS with the lane's views, the ECO stage included |
 | `make views` | hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC |
 | `make signoff` | both levels rebuilt, `signoff run` at both levels, and the project's own checks; fails if any fails |
 | `make scan-flush-top` | scan flush through all 180 chains of the top with the lane's netlist |
