@@ -233,10 +233,20 @@ Project checks on the routed levels
      - pass
 
 Flat timing finds top-to-lane paths 70 ps worse than the top's sign-off,
-which times the lane by its Liberty view. The cause is not yet found. The
-lane's clock pins take the clock from the root gates with 176 ps of slew
-at SS, which the view may not cover. Hold inside the lane at FF is 13 ps
-worse flat than alone.
+which times the lane by its Liberty view. On the worst path an inverter in
+the result steer (``u_result_steer/_2399_``) drives the same bit into all
+four lanes, 74.9 fF. The wire to ``u_lane1``'s first hold cell takes
+325.6 ps, the slew there is 990 ps, and the HB4xp67 cell then takes
+404.7 ps::
+
+   u_result_steer/_2399_/Y (INVx3_ASAP7_75t_L)     fanout 4   74.9 fF   991.6 v
+   u_lane1/hold15538/A (HB4xp67_ASAP7_75t_R)       slew 990.0 ps         1317.2 v
+   u_lane1/hold15538/Y (HB4xp67_ASAP7_75t_R)                             1721.9 v
+
+The lane's view gives its input pins no slew limit, so the top's sign-off
+and its repair saw no miss there, and the top's slew report names no lane
+pin. Each lane needs the result data from a driver of its own. Hold inside
+the lane at FF is 13 ps worse flat than alone.
 
 Still open
 ----------
@@ -248,6 +258,6 @@ Still open
 - The lane's setup miss, port skew and clock-pin slew, and the top's setup,
   hold and slew misses, all in ``signoff/pending``.
 - Flat timing on the result port into the lanes, 70 ps worse than the
-  top's sign-off with the lane's view.
+  top's sign-off with the lane's view, from one driver for all four lanes.
 - The top's crossings fix is confirmed by ``--only crossings`` alone, not yet
   by a full run.

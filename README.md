@@ -88,9 +88,12 @@ Open items of the routed levels, with their cause:
   has no ECO stage. Six port registers are 91.7 ps early, and six clock pins
   have 68.7 ps of slew at TT. Neither is diagnosed yet.
 - Flat timing (`make flat-timing`) finds the top's result paths into the
-  lanes 80.9 ps short at SS, 70 ps worse than the top's sign-off, which
-  times the lane by its Liberty view. This is not yet diagnosed. The lanes'
-  clock pins take the clock with 176 ps of slew from the root gates.
+  lanes 80.9 ps short at SS. On the worst, one inverter in the result steer
+  drives the same bit into all four lanes (74.9 fF), and the first hold
+  cell inside the lane sees 990 ps of slew and then takes 404.7 ps. The
+  top's sign-off times the lane by its Liberty view, whose input pins carry
+  no slew limit, so it reports neither. The result data must reach each
+  lane through a driver of its own.
 - `make signoff` has not been run from a clean checkout. Built serially in
   this pass, the lane took about 90 minutes to GDS from synthesis and the
   top about 100, and the two sign-off runs 95 minutes.
