@@ -26,8 +26,11 @@ OUTPUTS = {
     "cts": ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"],
     "grt": ["5_1_grt.odb", "5_1_grt.sdc"],
     "route": ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"],
-    "final": ["6_1_fill.odb", "6_1_fill.sdc", "6_final.odb", "6_final.sdc", "6_final.v",
-              "6_final.gds"],
+    # The final report's log is a make target, and the netlist, DEF and
+    # GDS count from it. Touched out of this order, make reruns the report
+    # and the GDS merge, and the new GDS then changes the top's keys.
+    "final": ["6_1_fill.odb", "6_1_fill.sdc", "6_final.sdc", "log:6_report.log", "6_final.odb",
+              "6_final.def", "6_final.spef", "6_final.v", "6_1_merged.gds", "6_final.gds"],
 }
 
 # lists of files that the flow has already made, not inputs
@@ -109,9 +112,10 @@ def main():
 
     flow = shlex.split(arguments.flow)
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    probe = subprocess.run(flow + ["print-RESULTS_DIR", "print-OBJECTS_DIR", "print-NUM_CORES"],
+    probe = subprocess.run(flow + ["print-RESULTS_DIR", "print-OBJECTS_DIR", "print-LOG_DIR", "print-NUM_CORES"],
                            check=True, capture_output=True, text=True).stdout
     results_dir = re.search(r"RESULTS_DIR: (\S+)", probe).group(1)
+    log_dir = re.search(r"LOG_DIR: (\S+)", probe).group(1)
     objects_dir = re.search(r"OBJECTS_DIR: (\S+)", probe).group(1)
     threads = re.search(r"NUM_CORES: (\S+)", probe).group(1)
     variables = read_variables(flow, objects_dir)
@@ -141,7 +145,8 @@ def main():
             stale = True
             print(f"stages: {stage} and later are redone")
         for name in OUTPUTS[stage]:
-            path = os.path.join(results_dir, name)
+            folder = log_dir if name.startswith("log:") else results_dir
+            path = os.path.join(folder, name.removeprefix("log:"))
             if not os.path.exists(path):
                 continue
             if stale:
@@ -155,6 +160,18 @@ def main():
     os.makedirs(results_dir, exist_ok=True)
     with open(record_file, "w") as record:
         json.dump(recorded, record, indent=1)
+
+    # The flow's GDS merge depends on a phony check, so make merges the GDS
+    # again whenever the final target runs, and the new file's dates change
+    # the keys of a level that reads it. A stage that is up to date, with
+    # every output in place, is therefore not run at all.
+    done = STAGES[:STAGES.index(arguments.stage) + 1]
+    if all(recorded.get(stage) == keys[stage] for stage in done) and all(
+            os.path.exists(os.path.join(log_dir if name.startswith("log:") else results_dir,
+                                        name.removeprefix("log:")))
+            for stage in done for name in OUTPUTS[stage]):
+        print(f"stages: {arguments.stage} is up to date")
+        return
     status = subprocess.run(flow + [arguments.target]).returncode
     if status:
         sys.exit(status)
