@@ -231,6 +231,10 @@ Project checks on the routed levels
      - lane 1.18%, top 0.78% of cells
    * - four-state reset, floorplan rules
      - pass
+   * - idle power (``make idle-power`` on the sign-off parasitics)
+     - not measured: the bench built in 30 minutes, and the power session
+       then failed because ``make views``, run beside it, had started to
+       rebuild the top and deleted its netlist
 
 Flat timing finds top-to-lane paths 70 ps worse than the top's sign-off,
 which times the lane by its Liberty view. On the worst path an inverter in
@@ -261,3 +265,9 @@ Still open
   top's sign-off with the lane's view, from one driver for all four lanes.
 - The top's crossings fix is confirmed by ``--only crossings`` alone, not yet
   by a full run.
+- Idle power on the routed netlists.
+- ``make views`` rebuilt the top from synthesis and deleted its routed
+  results, because each call of the final target merged the lane's GDS
+  again and the top's keys hash it. ``flow/scripts/stages.py`` now runs no
+  stage whose key matches and whose outputs are in place (c822c50). The
+  sign-off runs above were made before that. The top has to be built again.

@@ -52,7 +52,7 @@ says otherwise.
 | scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists | `make scan-flush-top SCAN_STAGE=6_final` |
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state` |
 | SLVT share | at most 25% a level | lane 1.18%, top 0.78% (routed) | `make slvt-share` |
-| idle power | at most 15% of the workload's | IDLE_POWER | `make idle-power` |
+| idle power | at most 15% of the workload's | not measured on the routed netlists: the fourth pass's run failed when a rebuild deleted the top's netlist under it; 3.6% on the first-pass trial | `make idle-power` |
 
 ## Status
 
