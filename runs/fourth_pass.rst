@@ -44,9 +44,8 @@ global-route estimate (ps):
      - 766, 829, 887
      - 792 to 870
 
-On the platform's layers global routing took detours around the spine's
-SRAMs (the ungated branch's second-level net was 318 um long for leaves
-133 um apart). On M6 and M7 the global route kept to the tree builder's
+On the platform's layers the ungated branch's second-level net was routed
+318 um long for leaves 133 um apart. On M6 and M7 the global route kept to the tree builder's
 estimate within 5 ps of the mean. Global routing had no overflow in any
 trial.
 
@@ -63,7 +62,7 @@ Long select nets
 On the extracted top, 460 ps of the worst output path (``isect_ray_data``)
 were eight buffers in series on the one read-index register that selects
 all 277 bits of the ``isect_ray`` buffer's head. The two-entry buffer now
-keeps one copy of its read index for each 64 bits (RTL, 0fa89df).
+keeps one copy of its read index for each 64 bits (RTL, bb4ba4b).
 
 Global routing underestimates such nets too. Into the ``isect_ray``
 buffer's entries, the grant's select took 1,790.9 ps on global-route wires
@@ -96,7 +95,7 @@ cells; the flow's slack metric after the last incremental route read
 -26.1 ps. Detailed routing reached 0 violations in 47 minutes, through the
 same counts as the trial (47,367, 9,676, ... 1, 0).
 
-``signoff run signoff/rtu_lane.toml -j 5`` on it (57 minutes) passed 24
+``signoff run signoff/rtu_lane.toml -j 5`` on it (about an hour) passed 24
 checks, DRC (0 markers outside the stock rules), LVS, IR drop (0.44%),
 equivalence, gate-level simulation and mutants among them:
 
@@ -137,7 +136,8 @@ Top from the committed hooks
 ----------------------------
 
 The top was rebuilt from synthesis with the lane views above (``make
-rtu-final``, NUM_CORES 8, 0fa89df RTL with cdc711e hooks). Floorplan to
+rtu-final``, NUM_CORES 8, RTL of bb4ba4b, hooks of cdc711e and the ECO of
+eebeadc). Floorplan to
 detailed routing took an hour, against about two in the third pass:
 
 .. list-table::
@@ -168,7 +168,8 @@ The ECO stage then repaired setup to +5.5 ps and hold to -0.7 ps on the
 extracted parasitics, and routed the top again with 0 violations. After
 that route setup read -21.2 ps (TNS -132.7 ps), hold -11.9 ps at SS and
 -7.7 ps at FF, with 29 slew violators. The full route moves every wire,
-the clock's too, and its slack moved by as much as the repair had gained.
+the clock's too, and setup moved by 26.7 ps, more than the repair had
+gained.
 Setup was worse, so by its rule the stage kept the routed database, and
 the final stage and GDS are those of the top before the ECO. The repaired
 database is kept beside it (``6_1_fill_eco.odb``) for the record.
@@ -187,7 +188,7 @@ slow, typical and fast corners on extracted parasitics, with ``--record``
      - verdict
      - failed or open
      - passed, among others
-   * - ``rtu_lane`` (-j 5, 63 minutes)
+   * - ``rtu_lane`` (-j 5, about an hour)
      - SIGNOFF OPEN, 25 passed
      - slack (setup -55.6 ps at SS), clocks (port skew 91.7 ps, clock-pin
        slew 68.7 ps at TT), both pending
