@@ -18,7 +18,7 @@ LANE_SOURCES = $(shell python3 -c "import json; print(*json.load(open('designs/r
 LANE_SDC = flow func bist shift
 
 .PHONY: ci model-test function rtu-early scan-flush-lane scan-flush-top four-state script-tests \
-  slvt-share flat-timing idle-power own-faults scan-inputs views signoff own-checks lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early \
+  slvt-share flat-timing idle-power own-faults scan-inputs views handoff signoff lane-signoff rtu-signoff own-checks lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early \
   lane-cts lane-grt lane-route lane-final lane-views
 
 # the test command: function at both levels, the lane through placement and
@@ -135,6 +135,9 @@ own-faults:
 HANDOFF = build/handoff
 
 views: lane-views rtu-views
+	$(MAKE) --no-print-directory handoff
+
+handoff:
 	mkdir -p $(HANDOFF)
 	cp build/views/rtu_lane.lef build/views/rtu_lane_*.lib $(HANDOFF)/
 	for level in rtu_lane:$(LANE_RESULTS) rtu:$(RTU_RESULTS); do \
@@ -144,12 +147,27 @@ views: lane-views rtu-views
 
 # Both levels rebuilt to GDS, the sign-off command at both levels, and the
 # project's own checks. Every part runs, and the target fails if any fails.
-signoff: views
+# The lane's sign-off runs beside the top's build, which needs only the
+# lane's views, and writes to a log of its own. The top's flow runs without
+# a make job server, so that its stages run as they do alone.
+SIGNOFF_JOBS ?= 4
+RTU_SIGNOFF_JOBS ?= 10
+
+signoff:
+	$(MAKE) --no-print-directory lane-views
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/rtu_lane.toml || status=1; \
-	signoff run signoff/rtu.toml || status=1; \
-	$(MAKE) --no-print-directory -k own-checks SCAN_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory lane-signoff > build/signoff/lane_signoff.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory rtu-signoff || status=1; \
+	wait $$lane || { status=1; tail -40 build/signoff/lane_signoff.log; }; \
+	$(MAKE) --no-print-directory -k handoff own-checks SCAN_STAGE=6_final || status=1; \
 	exit $$status
+
+lane-signoff: lane-views
+	signoff run signoff/rtu_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtu_lane
+
+rtu-signoff: rtu-views
+	signoff run signoff/rtu.toml -j $(RTU_SIGNOFF_JOBS) --out build/signoff/rtu
 
 own-checks: lane-check rtu-check four-state scan-inputs scan-flush-top slvt-share flat-timing idle-power
 
