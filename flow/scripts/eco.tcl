@@ -4,7 +4,7 @@
 # The flow's constraints are read once the parasitics are extracted, so that
 # the budgets count from the extracted mean arrival, as in sign-off.
 source $::env(SCRIPTS_DIR)/load.tcl
-foreach name {RCX_RULES CORNERS DONT_USE_CELLS REPORTS_DIR LOG_DIR OBJECTS_DIR DESIGN_NAME LAYER_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {RCX_RULES CORNERS DONT_USE_CELLS REPORTS_DIR LOG_DIR OBJECTS_DIR DESIGN_NAME LAYER_ADJUSTMENT SIGNAL_LAYERS CLOCK_LAYERS} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 9601 "eco: $name is not set"
   }
@@ -115,6 +115,13 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# Only the nets that repair touches are routed globally again. The
+# incremental global route stops with GRT-0228 unless it has the layers and
+# the adjustment of the flow's own global route.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
+global_route -start_incremental
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_signature $inst]
@@ -152,9 +159,7 @@ dict for {name pins} $leaf_nets {
 }
 
 # Repair estimates the nets that it changes from placement and times the
-# others on their extracted parasitics. An incremental global route on the
-# routed top stopped with GRT-0228 (edge usage past its limit), so the whole
-# design is globally routed again after repair instead.
+# others on their extracted parasitics.
 estimate_parasitics -placement
 read_corners $before_spef
 
@@ -186,24 +191,31 @@ foreach inst $locked {
 }
 
 # The detailed router does not take routed wires back cleanly. On the routed
-# lane it flagged the wires of nets that it was not asked to route, and the
-# violation count ran past a million in the first pass. Every signal wire is
-# therefore removed, and the whole design is routed again.
+# top, with only the touched nets' wires removed, its first pass counted
+# 977,678 violations. Every signal wire is therefore removed, and the whole
+# design is routed again on the guides of the flow's global route, with new
+# guides only for the nets that repair touched, so that the clock nets keep
+# their layers and paths.
+set rerouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-set unguided 0
+utl::info FLW 9614 "eco: wires of $rerouted nets removed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set unrouted 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getTermCount] > 1 && ![$net isConnectedByAbutment] && [llength [$net getGuides]] == 0} {
-    incr unguided
+  if {![$net isSpecial] && [$net getTermCount] > 1 && ![$net isConnectedByAbutment]
+      && [llength [$net getGuides]] == 0} {
+    incr unrouted
   }
 }
-if {$unguided > 0} {
-  utl::error FLW 9608 "eco: $unguided nets have no global route"
+if {$unrouted > 0} {
+  utl::warn FLW 9608 "eco: repaired database not kept, $unrouted nets have no global route"
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  return
 }
 set report_file $::env(REPORTS_DIR)/eco_route_drc.rpt
 file delete $report_file
@@ -218,11 +230,19 @@ if {![file exists $report_file]} {
 set report [open $report_file]
 set violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
+# a route with violations is not kept
+set route_failed {}
 if {$violations > 0} {
-  utl::error FLW 9609 "eco: detailed routing left $violations violations ($report_file)"
+  lappend route_failed "$violations routing violations ($report_file)"
 }
 if {![design_is_routed]} {
-  utl::error FLW 9610 "eco: detailed routing left unrouted nets"
+  lappend route_failed "unrouted nets"
+}
+if {[llength $route_failed]} {
+  utl::warn FLW 9615 "eco: repaired database not kept, detailed routing left [join $route_failed { and }]"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  return
 }
 
 filler_placement [dict keys $fillers]
@@ -233,9 +253,9 @@ check_placement
 extract_corners $::env(OBJECTS_DIR)/eco_after.spef
 report_misses "after repair" $clock_slew_limit
 
-# The whole design is routed again, clock nets too, so the clock's arrivals
-# move and hold can come out worse where repair did not reach. The repaired
-# database is kept only if no corner's worst setup or hold slack is worse.
+# Rerouted nets move, and hold can come out worse where repair did not reach.
+# The repaired database is kept only if no corner's worst setup or hold slack
+# is worse.
 set worse {}
 foreach corner $::env(CORNERS) {
   foreach check {setup hold} before $::worst_slack(before_repair,$corner) after $::worst_slack(after_repair,$corner) {
