@@ -139,7 +139,7 @@ views: lane-views rtu-views
 
 handoff:
 	mkdir -p $(HANDOFF)
-	cp build/views/rtu_lane.lef build/views/rtu_lane_*.lib $(HANDOFF)/
+	cp build/views/rtu_lane.lef build/views/rtu_lane_slow.lib build/views/rtu_lane_typical.lib build/views/rtu_lane_fast.lib $(HANDOFF)/
 	for level in rtu_lane:$(LANE_RESULTS) rtu:$(RTU_RESULTS); do \
 	  for kind in gds v spef; do cp $${level#*:}/6_final.$$kind $(HANDOFF)/$${level%%:*}.$$kind || exit 1; done; \
 	done

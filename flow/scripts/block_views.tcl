@@ -43,7 +43,51 @@ if {$routed} {
 }
 
 file mkdir $::env(BLOCK_VIEWS)
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(BLOCK_VIEWS)/${design}_$corner.lib
+set view $::env(BLOCK_VIEWS)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view
+
+# The top's flow reads a copy without the input limits below. With them, the
+# placer's virtual repair buffered some 4,000 nets more at the top, and
+# global placement diverged (GPL-0305). Sign-off reads the limited views.
+file copy -force $view $::env(BLOCK_VIEWS)/${design}_${corner}_flow.lib
+
+# The model's setup, hold and clock-to-output figures hold only for the input
+# ramps that the block was timed with: a BUFx2 on each data input and an
+# ideal clock. write_timing_model gives the inputs no slew limit, so a top
+# that drove a lane input with 990 ps of ramp passed its own checks, and the
+# hold buffer at that pin then took 405 ps instead of 108. Each input is
+# therefore limited, the clock to the register clock pins' 60 ps and the data
+# inputs to 80 ps, where the HB4xp67 at a pin is within about 20 ps of its
+# delay at the ramps that the block was timed with.
+set clock_limit 60
+set data_limit 80
+set channel [open $view]
+set lines [split [read $channel] \n]
+close $channel
+set limited {}
+set pin ""
+set inputs 0
+foreach line $lines {
+  lappend limited $line
+  if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {^(\s*)direction : input;} $line -> indent]} {
+    if {$pin eq ""} {
+      utl::error FLW 9531 "views: an input direction in $view outside a pin"
+    }
+    set limit [expr {$pin eq "clk" ? $clock_limit : $data_limit}]
+    lappend limited "${indent}max_transition : $limit;"
+    incr inputs
+    set pin ""
+  }
+}
+if {$inputs == 0} {
+  utl::error FLW 9532 "views: no input pin found in $view"
+}
+set channel [open $view w]
+puts -nonewline $channel [join $limited \n]
+close $channel
+utl::info FLW 9533 "views: $inputs inputs of $view limited to $data_limit ps, clk to $clock_limit ps"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(BLOCK_VIEWS)/$design.lef
 }
