@@ -8,3 +8,10 @@ source constraints/rtu_common.sdc
 set_input_delay {*}$outside -max 5000 [get_ports scan_en]
 set_multicycle_path -setup 9 -from [get_ports scan_en]
 set_multicycle_path -hold 8 -from [get_ports scan_en]
+
+# The object port's inputs keep 50 ps more for hold in the flow than sign-off
+# asks. Their landing registers stand at the die's edge on the far leaves of
+# the ungated branch, whose wires extract later than global routing estimates
+# them. In the fourth pass, hold from obj_ray_data read +10.0 ps after global
+# routing and -39.9 ps in sign-off at SS, with no hold buffer on the path.
+set_input_delay {*}$outside -min -50 $object_inputs

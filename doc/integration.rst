@@ -8,30 +8,36 @@ integration needs beyond the ports and packets of the interface document.
 Views
 -----
 
-The hand-off views below are built by ``make views`` once both levels are
-routed. That target does not exist yet, because no level has been routed, so
-only the SDC files can be handed over today.
+The hand-off views below are built by ``make views`` from the routed levels
+and copied to ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - view
-     - made by
+     - contents
    * - GDS
-     - ``make views``, one file for each level, the top holding the lanes as
-       instances of the lane's own GDS
+     - one file for each level, the top holding the lanes as instances of the
+       lane's own GDS
    * - LEF
-     - ``make views``, abstract of each level
+     - abstract of each level
    * - Liberty
-     - ``make views``, one file for each corner (SS and FF), each written in
-       its own session with that corner alone loaded
+     - one file for each corner (slow, typical, fast), each written in a
+       session with that corner alone loaded
    * - netlist
-     - ``make views``, the final Verilog netlist of each level
+     - the final Verilog netlist of each level
    * - SPEF
-     - ``make views``, parasitics of each level at each corner
+     - parasitics of each level from the flow's extraction
    * - SDC
      - ``constraints/``, one file for each mode and level
+
+The Liberty views are written with a BUFx2 on every data input and an ideal
+source on ``clk``, and their setup, hold and clock-to-output figures hold
+only for such ramps. Each view therefore limits the ramp at its inputs to
+80 ps, and at ``clk`` to 60 ps, at every corner. The lanes' views carry the
+same limits, and the top drives each lane's ``clk`` from a BUFx24 beside the
+pin.
 
 Clock and reset
 ---------------

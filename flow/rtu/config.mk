@@ -100,7 +100,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ROOT)/flow/rtu/pre_cts.tcl
 export POST_CTS_TCL = $(ROOT)/flow/rtu/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 5
+# Setup is repaired to 20 ps. In the fourth pass the worst path read +5.2 ps
+# after global routing and -9.1 ps in sign-off at SS, on extracted wires.
+export SETUP_SLACK_MARGIN = 20
 # slew and capacitance repaired with 20% and 10% to spare, as in the lane
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10

@@ -1,6 +1,8 @@
-# The delay chain is clock tree, not data, so repair must leave it alone.
+# The delay chain and the lanes' clk-pin buffers are clock tree, not data,
+# so repair must leave them alone.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clock_delay_* [$inst getName]] || [string match clock_register_delay_* [$inst getName]]} {
+  if {[string match clock_delay_* [$inst getName]] || [string match clock_register_delay_* [$inst getName]]
+      || [string match u_lane*_clk_buffer [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

@@ -141,6 +141,46 @@ set register_end $previous
 foreach iterm $registers {
   $iterm connect $register_end
 }
+
+# Each lane's clk pin takes a BUFx24 just outside it. The lane's views are
+# written with an ideal source on clk, and inside the lane the pin's net runs
+# 66 um to the gated tree's root buffer. Driven by its root gate across the
+# channel, that net reached the lane's first buffers with about 400 ps of
+# slew in flat timing, and hold inside the lanes came out 13 ps worse than in
+# the lane's own sign-off. The buffer is kept out of repair after the tree,
+# as the delay chain is.
+set pin_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_buffers 0
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "rtu_lane"} continue
+  set pin [$lane findITerm clk]
+  set net [$pin getNet]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$lane getBBox]
+  set gap [expr {2 * $site_width}]
+  set width [$pin_master getWidth]
+  if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
+    set x [expr {[$box xMax] + $gap}]
+  } else {
+    set x [expr {[$box xMin] - $gap - $width}]
+  }
+  set y [expr {$pin_y - $row_height / 2}]
+  set buffer [odb::dbInst_create $block $pin_master "[$lane getName]_clk_buffer"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  set driven [odb::dbNet_create $block "[$lane getName]_clk"]
+  $driven setSigType CLOCK
+  [$buffer findITerm Y] connect $driven
+  $pin connect $driven
+  incr pin_buffers
+}
+if {$pin_buffers != 4} {
+  utl::error FLW 9527 "expected four lanes to buffer the clk pins of, found $pin_buffers"
+}
 global_connect
 detailed_placement
 utl::info FLW 9522 "[expr {[llength $loads] - [llength $registers]}] top clock pins behind $delay_stages delay buffers, [llength $registers] ungated flip-flops behind [expr {$register_tap + 1 + $register_stages}]"
