@@ -82,6 +82,11 @@ if [[ $which == power || $which == all ]]; then
   expect_failure power_low_limit "FAIL idle standard-cell power" \
     python3 scripts/idle_power.py --top-netlist "$top_netlist" --lane-netlist "$lane_netlist" --limit-pct 0.1 \
       ${POWER_OPTIONS:-} --out "${POWER_OUT:-build/flat/power}"
+  top_spef=${POWER_TOP_SPEF:-$top_parasitics/TT.spef}
+  awk '/^\*D_NET/ { nets++ } nets < 1 || nets > 20' "$top_spef" > "$out/top_cut.spef"
+  expect_failure power_unannotated "FAIL parasitics incomplete" \
+    python3 scripts/idle_power.py --top-netlist "$top_netlist" --lane-netlist "$lane_netlist" \
+      --top-spef "$out/top_cut.spef" --out "${POWER_OUT:-build/flat/power}"
 fi
 
 echo "$((checked - missed)) of $checked faults caught, $((controls - controls_failed)) of $controls controls passed"

@@ -220,7 +220,8 @@ def power_session(arguments, window, activity, seconds, folder):
         code = subprocess.run(["sta", "-no_init", "-exit", "-threads", str(arguments.jobs), str(ROOT / "scripts/idle_power.tcl")],
                               cwd=ROOT, env=environment, stdout=output, stderr=subprocess.STDOUT).returncode
     if code or not result.is_file():
-        raise Failure(f"the power session for {window} failed, see {log}")
+        reasons = [line for line in log.read_text().splitlines() if line.startswith(("FAIL", "Error"))]
+        raise Failure(f"the power session for {window} failed, see {log}" + "".join(f"\n  {line}" for line in reasons[:3]))
     values = {}
     for line in result.read_text().splitlines():
         match = re.match(r"^(\w+) (-?[0-9.eE+-]+)$", line)

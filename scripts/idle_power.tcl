@@ -44,11 +44,35 @@ if {$::env(POWER_TOP_SPEF) ne ""} {
   foreach lane $lanes {
     read_parasitics $::env(POWER_LANE_SPEF) -path $lane
   }
-  with_output_to_variable report {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated] || $unannotated > 0} {
-    puts "FAIL parasitics incomplete: $report"
+  # The tree's dummy loads drive nothing, so they have nothing to annotate.
+  with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $report -> listed]} {
+    puts "FAIL no annotation count in: $report"
     exit 1
   }
+  set unannotated {}
+  set floating 0
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "FAIL unannotated driver $name is not a pin"
+      exit 1
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || $net eq "NULL" || ([llength [get_pins -quiet -of_objects $net]] == 1
+                            && ![llength [get_ports -quiet -of_objects $net]])} {
+      incr floating
+    } else {
+      lappend unannotated $name
+    }
+  }
+  if {$floating + [llength $unannotated] != $listed || [llength $unannotated] > 0} {
+    puts "FAIL parasitics incomplete: [llength $unannotated] unannotated drivers of nets, $floating without a load, of $listed listed: [lrange $unannotated 0 9]"
+    exit 1
+  }
+  puts "parasitics: every driver annotated but $floating without a load"
 }
 
 # functional constraints, for the clock and the ports' drive and load
