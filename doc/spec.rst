@@ -13,6 +13,13 @@ of one hardened partition ``rtu_lane`` (instances ``u_lane0`` to ``u_lane3``)
 and two ray-store SRAMs. Each lane holds three SRAMs, so the unit has 14. The
 ports, packet formats and registers are given in the interface document.
 
+The RTL is frozen at commit bb4ba4b. None of the misses that remain in the
+sign-off of either level calls for a change to it, since each comes from the
+clock trees, the repair, the parasitic estimates or the drive of the lanes'
+inputs in the flow. A later
+change to the RTL needs a reason from a sign-off report, a design review
+finding or a failing test, and is recorded with that reason.
+
 Units
 -----
 

@@ -172,10 +172,61 @@ are propagated, and the routed lane's figures are those of
      - 
      - 
      - 
+   * - clean ``make signoff``, lane
+     - ``rtu_lane``
+     - 533a861
+     - GDS, ``signoff run`` (SIGNOFF OPEN)
+     - -55.6
+     - -1,485
+     - +2.3 (FF)
+     - 0
+     - 0
+     - as in the fourth pass
+   * - clean ``make signoff``, top
+     - ``rtu``
+     - 533a861
+     - GDS, ``signoff run`` (SIGNOFF OPEN)
+     - -9.1
+     - -14.4
+     - -39.9 (SS), -24.2 (FF)
+     - 0
+     - 0
+     - as in the fourth pass
+   * - top ECO on the flow's guides, not kept
+     - ``rtu``
+     - 110d600, on the fourth pass's top
+     - repaired and routed again
+     - -28.2 (flow's extraction)
+     - -140.7
+     - +12.4 (SS), -24.4 (FF), with the object port's 50 ps margin
+     - 
+     - 0 (router)
+     - 
+   * - top tree trial, fifth pass
+     - ``rtu``
+     - 59a2658, from the fourth pass's placement
+     - global routing, repair stopped
+     - +20.2 (after the tree)
+     - 
+     - -24.5 (flow's margin)
+     - 0
+     - 
+     - 
+   * - top with lane-input buffers
+     - ``rtu``
+     - 59a2658 with a BUFx2 at each lane input, not committed
+     - the tree, stopped
+     - -320.1 (before repair)
+     - 
+     - -133.1 (before repair)
+     - about 475 gcells
+     - 
+     - 
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,
-``second_pass.rst``, ``third_pass.rst`` and ``fourth_pass.rst``.
+``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst`` and
+``fifth_pass.rst``.
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
 ``rtu_lane_route.png`` (the routed lane, fourth pass), ``rtu_cts.png``
 (the top after its clock tree, first pass), ``rtu_grt.png`` (the top after

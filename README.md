@@ -22,8 +22,10 @@ the notes for chip integration in `doc/integration.rst`.
 Measured on the runs named in the last column (records in `runs/`). Figures
 of the RTL and the bench are from the current RTL. Layout figures are those
 of the fourth pass's `signoff run` at each level on extracted parasitics
-(`runs/fourth_pass.rst`, hooks of eebeadc, RTL of bb4ba4b), unless the row
-says otherwise.
+(`runs/fourth_pass.rst`, hooks of eebeadc, RTL of bb4ba4b), which the fifth
+pass's `make signoff` from a clean checkout of 533a861 repeated to the last
+digit (`runs/fifth_pass.rst`), unless the row says otherwise. The flow
+changes after 533a861 have not yet been through a full build.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,65 +43,73 @@ says otherwise.
 | lane hold | 0 ps or better | +2.3 ps (FF) | lane sign-off run |
 | top setup, SS | 0 ps or better | -9.1 ps on 8 endpoints (TNS -14.4 ps) | top sign-off run |
 | top hold | 0 ps or better | -39.9 ps (SS), -24.2 ps (FF), object port inputs | top sign-off run |
-| slew, SS | at most 0.32 ns | lane: every pin; top: 201 pins over, worst 0.402 ns | sign-off runs |
+| slew, SS | at most 0.32 ns, and 80 ps at a lane's data inputs and 60 ps at its clk | lane: every pin; top: 201 pins over 0.32 ns, worst 0.402 ns; at the lane pins, 3,634 data inputs over 80 ps (worst 1,028.9 ps) and clk at 327 to 441 ps | sign-off runs; lane pins by an own STA session, fifth pass |
 | register clock-pin slew, TT | at most 60 ps | lane 68.7 ps on 6 pins; top 52.7 ps | sign-off runs |
 | port registers against the mean | within 55.6 ps | lane 91.7 ps on 6 of 1,413; top 52.4 ps | sign-off runs |
 | detailed routing | no violations | lane 0 in 47 minutes, top 0 in 18 minutes | fourth pass |
 | DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass | sign-off runs |
 | static IR drop | lane 0.5%, top 2.0% | lane 0.44%, top 1.50% | sign-off runs |
-| flat timing across the levels | 0 ps or better | SS setup -80.9 ps (536 endpoints), hold -30.2 ps; FF hold -10.8 ps | `make flat-timing`, fourth pass |
+| flat timing across the levels | 0 ps or better | SS setup -80.9 ps (536 endpoints), hold -30.2 ps; FF hold -10.8 ps | `make flat-timing`, fourth pass and the clean `make signoff` |
 | scan chains | at most 500 flip-flops | lane 43 of at most 465, top 180 of 449 to 472 with the lanes | scan stitching |
 | scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists | `make scan-flush-top SCAN_STAGE=6_final` |
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state` |
 | SLVT share | at most 25% a level | lane 1.18%, top 0.78% (routed) | `make slvt-share` |
-| idle power | at most 15% of the workload's | not measured on the routed netlists: the fourth pass's run failed when a rebuild deleted the top's netlist under it; 3.6% on the first-pass trial | `make idle-power` |
+| idle power | at most 15% of the workload's | 5.02% (2.91 of 57.96 mW in standard cells, typical corner), routed netlists of the fourth pass, the top on the flow's extraction | `make idle-power`, fifth pass |
 
 ## Status
 
-Neither level is signed off, and the RTL is not frozen.
+Neither level is signed off. The RTL is frozen at commit bb4ba4b, as the
+specification states, since no miss that remains calls for a change to it.
 
-The fourth pass (`runs/fourth_pass.rst`) rebuilt both levels from the
-committed files and ran `signoff run` in full at both, in all three modes.
-The lane is SIGNOFF OPEN: 25 checks pass, and setup, port skew and
-clock-pin slew stand in `signoff/pending`. The top is SIGNOFF FAIL: 25
-checks pass, clocks and IR drop among them, and setup, hold, slew and
-crossings fail. The crossings failure is mended in `signoff/rtu.toml`
-since that run (`signoff run --only crossings` passes), and the other misses
-stand in `signoff/pending`.
+`make signoff` ran once from a clean checkout of 533a861, with an empty
+HOME, in the fifth pass (`runs/fifth_pass.rst`). It rebuilt both levels to
+GDS, repeated the fourth pass's slack, power and flat-timing figures to
+the last digit, and failed, as it must while misses stand:
 
-The top's timing moved from -90.6 ps setup and -60.0 ps hold to -9.1 ps and
--39.9 ps on extracted parasitics. The port budgets' reference register is
-now chosen on the tree's global route, not on placement wires, and the
-top's clock nets route on M6 and M7, where global routing kept to the tree
-builder's estimate. The two-entry buffers keep one copy of their read index
-for each 64 bits of their head (RTL, bb4ba4b).
+- `signoff run` at the lane: SIGNOFF OPEN, 26 passed, with slack and
+  clocks open on their pending rows.
+- `signoff run` at the top: SIGNOFF OPEN, 27 passed, with slack,
+  electrical and levels open. Crossings now passes in a full run.
+- The project's own checks: the floorplan checks of both levels, the
+  four-state reset run, the scan-input check, the scan flush (180 of 180
+  top chains, 43 of 43 lane chains) and the SLVT share (lane 1.18%, top
+  0.78%) passed. Flat timing failed as in the fourth pass (SS setup
+  -80.9 ps, hold -30.2 ps, FF hold -10.8 ps). Idle power failed on the
+  clock tree's dummy loads (see below). The run took 4 h 18 min and ended
+  with make's error.
 
 Open items of the routed levels, with their cause:
 
+- The top drove almost every lane input with a ramp that the lane was not
+  timed for: 3,634 of 3,752 data inputs over 80 ps at SS, worst 1,028.9 ps,
+  and the lanes' clk pins at 327 to 441 ps. This explains the worst flat
+  timing path (SS setup -80.9 ps into lane 1) and 13 ps of the FF hold
+  miss inside lane 2. The lanes' views now limit the ramp at their
+  inputs (80 ps data, 60 ps clk), so the top's sign-off will report these
+  pins. The lanes' clk pins now take a BUFx24 each. A BUFx2 beside each
+  lane data input, as the lane's constraints assume, was tried and is not
+  in the flow: with it, the global route of the tree ended with congestion
+  (GRT-0116).
 - The top's remaining setup, hold and slew misses are what extraction adds
-  to the global-route estimates. The ECO stage in the top's final stage
-  repairs them on extracted parasitics (setup +5.5 ps, hold -0.7 ps), but
-  it routes the whole top again, clock nets too, and after that route setup
-  read -21.2 ps. By its rule it then kept the routed database, so the GDS
-  is that of the top before the ECO.
+  to the global-route estimates. The flow now repairs setup to 20 ps and
+  gives the object port's inputs 50 ps more for hold, which a trial judged
+  at global routing only. The ECO stage routes the repaired top again on
+  the flow's guides, but setup after that route was worse (-28.2 ps against
+  -9.1 ps in a trial), so by its rule it keeps the routed database.
 - The lane misses setup by 55.6 ps between ungated launch registers and
-  gated capture registers. An ECO trial repaired that but broke hold at the
-  object port's landing registers, which are tight both ways, so the lane
-  has no ECO stage. Six port registers are 91.7 ps early, and six clock pins
-  have 68.7 ps of slew at TT. Neither is diagnosed yet.
-- Flat timing (`make flat-timing`) finds the top's result paths into the
-  lanes 80.9 ps short at SS. On the worst, one inverter in the result steer
-  drives the same bit into all four lanes (74.9 fF), and the first hold
-  cell inside the lane sees 990 ps of slew and then takes 404.7 ps. The
-  top's sign-off times the lane by its Liberty view, whose input pins carry
-  no slew limit, so it reports neither. The result data must reach each
-  lane through a driver of its own.
-- `make signoff` has not been run from a clean checkout. Built serially in
-  this pass, the lane took about 90 minutes to GDS from synthesis and the
-  top about 100, and the two sign-off runs 95 minutes.
+  gated capture registers, whose branch the tree builder leaves about
+  100 ps earlier. Six port registers are 91.7 ps early, and six clock pins
+  have 68.7 ps of slew at TT. Neither is fixed.
 
 Other open items, with their cause:
 
+- The flow changes after 533a861 (the lane views' input limits, the lanes'
+  clk buffers, the setup and hold margins and the ECO on the flow's guides)
+  have been judged in trials only, and the next `make signoff` is their
+  first full build.
+- In the clean run, the idle-power check failed on the clock tree's dummy
+  loads, which drive nothing and so have no parasitics. It now counts them
+  apart, and on the same routed netlists it passes at 5.02%.
 - `-balance_levels`, still among the tree options of both levels, is
   obsolete in this OpenROAD and does nothing.
 - The lane is 2.3 times its cell estimate (design review R17), so the unit
@@ -146,7 +156,7 @@ Other targets:
 | `make lane-views` | rtu_lane to GDS, and its LEF and Liberty at three corners in `build/views` |
 | `make rtu-final` | rtu to GDS with the lane's views, the ECO stage included |
 | `make views` | hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC |
-| `make signoff` | both levels rebuilt, `signoff run` at both levels, and the project's own checks; fails if any fails |
+| `make signoff` | both levels rebuilt, `signoff run` at both levels (the lane's beside the top's build), and the project's own checks; fails if any fails |
 | `make scan-flush-top` | scan flush through all 180 chains of the top with the lane's netlist |
 | `make four-state` | four-state reset run of the RTL |
 | `make flat-timing`, `make slvt-share`, `make idle-power` | the project's flat timing, SLVT share and idle power on the routed levels |
