@@ -56,9 +56,13 @@ buffers stopped repair with RSZ-3006, since it cannot buffer ahead of such
 a load. Left free, with buffer removal barred, they passed placement
 (6,252 repair buffers against 3,678), but the global route of the tree
 ended with congestion (GRT-0116). With congestion allowed, its report
-listed about 475 gcells over by one track, horizontal, at x 216 to 229 um
-beside the south-east lane's pin edge, on the ``adm_ray`` nets and their
-buffers. That build was stopped after the tree.
+listed 477 gcells over by one track, horizontal, at x 190 to 239 um and
+y 60 to 139 um, beside the south-east lane's pin edge, on the ``adm_ray``
+nets and their buffers. After the tree, setup repair stopped at -107.1 ps
+on ``scan_out[177]``. The global-routing stage then ended with 987 tracks
+of overflow after its 30 extra iterations (GRT-0116), on 32,970 nets and
+1,037,703 um of wire, against 26,738 nets, 929,020 um and no overflow in
+the trial without these buffers.
 
 Margins for extraction
 ----------------------
@@ -104,10 +108,10 @@ Clean ``make signoff``
 which needs only the lane's views, and the project's own checks after both
 (533a861). It ran from a clean clone of 533a861, with ``../shared`` beside
 it and an empty HOME, at 8 flow threads, the lane's sign-off at ``-j 4``
-and the top's at ``-j 10``, from 16:22. The whole run took 4 h 18 min
-and ended with make's error, as it must while misses stand. Every figure
-of the fourth pass came out again to the last digit, so the flow repeats
-at a fixed thread count.
+and the top's at ``-j 10``. The whole run took 4 h 18 min and ended with
+make's error, as it must while misses stand. The slack, power and
+flat-timing figures of the fourth pass came out again to the last digit,
+so the flow repeats at a fixed thread count.
 
 .. list-table::
    :header-rows: 1

@@ -215,11 +215,11 @@ are propagated, and the routed lane's figures are those of
    * - top with lane-input buffers
      - ``rtu``
      - 59a2658 with a BUFx2 at each lane input, not committed
-     - the tree, stopped
-     - -320.1 (before repair)
+     - global routing, failed (GRT-0116)
+     - -107.1 (after the tree)
      - 
-     - -133.1 (before repair)
-     - about 475 gcells
+     - -22.3 (flow's margin)
+     - 987
      - 
      - 
 

@@ -88,8 +88,8 @@ Open items of the routed levels, with their cause:
   inputs (80 ps data, 60 ps clk), so the top's sign-off will report these
   pins. The lanes' clk pins now take a BUFx24 each. A BUFx2 beside each
   lane data input, as the lane's constraints assume, was tried and is not
-  in the flow: with it, the global route of the tree ended with congestion
-  (GRT-0116).
+  in the flow: with it, global routing ended with 987 tracks of overflow
+  beside the south-east lane's pin edge (GRT-0116).
 - The top's remaining setup, hold and slew misses are what extraction adds
   to the global-route estimates. The flow now repairs setup to 20 ps and
   gives the object port's inputs 50 ps more for hold, which a trial judged
