@@ -106,8 +106,8 @@ Clean ``make signoff``
 
 ``make signoff`` now runs the lane's ``signoff run`` beside the top's build,
 which needs only the lane's views, and the project's own checks after both
-(533a861). It ran from a clean clone of 533a861, with ``../shared`` beside
-it and an empty HOME, at 8 flow threads, the lane's sign-off at ``-j 4``
+(533a861). It ran from a clean clone of 533a861, with an empty HOME, at
+8 flow threads, the lane's sign-off at ``-j 4``
 and the top's at ``-j 10``. The whole run took 4 h 18 min and ended with
 make's error, as it must while misses stand. The slack, power and
 flat-timing figures of the fourth pass came out again to the last digit,
