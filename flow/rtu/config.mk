@@ -69,6 +69,15 @@ export PDN_TCL = $(ROOT)/flow/rtu/pdn.tcl
 # buffers, so timing only weights nets and setup is repaired after
 # legalization.
 export PLACE_DENSITY = 0.55
+# The placer stops at overflow 0.30. Below about 0.27 the top-level cells,
+# packed in the spine, were thrown into the channels between the lanes: the
+# half-perimeter wire went from 735,000 to 1.26 million um within ten
+# iterations (0.22 as target), or 1.47 million um when run to the default
+# 0.10. The fourth and fifth passes kept such a run only because the placer
+# went back to iteration 301 or 309 (overflow 0.23 or 0.21) on a divergence
+# warning. At 0.30 the placer ends at iteration 298 with 732,719 um, and
+# legalization moves the rest, 808,754 um after repair and legalization.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.30
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_KEEP_OVERFLOW = 0
 export PRE_DETAIL_PLACE_TCL = $(ROOT)/flow/rtu/release_regions.tcl
