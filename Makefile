@@ -14,7 +14,8 @@ LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=8 DONT_USE_CELLS='$(LANE_DONT_USE)'
 LANE_STAGE = python3 flow/scripts/stages.py --flow "$(LANE_FLOW)" \
   --extra synth:constraints/rtu_lane_common.sdc --extra cts:flow/scripts/place_clock_gates.tcl \
-  --extra cts:flow/scripts/split_clock_gates.tcl
+  --extra cts:flow/scripts/split_clock_gates.tcl --extra cts:flow/scripts/group_test_enables.tcl \
+  --extra final:flow/scripts/eco_hook.tcl --extra final:flow/scripts/eco.tcl
 LANE_SOURCES = $(shell python3 -c "import json; print(*json.load(open('designs/rtu_lane.json'))['files'])")
 LANE_SDC = flow func bist shift
 

@@ -434,7 +434,9 @@ Inside a lane the tree is built the same way, on ``clk`` alone, with one
 cell under it on every branch. Each clock gate inferred by synthesis is
 cloned before the tree so that one ICGx5 clocks at most 16 flip-flops within
 20 um, the ungated flip-flops sit in such groups behind a BUFx4f each, and
-each SRAM's clock pin has a buffer of its own beside the macro.
+each SRAM's clock pin has a buffer of its own beside the macro. The gates'
+test enables are grouped the same way, at most 16 gates within 20 um behind
+a BUFx4 each, so that no clone shares a long test-enable net with the others.
 
 Scan data is timed for setup in ``shift`` only. In ``func`` and ``bist``
 ``scan_en`` is held low, so no lane flip-flop takes its scan input, and the

@@ -74,6 +74,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# setup margin of the floorplan stage; after the tree the lane's hooks raise
+# it to 30 ps (flow/scripts/pre_cts.tcl)
 export SETUP_SLACK_MARGIN = 5
 # Repair fixes slew and capacitance with 20% and 10% to spare: in the first
 # full pass, repair on estimated wires left 46 pins of the routed and
@@ -81,3 +83,9 @@ export SETUP_SLACK_MARGIN = 5
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# The ECO repairs the routed lane on its extracted parasitics, where the
+# global-route estimate falls short: in the seventh pass the flow read
+# +30.2 ps of setup after global routing and sign-off -14.9 ps, and 7 pins
+# over the ramp limit that the estimate did not show.
+export POST_DENSITY_FILL_TCL = $(ROOT)/flow/scripts/rtu_lane_eco.tcl

@@ -2,6 +2,14 @@
 # on M5 at about 19, so the estimate takes M5's values.
 set_wire_rc -clock -layer M5
 
+# Once the tree is built, setup is repaired to 30 ps, for the repair after
+# the tree and after global routing. In the sixth pass, with 5 ps, the
+# flow's estimate after global routing read +9.0 ps, and sign-off on
+# extracted wires at SS -15.7 ps on the split gates' enables. The floorplan
+# stage's sizing keeps the configuration's 5 ps, since it times ideal
+# clocks.
+set ::env(SETUP_SLACK_MARGIN) 30
+
 # In the fifth pass the tree builder gave each of the 207 inferred gates a
 # subtree of its own and balanced them on its own estimate. On extracted
 # wires at SS the registers then took the clock from 390 to 534 ps, and the
@@ -59,4 +67,18 @@ if {$sram_buffers != 3} {
 }
 
 source [file dirname [info script]]/place_clock_gates.tcl
+
+# The clones share their gate's test-enable net. In the sixth pass repair
+# buffered those nets on estimated wires to up to 105 loads on one BUFx24,
+# and on extracted wires at SS 249 of their pins took up to 0.540 ns of ramp
+# against 0.32 ns, where the placement estimate read 140 ps. Each net is now
+# split in groups of at most 16 gates within 20 um behind a BUFx4 of its
+# own, placed once the gates have moved.
+source [file dirname [info script]]/group_test_enables.tcl
+lassign [group_test_enables BUFx4_ASAP7_75t_R 16 $span] se_nets se_buffers
+if {!$se_buffers} {
+  utl::error FLW 9543 "no test-enable net of the clock gates was split"
+}
+utl::info FLW 9544 "$se_nets test-enable nets split behind $se_buffers buffers"
+detailed_placement
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [$clock_net getName]]]

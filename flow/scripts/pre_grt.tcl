@@ -7,3 +7,6 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 # hold repair may use the HB delay cells, as after the tree
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+
+# setup repaired to 30 ps, as after the tree (flow/scripts/pre_cts.tcl)
+set ::env(SETUP_SLACK_MARGIN) 30

@@ -155,7 +155,7 @@ Other targets:
 
 | target | result |
 |---|---|
-| `make lane-views` | rtu_lane to GDS, and its LEF and Liberty at three corners in `build/views` |
+| `make lane-views` | rtu_lane to GDS, the ECO stage included, and its LEF and Liberty at three corners in `build/views` |
 | `make rtu-final` | rtu to GDS with the lane's views, the ECO stage included |
 | `make views` | hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC |
 | `make signoff` | both levels rebuilt, `signoff run` at both levels (the lane's beside the top's build), and the project's own checks; fails if any fails |
