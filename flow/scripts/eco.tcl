@@ -139,7 +139,7 @@ if {$round == 1} {
 
 if {$misses == 0} {
   utl::info FLW 9604 "eco: no setup, hold, slew, capacitance or clock-pin slew miss, 6_1_fill.odb is the routed database unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
   return
 }
 
@@ -315,6 +315,12 @@ if {$failed ne "" && $round == 1} {
   filler_placement [dict keys $fillers]
   global_connect
   check_placement
+  # Extraction drops the detailed router's patches, so the database is
+  # written first. Written after it, the top's database had 4,990 corner
+  # spacing and end-of-line violations in sign-off, and the lane's GDS
+  # lacked 20 of its wires.
+  set repaired_db $::env(RESULTS_DIR)/[expr {$round == 1 ? "6_1_fill_eco_first.odb" : "6_1_fill_eco.odb"}]
+  orfs_write_db $repaired_db
   extract_corners $::env(OBJECTS_DIR)/[expr {$round == 1 ? "eco_after.spef" : "eco_after_hold.spef"}]
   report_misses $final_stage $clock_slew_limit
 }
@@ -332,7 +338,6 @@ if {$round == 1} {
     }
   }
   if {$hold_misses} {
-    orfs_write_db $::env(RESULTS_DIR)/6_1_fill_eco_first.odb
     save_slacks "after repair" $::env(RESULTS_DIR)/eco_first.txt
     close [open $::env(RESULTS_DIR)/eco_second_round w]
     utl::info FLW 9620 "eco: hold misses after the route at $hold_misses corners, hold is repaired again in a second round"
@@ -349,10 +354,6 @@ foreach corner $::env(CORNERS) {
       lappend worse [format "%s %s %.1f ps from %.1f ps" $corner $check $after $before]
     }
   }
-}
-if {$repaired_db eq ""} {
-  set repaired_db $::env(RESULTS_DIR)/6_1_fill_eco.odb
-  orfs_write_db $repaired_db
 }
 if {[llength $worse]} {
   utl::warn FLW 9612 "eco: repaired database not kept, worse at [join $worse {, }]"
