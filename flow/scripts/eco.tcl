@@ -9,6 +9,8 @@ foreach name {RCX_RULES CORNERS DONT_USE_CELLS REPORTS_DIR LOG_DIR OBJECTS_DIR D
     utl::error FLW 9601 "eco: $name is not set"
   }
 }
+# The rounds run as scripts, not sourced, so they end with exit, since a
+# return outside a procedure is an error there.
 # The first round repairs the routed database. When its route leaves hold
 # misses, flow/scripts/eco_hook.tcl runs a second round in a session of its
 # own, which repairs hold alone on the first round's database. A second
@@ -140,7 +142,7 @@ if {$round == 1} {
 if {$misses == 0} {
   utl::info FLW 9604 "eco: no setup, hold, slew, capacitance or clock-pin slew miss, 6_1_fill.odb is the routed database unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
-  return
+  exit
 }
 
 # FILL_CELLS is not passed to the final stage, so the fillers are taken from
@@ -306,7 +308,7 @@ if {$failed ne "" && $round == 1} {
   utl::warn FLW 9615 "eco: repaired database not kept, routing left $failed"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill_eco.odb
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
-  return
+  exit
 } elseif {$failed ne ""} {
   utl::warn FLW 9616 "eco: second hold repair not kept, routing left $failed; the first repair stands"
   set final_stage "after repair"
@@ -316,9 +318,8 @@ if {$failed ne "" && $round == 1} {
   global_connect
   check_placement
   # Extraction drops the detailed router's patches, so the database is
-  # written first. Written after it, the top's database had 4,990 corner
-  # spacing and end-of-line violations in sign-off, and the lane's GDS
-  # lacked 20 of its wires.
+  # written first. Written after it, the top's database had 4,988
+  # corner-spacing violations in sign-off.
   set repaired_db $::env(RESULTS_DIR)/[expr {$round == 1 ? "6_1_fill_eco_first.odb" : "6_1_fill_eco.odb"}]
   orfs_write_db $repaired_db
   extract_corners $::env(OBJECTS_DIR)/[expr {$round == 1 ? "eco_after.spef" : "eco_after_hold.spef"}]
@@ -341,7 +342,7 @@ if {$round == 1} {
     save_slacks "after repair" $::env(RESULTS_DIR)/eco_first.txt
     close [open $::env(RESULTS_DIR)/eco_second_round w]
     utl::info FLW 9620 "eco: hold misses after the route at $hold_misses corners, hold is repaired again in a second round"
-    return
+    exit
   }
 }
 
