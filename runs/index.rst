@@ -262,13 +262,63 @@ are propagated, and the routed lane's figures are those of
      - 
      - 
      - 1.47 million um half-perimeter wire after placement
+   * - top global placement trials, seventh pass
+     - ``rtu``
+     - e009102 config with ``-overflow`` 0.22, 0.26 and 0.30, not committed
+     - global placement, then repair and legalization for 0.26 and 0.30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.26 million, 732,324 and 732,719 um half-perimeter wire; 808,754 um after legalization (0.30)
+   * - top, seventh pass, routed database
+     - ``rtu``
+     - b7a6a34, sixth pass's lane
+     - GDS; ``signoff run`` stopped in DRC
+     - -69.3
+     - -2,179
+     - -4.5 (FF)
+     - 0
+     - 0
+     - 809,689 um after legalization, 9,014 repair buffers
+   * - lane, seventh pass, before the ECO
+     - ``rtu_lane``
+     - 1b34de4 without the ECO, from the sixth pass's placement
+     - GDS; ``signoff run`` stopped after slack and electrical
+     - -14.9
+     - -65.7
+     - 
+     - 0
+     - 0
+     - 7 pins over 0.32 ns, 460 test-enable buffers
+   * - top, seventh pass, after the ECO's two rounds
+     - ``rtu``
+     - b7a6a34 with the ECO of 972a84a, sixth pass's lane
+     - GDS, ``signoff run`` (SIGNOFF FAIL: clocks, and slack, levels and record on stale rows and figures)
+     - -9.3
+     - -19.0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 4,662.3 um2 cells, 29,282 cells, 918,010 um
+   * - lane, seventh pass, with the ECO
+     - ``rtu_lane``
+     - 311d94d
+     - GDS, ``signoff run``
+     - -3.0
+     - -9.3
+     - 
+     - 0
+     - 
+     - 64,661 cells, no pin over its ramp limit
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,
 ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``,
-``fifth_pass.rst`` and ``sixth_pass.rst``.
+``fifth_pass.rst``, ``sixth_pass.rst`` and ``seventh_pass.rst``.
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
-``rtu_lane_route.png`` (the routed lane, sixth pass), ``rtu_cts.png``
+``rtu_lane_route.png`` (the routed lane, seventh pass), ``rtu_cts.png``
 (the top after its clock tree, first pass), ``rtu_grt.png`` (the top after
-global routing, second pass) and ``rtu_route.png`` (the routed top, fourth
+global routing, second pass) and ``rtu_route.png`` (the routed top, seventh
 pass).

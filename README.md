@@ -20,15 +20,12 @@ the notes for chip integration in `doc/integration.rst`.
 ## Targets and results
 
 Measured on the runs named in the last column (records in `runs/`). Figures
-of the RTL and the bench are from the current RTL. The lane's layout figures
-are those of the sixth pass's `signoff run` on the lane rebuilt with its new
-clock tree (`runs/sixth_pass.rst`, flow of 9ea5158). The top's layout
-figures and flat timing are those of the fourth pass's `signoff run` on
-extracted parasitics (`runs/fourth_pass.rst`, hooks of eebeadc, RTL of
-bb4ba4b), which the fifth pass's `make signoff` from a clean checkout of
-533a861 repeated to the last digit (`runs/fifth_pass.rst`), with the fifth
-pass's lane. The top has not been rebuilt on the sixth pass's lane, and the
-top's flow changes after 533a861 have not been through a full build.
+of the RTL and the bench are from the current RTL. The layout figures are
+those of the seventh pass (`runs/seventh_pass.rst`): the lane rebuilt from
+its tree with split test enables and the ECO stage (flow of 311d94d), and
+the top rebuilt from its placement (flow of b7a6a34, ECO of 972a84a) on the
+sixth pass's lane, since the top was built while the lane's new flow was
+being judged. The top has not been built on the seventh pass's lane.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,24 +36,24 @@ top's flow changes after 533a861 have not been through a full build.
 | line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off runs |
 | lane mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | lane sign-off run |
 | top mutants caught | 26 of 30, 14 of 20 | 29 of 30 (1 survivor, 1 set aside) and 20 of 20 | top sign-off run |
-| lane cells (estimate) | about 24,000 | 55,798 at synthesis, 64,259 routed (sixth pass) | lane sign-off run, `scripts/slvt_share.tcl` |
+| lane cells (estimate) | about 24,000 | 55,798 at synthesis, 64,661 routed (seventh pass) | `scripts/slvt_share.tcl` |
 | lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.0%, 164.43 x 189.00 um die, 162.27 x 186.84 um core | `make lane-check` |
 | top outline | at most 1.3:1 | 1.02:1, 395.06 x 403.11 um die, core inset 1.08 um, spine 64 um | `make rtu-check` |
-| lane setup, SS | 0 ps or better | -15.7 ps on 18 endpoints (TNS -97.8 ps), at the split gates' enables | lane sign-off run, sixth pass |
+| lane setup, SS | 0 ps or better | -3.0 ps on 7 endpoints (TNS -9.3 ps) | lane sign-off run, seventh pass |
 | lane hold | 0 ps or better | +3.2 ps (FF) | lane sign-off run, sixth pass |
-| top setup, SS | 0 ps or better | -9.1 ps on 8 endpoints (TNS -14.4 ps) | top sign-off run |
-| top hold | 0 ps or better | -39.9 ps (SS), -24.2 ps (FF), object port inputs | top sign-off run |
-| slew, SS | at most 0.32 ns, and 80 ps at a lane's data inputs and 60 ps at its clk | lane: 249 test-enable pins of the split gates over 0.32 ns, worst 0.540 ns (sixth pass); top: 201 pins over 0.32 ns, worst 0.402 ns; at the lane pins, 3,634 data inputs over 80 ps (worst 1,028.9 ps) and clk at 327 to 441 ps | sign-off runs; lane pins by an own STA session, fifth pass |
-| register clock-pin slew, TT | at most 60 ps | lane 51.4 ps (sixth pass); top 52.7 ps | sign-off runs |
-| port registers against the mean | within 55.6 ps | lane 23.5 ps (sixth pass); top 52.4 ps | sign-off runs |
-| detailed routing | no violations | lane 0 in 39 minutes (sixth pass), top 0 in 18 minutes (fourth pass) | flow logs |
-| DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass | sign-off runs |
-| static IR drop | lane 0.5%, top 2.0% | lane 0.44% (sixth pass), top 1.50% | sign-off runs |
-| flat timing across the levels | 0 ps or better | SS setup -80.9 ps (536 endpoints), hold -30.2 ps; FF hold -10.8 ps, with the fifth pass's lane; not run on the sixth pass's | `make flat-timing`, fourth pass and the clean `make signoff` |
+| top setup, SS | 0 ps or better | -9.3 ps on 5 endpoints (TNS -19.0 ps), object port inputs | top sign-off run, seventh pass |
+| top hold | 0 ps or better | +5.8 ps (FF), +22.9 ps (SS) | top sign-off run, seventh pass |
+| slew, SS | at most 0.32 ns, and 80 ps at a lane's data inputs and 60 ps at its clk | lane: none over (seventh pass); top: 5 pins over, worst 0.374 ns, two of them lane data inputs at 98 and 100 ps (was 3,634 lane data inputs over 80 ps in the fifth pass) | sign-off runs, seventh pass |
+| register clock-pin slew, TT | at most 60 ps | lane 51.4 ps (sixth pass); top 82.5 ps on 4 of 3,771 pins (seventh pass) | sign-off runs |
+| port registers against the mean | within 55.6 ps | lane 23.5 ps (sixth pass); top 58.2 ps on 159 of 2,431 (seventh pass) | sign-off runs |
+| detailed routing | no violations | lane 0 in 38 minutes, top 0 in 21 minutes, and 0 after each ECO route (seventh pass) | flow logs |
+| DRC, LVS | no markers beyond the stock rules, LVS clean | top passes (seventh pass); lane passed in the sixth pass, and LVS passes in the seventh | sign-off runs |
+| static IR drop | lane 0.5%, top 2.0% | lane 0.44% (sixth pass), top 1.61% (seventh pass) | sign-off runs |
+| flat timing across the levels | 0 ps or better | SS setup -78.9 ps (97 endpoints, 18 of the worst 20 from `scan_in` into lane scan inputs), hold -1.9 ps; FF hold -20.4 ps (382 endpoints, top port inputs); seventh pass's top with the sixth pass's lane | `make flat-timing`, seventh pass |
 | scan chains | at most 500 flip-flops | lane 43 of at most 465, top 180 of 449 to 472 with the lanes | scan stitching |
-| scan flush | every chain | 180 of 180 top chains (fourth pass) and 43 of 43 lane chains (sixth pass), routed netlists | `make scan-flush-top SCAN_STAGE=6_final`, `make scan-flush-lane SCAN_STAGE=6_final` |
+| scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists (seventh pass) | `make scan-flush-top SCAN_STAGE=6_final`, `make scan-flush-lane SCAN_STAGE=6_final` |
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state` |
-| SLVT share | at most 25% a level | lane 0.18% (sixth pass), top 0.78% (routed) | `scripts/slvt_share.tcl` |
+| SLVT share | at most 25% a level | lane 0.23%, top 9.47% (seventh pass, routed) | `scripts/slvt_share.tcl` |
 | idle power | at most 15% of the workload's | 5.02% (2.91 of 57.96 mW in standard cells, typical corner), routed netlists of the fourth pass, the top on the flow's extraction; not run on the sixth pass's lane | `make idle-power`, fifth pass |
 
 ## Status
@@ -64,14 +61,17 @@ top's flow changes after 533a861 have not been through a full build.
 Neither level is signed off. The RTL is frozen at commit bb4ba4b, as the
 specification states, since no miss that remains calls for a change to it.
 
-In the sixth pass (`runs/sixth_pass.rst`) the lane was rebuilt with a new
-clock tree, in which every register is one cell below a tree built on `clk`
-alone. Its `signoff run` ended SIGNOFF FAIL with 24 checks passed: setup is
-open at -15.7 ps (was -55.6 ps), electrical fails on the split gates' test
-enables, and the clocks and record checks failed only on pending rows and
-recorded figures that the run made stale, which were then renewed. Port
-skew and clock-pin slew now pass. The top was not rebuilt on this lane: its
-two builds were stopped after two hours in the tree stage.
+In the seventh pass (`runs/seventh_pass.rst`) the top's global placement
+stops at overflow 0.30, before its cells are thrown into the channels, and
+the top was rebuilt on the sixth pass's lane. Its ECO now repairs hold in a
+second round after its route, and writes its database before extraction.
+The top's `signoff run` ended SIGNOFF FAIL with 25 checks passed, DRC, LVS,
+routing and IR drop among them: setup is open at -9.3 ps, hold passes at
+every corner, and clocks fails on port skew and clock-pin slew. Levels
+fails since the lane's last full report is a failing one, and record on
+figures that moved. The lane was rebuilt from its tree with its gates' test
+enables split and the ECO stage; its electrical check passes and its setup
+is open at -3.0 ps.
 
 `make signoff` ran once from a clean checkout of 533a861, with an empty
 HOME, in the fifth pass (`runs/fifth_pass.rst`). It rebuilt both levels to
@@ -80,38 +80,31 @@ of this pass.
 
 Open items of the routed levels, with their cause:
 
-- Lane electrical: the clones of each clock gate share its test-enable net,
-  and one BUFx24 drives up to 105 of them. The ramp at the far pins reaches
-  0.540 ns on extracted wires (249 pins at SS), which the global-route
-  estimate did not show.
-- Lane setup: 18 endpoints at the split gates' enables miss by up to
-  15.7 ps at SS; the flow's estimate after global routing read +9.0 ps.
-- The lane's power on the workload rose from 25.8 to 31.0 mW with the
-  2,826 gate clones and 145 group buffers. Idle power has not been measured
-  with this lane.
-- The top's global placement. In this pass it ran to its end and left
-  1.47 million um of half-perimeter wire, twice the fourth and fifth
-  passes', whose placements had stopped at a divergence warning (GPL-0324)
-  and gone back to an earlier iteration. The top's tree stage then spent
-  two hours in global routing and was stopped. A trial without
-  timing-driven placement diverged again, so the top's regions do not
-  spread to the placer's target without doubling the wire. Not yet fixed.
-- The top drove almost every lane input with a ramp over the lanes' 80 ps
-  limit: 3,634 of 3,752 data inputs at SS, worst 1,028.9 ps, on the
-  broadcast nets that reach all four lanes from one driver. The top's
-  repair now reads the limits (91623ca); this was judged at placement only.
-- The top's remaining setup, hold and slew misses are what extraction adds
-  to the global-route estimates. The ECO stage routes the repaired top again
-  on the flow's guides, but setup after that route was worse (-28.2 ps
-  against -9.1 ps in a trial), so by its rule it keeps the routed database.
-- Flat timing has not run with the sixth pass's lane; with the fifth pass's
-  it failed (SS setup -80.9 ps, hold -30.2 ps, FF hold -10.8 ps).
+- Lane setup: 7 endpoints miss by up to 3.0 ps at SS after the ECO
+  (`u_in.u_result.full[1]` to `result_dist[6]`).
+- Top setup: 5 object-port inputs into `u_obj_steer/landed_entry` miss by
+  up to 9.3 ps at SS. Before the ECO the top missed by 69.3 ps on 163
+  endpoints, behind six buffers in series that repair built on
+  `u_admit/deferred`'s 270 loads.
+- Top slew: 5 pins over their limit at SS after the ECO, two of them lane
+  data inputs at 98 and 100 ps against 80 ps.
+- Top clocks: the port registers spread 58.2 ps from the mean at SS
+  (limit 55.6 ps), latest in `u_hit_merge`, and the lane gates' enable
+  registers take 82.5 ps of clock ramp at TT at the end of a leaf that the
+  tree builder shared with registers far from the spine's centre.
+- Flat timing fails: SS setup -78.9 ps, 18 of the 20 worst paths from
+  `scan_in` into the lanes' scan inputs, which the top's constraints time
+  for hold alone outside shift; whether the flat session applies that
+  exception at the lane pins was not checked. FF hold -20.4 ps on 382 top
+  port inputs (`sh_in_data` into `u_ingress`), which the top's own
+  sign-off passes.
+- The lane's power on the workload is 31.0 mW (sixth pass) with its gate
+  clones.
+- The top was built on the sixth pass's lane, so the lane's seventh-pass
+  flow has not been under a top.
 
 Other open items, with their cause:
 
-- The top's flow changes after 533a861 (the lanes' clk buffers, the setup
-  and hold margins, the ECO on the flow's guides, the shorter delay chain
-  and repair against the lanes' limits) have not been through a full build.
 - `-balance_levels`, still among the tree options of both levels, is
   obsolete in this OpenROAD and does nothing.
 - The lane is 2.3 times its cell estimate (design review R17), so the unit
