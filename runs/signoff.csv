@@ -7,18 +7,18 @@ rtu,bench_march_cycles,2564
 rtu,bench_steps_per_cycle,0.9583
 rtu,bench_workload_end_ns,32950.6
 rtu,bench_workload_start_ns,4527.88
-rtu,cell_area_um2,3758.83
+rtu,cell_area_um2,4662.35
 rtu,core_area_um2,157535
 rtu,die_area_um2,159254
 rtu,excepted_endpoints,344
 rtu,exceptions,8
-rtu,hold_slack_ns,-0.039899
+rtu,hold_slack_ns,0.005832
 rtu,period_ns,1.111
-rtu,power_mw,128.565
-rtu,setup_slack_ns,-0.009072
+rtu,power_mw,151.356
+rtu,setup_slack_ns,-0.009298
 rtu,synth_cells,16768
 rtu,timed_endpoints,37104
-rtu,wire_length_um,869952
+rtu,wire_length_um,918010
 rtu_lane,bench_cycles,35594
 rtu_lane,bench_idle_end_ns,39488.3
 rtu_lane,bench_idle_start_ns,38821.7
