@@ -343,10 +343,25 @@ was not checked. The hold misses at FF are the top's port inputs
 (``sh_in_data[42]`` into ``u_ingress/u_skid.entry[0][330]``), which the
 top's own sign-off passes; the cause of the difference was not read.
 
+The lane's ``signoff run`` on its final database, with the lane's
+configuration pointed at its folder (outside the repository), was stopped
+by the machine's out-of-memory killer after its LVS check, while the top's
+sign-off, flat timing and the top's scan flush ran beside it. A second run
+with ``--only slack,electrical,clocks,power,ir,routing,drc -j 8`` read
+setup -3.0 ps on 7 endpoints (TNS -9.3 ps, ``u_in.u_result.full[1]`` to
+``result_dist[6]``), and passed electrical (no pin over its limit), power,
+DRC and IR drop; in the first run lock, placement, size, structure,
+design, grid, equivalence and LVS had passed. Slack reads FAIL and not OPEN
+there, since the pending rows name the lane's own configuration. Its
+clocks and routing checks had not reported when this record was written,
+and bench, coverage, mutants, gate-level simulation and crossings did not
+run on this database.
+
 Not run
 -------
 
-- No top was built on the seventh pass's lane, and the lane's full
-  ``signoff run`` on its final database is recorded below as far as it
-  ran.
+- No top was built on the seventh pass's lane, and no full ``signoff run``
+  of the lane's final database ended (above).
+- Idle power on the seventh pass's top: ``make idle-power`` had built its
+  bench (28 minutes) and was still running when this record was written.
 - ``make signoff`` did not run on the flow of this pass.

@@ -47,14 +47,14 @@ being judged. The top has not been built on the seventh pass's lane.
 | register clock-pin slew, TT | at most 60 ps | lane 51.4 ps (sixth pass); top 82.5 ps on 4 of 3,771 pins (seventh pass) | sign-off runs |
 | port registers against the mean | within 55.6 ps | lane 23.5 ps (sixth pass); top 58.2 ps on 159 of 2,431 (seventh pass) | sign-off runs |
 | detailed routing | no violations | lane 0 in 38 minutes, top 0 in 21 minutes, and 0 after each ECO route (seventh pass) | flow logs |
-| DRC, LVS | no markers beyond the stock rules, LVS clean | top passes (seventh pass); lane passed in the sixth pass, and LVS passes in the seventh | sign-off runs |
-| static IR drop | lane 0.5%, top 2.0% | lane 0.44% (sixth pass), top 1.61% (seventh pass) | sign-off runs |
+| DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass (seventh pass) | sign-off runs |
+| static IR drop | lane 0.5%, top 2.0% | both pass; lane 0.44% (sixth pass), top 1.61% (seventh pass) | sign-off runs |
 | flat timing across the levels | 0 ps or better | SS setup -78.9 ps (97 endpoints, 18 of the worst 20 from `scan_in` into lane scan inputs), hold -1.9 ps; FF hold -20.4 ps (382 endpoints, top port inputs); seventh pass's top with the sixth pass's lane | `make flat-timing`, seventh pass |
 | scan chains | at most 500 flip-flops | lane 43 of at most 465, top 180 of 449 to 472 with the lanes | scan stitching |
 | scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists (seventh pass) | `make scan-flush-top SCAN_STAGE=6_final`, `make scan-flush-lane SCAN_STAGE=6_final` |
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state` |
 | SLVT share | at most 25% a level | lane 0.23%, top 9.47% (seventh pass, routed) | `scripts/slvt_share.tcl` |
-| idle power | at most 15% of the workload's | 5.02% (2.91 of 57.96 mW in standard cells, typical corner), routed netlists of the fourth pass, the top on the flow's extraction; not run on the sixth pass's lane | `make idle-power`, fifth pass |
+| idle power | at most 15% of the workload's | 5.02% (2.91 of 57.96 mW in standard cells, typical corner), routed netlists of the fourth pass, the top on the flow's extraction; not yet measured on the seventh pass's top | `make idle-power`, fifth pass |
 
 ## Status
 
@@ -101,7 +101,11 @@ Open items of the routed levels, with their cause:
 - The lane's power on the workload is 31.0 mW (sixth pass) with its gate
   clones.
 - The top was built on the sixth pass's lane, so the lane's seventh-pass
-  flow has not been under a top.
+  flow has not been under a top. No full `signoff run` of the lane's final
+  database ended: the first was stopped by the machine's out-of-memory
+  killer, and the second ran only slack, electrical, clocks, power, IR,
+  routing and DRC.
+- Idle power has not been measured on the seventh pass's top.
 
 Other open items, with their cause:
 
