@@ -63,6 +63,8 @@ if [[ $which == flat || $which == all ]]; then
     flat foreign FLAT_WITHOUT_SPEF=0 FLAT_LANE_PARASITICS="$top_parasitics"
   expect_failure flat_short_clock "FAIL setup WNS" \
     flat clock FLAT_PERIOD_PS="${FAULT_FLAT_PERIOD_PS:-300}"
+  expect_failure flat_no_reference "no port reference" \
+    flat reference FLAT_PORT_REFERENCE=tests/cases/no_such_folder
 fi
 
 if [[ $which == slvt || $which == all ]]; then

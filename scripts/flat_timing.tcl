@@ -271,16 +271,77 @@ if {[setting FLAT_PERIOD_PS ""] ne ""} {
   }
 }
 
+# Port budgets count from the mean clock arrival at the registers. Read flat,
+# the lanes' own registers join that mean and move it, by about 25 ps at the
+# fast corner, so the budgets are counted instead from the register that the
+# top's own sign-off session took for this mode and corner, as its applied
+# constraints give it. The top's registers sit on the same tree in both
+# sessions.
+set reference_sdc [file join [setting FLAT_PORT_REFERENCE build/signoff/rtu/timing] $mode $process effective.sdc]
+set port_reference ""
+if {$ideal_clocks} {
+  # without a tree the budgets count from the clock itself
+} elseif {![file readable $reference_sdc]} {
+  problem "no port reference: missing $reference_sdc"
+  finish "- - - - - - - fail"
+} else {
+  set channel [open $reference_sdc]
+  set applied [read $channel]
+  close $channel
+  set pins [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} $applied]]
+  if {[llength $pins] != 1} {
+    problem "no port reference: [llength $pins] reference pins in $reference_sdc"
+    finish "- - - - - - - fail"
+  }
+  regexp {\{([^\}]+)\}} [lindex $pins 0] -> port_reference
+  if {![llength [get_pins -quiet $port_reference]]} {
+    problem "no port reference: $port_reference from $reference_sdc is not a pin of the flat netlist"
+    finish "- - - - - - - fail"
+  }
+  puts "port budgets count from $port_reference, as in $reference_sdc"
+}
+
+# The SDC takes its reference from the sign-off helper, which is defined
+# again here once the SDC has read it.
+set ::reference_taken 0
+rename source flat_source
+proc source {args} {
+  set result [uplevel 1 [list flat_source {*}$args]]
+  if {$::port_reference ne "" && [file tail [lindex $args end]] eq "sdc.tcl"} {
+    proc ::at_mean_arrival {clock args} {
+      incr ::reference_taken
+      return [list -clock [get_clocks $clock] -reference_pin [get_pins $::port_reference]]
+    }
+  }
+  return $result
+}
+
 # constraints of the top, read on the built tree
 if {!$ideal_clocks} {
   set ::clock_tree_built 1
 }
-if {[catch {source $sdc} message]} {
+set code [catch {source $sdc} message]
+rename source {}
+rename flat_source source
+if {$code} {
   problem "$sdc: $message"
+  finish "- - - - - - - fail"
+}
+if {$port_reference ne "" && !$::reference_taken} {
+  problem "no port reference: $sdc did not ask for the mean clock arrival"
   finish "- - - - - - - fail"
 }
 if {!$ideal_clocks} {
   set_propagated_clock [all_clocks]
+}
+
+# The SDC's setup-only exception from scan_in names the lanes' scan_in pins
+# as endpoints, which they are where a lane is a macro. Read flat, they are
+# hierarchical pins, the tool drops the exception (Warning 1551), and it is
+# given here again through those pins.
+if {$mode in {func bist}} {
+  set_false_path -setup -from [get_ports {scan_in[*]}] \
+    -through [get_pins [lmap lane $lanes { string cat $lane {/scan_in[*]} }]]
 }
 
 # The lane's SRAMs have only a typical view, and the lane's own SDC doubles
