@@ -116,7 +116,16 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/scripts/scan_stitch.tcl
 # built tree
 # As in the lane, the double-spaced rule on the gates' root nets overflowed
 # global routing, so the tree takes the default rule.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none -buf_list BUFx12f_ASAP7_75t_R
+# Leaf clusters are at most 25 um across. The tree builder's own search took
+# 50 um, and the gates at the spine's south end, by the shader ports, were
+# then fed from one branch point 96 um away through a long-wire repair
+# buffer: in the seventh pass their registers took the clock up to 58.2 ps
+# after the port registers' mean at SS, against 55.6 ps. With 25 um, on
+# placement estimates after the tree, the hit merger's gates took the clock
+# 28 ps sooner, and the port registers' arrivals ran from 38 ps before their
+# mean to 41 ps after it, against 49 and 41 ps with the search's choice.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 \
+  -repair_clock_nets -balance_levels -apply_ndr none -buf_list BUFx12f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ROOT)/flow/rtu/pre_cts.tcl
 export POST_CTS_TCL = $(ROOT)/flow/rtu/post_cts.tcl

@@ -102,6 +102,21 @@ set register_end $previous
 foreach iterm $registers {
   $iterm connect $register_end
 }
+# The ungated flip-flops sit in groups of at most 16 within 20 um behind a
+# BUFx4f, as in the lane, so that every register has one cell below the
+# tree, as the gated ones have their gate. In the seventh pass the tree
+# builder hung two of the lane gates' enable registers at the spine's
+# centre on a leaf 110 um away among the step arbiter's registers, and
+# their clock pins took 82.5 ps of ramp at TT against 60. The ungated
+# registers were also the earliest port registers: on placement estimates
+# after the tree, the port registers' arrivals ran from 59 ps before their
+# mean to 43 ps after it, and with the groups from 49 before to 41 after.
+lassign [group_free_registers $register_end BUFx4f_ASAP7_75t_R 16 [expr {20 * [$block getDbUnitsPerMicron]}]] \
+  free groups
+if {!$groups} {
+  utl::error FLW 9534 "no ungated flip-flop behind the register chain to group"
+}
+utl::info FLW 9535 "$free ungated flip-flops in $groups groups behind the register chain"
 
 # Each lane's clk pin takes a BUFx24 just outside it. The lane's views are
 # written with an ideal source on clk, and inside the lane the pin's net runs
