@@ -88,7 +88,7 @@ if [[ $which == power || $which == all ]]; then
   awk '/^\*D_NET/ { nets++ } nets < 1 || nets > 20' "$top_spef" > "$out/top_cut.spef"
   expect_failure power_unannotated "FAIL parasitics incomplete" \
     python3 scripts/idle_power.py --top-netlist "$top_netlist" --lane-netlist "$lane_netlist" \
-      --top-spef "$out/top_cut.spef" --out "${POWER_OUT:-build/flat/power}"
+      ${POWER_OPTIONS:-} --top-spef "$out/top_cut.spef" --out "${POWER_OUT:-build/flat/power}"
 fi
 
 echo "$((checked - missed)) of $checked faults caught, $((controls - controls_failed)) of $controls controls passed"
