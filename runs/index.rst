@@ -312,13 +312,24 @@ are propagated, and the routed lane's figures are those of
      - 0
      - 
      - 64,661 cells, no pin over its ramp limit
+   * - top, eighth pass, ECO repair not kept
+     - ``rtu``
+     - dacf5ee, seventh pass's lane
+     - GDS, ``signoff run`` (SIGNOFF FAIL: slack, electrical, clocks, and levels and record without the lane's report)
+     - -4.9
+     - -22.0
+     - -4.0 (FF)
+     - 0
+     - 0
+     - 4,617.6 um2 cells, 29,040 cells, 913,190 um
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,
 ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``,
-``fifth_pass.rst``, ``sixth_pass.rst`` and ``seventh_pass.rst``.
+``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst`` and
+``eighth_pass.rst``.
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
 ``rtu_lane_route.png`` (the routed lane, seventh pass), ``rtu_cts.png``
 (the top after its clock tree, first pass), ``rtu_grt.png`` (the top after
-global routing, second pass) and ``rtu_route.png`` (the routed top, seventh
+global routing, second pass) and ``rtu_route.png`` (the routed top, eighth
 pass).
