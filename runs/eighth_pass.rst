@@ -160,3 +160,82 @@ early end. The tree-stage trial, on placement estimates, had put the
 latest port register 41 ps after the mean. The spread that remains is in
 the gates' own tree along the 380 um of the spine, which the tree builder
 does not balance, and the trial did not foresee it.
+
+The clean rebuild below placed the top exactly as this build did, and
+built its tree with the flow before dacf5ee, so the two trees can be
+compared on one placement. Each tree stage's database was routed globally
+in a session of its own, and the port registers' arrivals were read at SS
+on the global route's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - earliest port register
+     - latest port register
+     - over 55.6 ps
+   * - flow before dacf5ee (clean rebuild)
+     - -74.7 ps
+     - +85.1 ps
+     - 977 of 2,427
+   * - dacf5ee (this build)
+     - -40.6 ps
+     - +60.9 ps
+     - 4
+   * - dacf5ee, routed and extracted
+     - -57.0 ps
+     - +69.3 ps
+     - 745
+
+The groups and the smaller clusters narrow the spread by 58 ps on the
+global route's estimate. Extraction then adds about 35 ps at the south end
+(the hit merger's gated registers from +32 to +66 ps about the mean). The
+estimate takes M5's resistance for every clock wire, and which of the
+routed tree's wires make the difference was not read.
+
+The clean rebuild
+-----------------
+
+``make signoff`` ran from a clean clone of 781e934 in a folder of its own,
+from 10:56, beside the runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+     - result
+   * - lane, synthesis to placement
+     - 12 minutes
+     - the seventh pass's placement, to the database's SHA-1
+   * - lane tree, global route, detailed route
+     - 3.5, 10.6 and 43.5 minutes
+     - the seventh pass's routed database, to its SHA-1
+   * - lane final stage with the ECO
+     - 55.6 minutes
+     - setup -14.9 to -3.0 ps, repair kept; the seventh pass's final
+       database and netlist, to their SHA-1
+   * - lane views
+     - 1 minute
+     - the same Liberty and LEF as the seventh pass's
+   * - lane ``signoff run`` beside the top's build
+     - stopped after 41 minutes
+     - 16 checks passed and slack open on its pending rows, then stopped
+       by the machine's out-of-memory killer (15.4 GB) while the runs
+       above shared the machine
+   * - top, synthesis to placement
+     - 5 minutes
+     - the same placement as the top's build above, to its SHA-1
+   * - top tree, global route, detailed route
+     - 19.6, 16.5 and 24.7 minutes
+     - global route setup -45.9 ps; detailed route 0 violations
+   * - top ECO
+     - stopped
+     - read setup -111.4 ps at SS and hold -68.4 ps at SS and -44.8 ps at
+       FF before its repair; the run was stopped here, at 14:45, to give
+       its memory to the lane's ``signoff run``
+
+The clean rebuild thus made the lane, its views and the top's placement
+exactly as the builds that the records name, and it did not end. Its top,
+with the tree before dacf5ee, missed setup by 111.4 ps where the top of
+dacf5ee on the same placement missed by 4.9 ps.

@@ -21,11 +21,9 @@ the notes for chip integration in `doc/integration.rst`.
 
 Measured on the runs named in the last column (records in `runs/`). Figures
 of the RTL and the bench are from the current RTL. The layout figures are
-those of the seventh pass (`runs/seventh_pass.rst`): the lane rebuilt from
-its tree with split test enables and the ECO stage (flow of 311d94d), and
-the top rebuilt from its placement (flow of b7a6a34, ECO of 972a84a) on the
-sixth pass's lane, since the top was built while the lane's new flow was
-being judged. The top has not been built on the seventh pass's lane.
+those of the eighth pass (`runs/eighth_pass.rst`): the seventh pass's lane,
+which a clean rebuild of 781e934 made again to the same database, and the
+top rebuilt on it from synthesis with the flow of dacf5ee.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,24 +34,24 @@ being judged. The top has not been built on the seventh pass's lane.
 | line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off runs |
 | lane mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | lane sign-off run |
 | top mutants caught | 26 of 30, 14 of 20 | 29 of 30 (1 survivor, 1 set aside) and 20 of 20 | top sign-off run |
-| lane cells (estimate) | about 24,000 | 55,798 at synthesis, 64,661 routed (seventh pass) | `scripts/slvt_share.tcl` |
+| lane cells (estimate) | about 24,000 | 55,798 at synthesis, 64,731 routed (seventh pass's lane) | `scripts/slvt_share.tcl`, eighth pass |
 | lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.0%, 164.43 x 189.00 um die, 162.27 x 186.84 um core | `make lane-check` |
 | top outline | at most 1.3:1 | 1.02:1, 395.06 x 403.11 um die, core inset 1.08 um, spine 64 um | `make rtu-check` |
 | lane setup, SS | 0 ps or better | -3.0 ps on 7 endpoints (TNS -9.3 ps) | lane sign-off run, seventh pass |
 | lane hold | 0 ps or better | +3.2 ps (FF) | lane sign-off run, sixth pass |
-| top setup, SS | 0 ps or better | -9.3 ps on 5 endpoints (TNS -19.0 ps), object port inputs | top sign-off run, seventh pass |
-| top hold | 0 ps or better | +5.8 ps (FF), +22.9 ps (SS) | top sign-off run, seventh pass |
-| slew, SS | at most 0.32 ns, and 80 ps at a lane's data inputs and 60 ps at its clk | lane: none over (seventh pass); top: 5 pins over, worst 0.374 ns, two of them lane data inputs at 98 and 100 ps (was 3,634 lane data inputs over 80 ps in the fifth pass) | sign-off runs, seventh pass |
-| register clock-pin slew, TT | at most 60 ps | lane 51.4 ps (sixth pass); top 82.5 ps on 4 of 3,771 pins (seventh pass) | sign-off runs |
-| port registers against the mean | within 55.6 ps | lane 23.5 ps (sixth pass); top 58.2 ps on 159 of 2,431 (seventh pass) | sign-off runs |
-| detailed routing | no violations | lane 0 in 38 minutes, top 0 in 21 minutes, and 0 after each ECO route (seventh pass) | flow logs |
-| DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass (seventh pass) | sign-off runs |
+| top setup, SS | 0 ps or better | -4.9 ps on 9 endpoints (TNS -22.0 ps), `u_step_arb/reload_valid` to `u_admit/adm_ray[21]` | top sign-off run, eighth pass |
+| top hold | 0 ps or better | -4.0 ps on 18 endpoints at FF (TNS -25.9 ps), +23.2 ps at SS | top sign-off run, eighth pass |
+| slew, SS | at most 0.32 ns, and 80 ps at a lane's data inputs and 60 ps at its clk | lane: none over (seventh pass's lane); top: 65 pins over at SS, worst 0.434 ns, `scan_out` port buffers and the ray store's select nets, with the ECO's repair not kept (5 pins in the seventh pass after the ECO) | sign-off runs, eighth pass |
+| register clock-pin slew, TT | at most 60 ps | lane 51.4 ps (sixth pass); top 61.1 ps on 2 of 3,771 pins (eighth pass; 82.5 ps on 4 in the seventh) | sign-off runs |
+| port registers against the mean | within 55.6 ps | lane 23.5 ps (sixth pass); top 67.5 ps at SS on 694 of 2,431 (eighth pass; 58.2 ps on 159 in the seventh) | sign-off runs |
+| detailed routing | no violations | lane 0 in 38 minutes (seventh pass's lane), top 0 in 25 minutes (eighth pass) | flow logs |
+| DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass (eighth pass) | sign-off runs |
 | static IR drop | lane 0.5%, top 2.0% | both pass; lane 0.44% (sixth pass), top 1.61% (seventh pass) | sign-off runs |
-| flat timing across the levels | 0 ps or better | SS setup -78.9 ps (97 endpoints, 18 of the worst 20 from `scan_in` into lane scan inputs), hold -1.9 ps; FF hold -20.4 ps (382 endpoints, top port inputs); seventh pass's top with the sixth pass's lane | `make flat-timing`, seventh pass |
+| flat timing across the levels | 0 ps or better | func SS setup -4.9 ps (43 endpoints), the top's own worst path; FF hold -6.1 ps (26 endpoints, lane outputs into `u_hit_merge`); shift SS passes | `make flat-timing`, eighth pass |
 | scan chains | at most 500 flip-flops | lane 43 of at most 465, top 180 of 449 to 472 with the lanes | scan stitching |
-| scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists (seventh pass) | `make scan-flush-top SCAN_STAGE=6_final`, `make scan-flush-lane SCAN_STAGE=6_final` |
+| scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists (eighth pass) | `make scan-flush-top SCAN_STAGE=6_final` |
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state` |
-| SLVT share | at most 25% a level | lane 0.23%, top 9.47% (seventh pass, routed) | `scripts/slvt_share.tcl` |
+| SLVT share | at most 25% a level | lane 0.24% (154 of 64,731), top 9.27% (2,693 of 29,040), routed (eighth pass) | `make slvt-share` |
 | idle power | at most 15% of the workload's | 5.02% (2.91 of 57.96 mW in standard cells, typical corner), routed netlists of the fourth pass, the top on the flow's extraction; not yet measured on the seventh pass's top | `make idle-power`, fifth pass |
 
 ## Status
@@ -61,51 +59,42 @@ being judged. The top has not been built on the seventh pass's lane.
 Neither level is signed off. The RTL is frozen at commit bb4ba4b, as the
 specification states, since no miss that remains calls for a change to it.
 
-In the seventh pass (`runs/seventh_pass.rst`) the top's global placement
-stops at overflow 0.30, before its cells are thrown into the channels, and
-the top was rebuilt on the sixth pass's lane. Its ECO now repairs hold in a
-second round after its route, and writes its database before extraction.
-The top's `signoff run` ended SIGNOFF FAIL with 25 checks passed, DRC, LVS,
-routing and IR drop among them: setup is open at -9.3 ps, hold passes at
-every corner, and clocks fails on port skew and clock-pin slew. Levels
-fails since the lane's last full report is a failing one, and record on
-figures that moved. The lane was rebuilt from its tree with its gates' test
-enables split and the ECO stage; its electrical check passes and its setup
-is open at -3.0 ps.
+In the eighth pass (`runs/eighth_pass.rst`) the seventh pass's lane became
+the lane of the build, and the top was rebuilt on it from synthesis, with
+its ungated registers grouped behind buffers and its tree's leaf clusters
+bounded to 25 um. The top's `signoff run` ended SIGNOFF FAIL with 25 checks
+passed, DRC, LVS, routing and IR drop among them. Setup misses by 4.9 ps at
+SS and hold by 4.0 ps at FF, 65 pins are over their ramp limit at SS, and
+clocks fails on port skew and clock-pin slew. The ECO's repair mended hold,
+but its route left setup 0.1 ps worse and more slew violators, so the
+routed database was kept unrepaired. Flat timing now counts the port
+budgets from the top's own reference register and applies the `scan_in`
+exception through the lanes' pins.
 
-`make signoff` ran once from a clean checkout of 533a861, with an empty
-HOME, in the fifth pass (`runs/fifth_pass.rst`). It rebuilt both levels to
-GDS and failed, as it must while misses stand. It has not run on the flow
-of this pass.
+`make signoff` ran from a clean clone of 781e934 with the flow and its ECO
+stage. It rebuilt the lane to the same database as the seventh pass's and
+the top to GDS. How far it got is in `runs/eighth_pass.rst`.
 
 Open items of the routed levels, with their cause:
 
 - Lane setup: 7 endpoints miss by up to 3.0 ps at SS after the ECO
   (`u_in.u_result.full[1]` to `result_dist[6]`).
-- Top setup: 5 object-port inputs into `u_obj_steer/landed_entry` miss by
-  up to 9.3 ps at SS. Before the ECO the top missed by 69.3 ps on 163
-  endpoints, behind six buffers in series that repair built on
-  `u_admit/deferred`'s 270 loads.
-- Top slew: 5 pins over their limit at SS after the ECO, two of them lane
-  data inputs at 98 and 100 ps against 80 ps.
-- Top clocks: the port registers spread 58.2 ps from the mean at SS
-  (limit 55.6 ps), latest in `u_hit_merge`, and the lane gates' enable
-  registers take 82.5 ps of clock ramp at TT at the end of a leaf that the
-  tree builder shared with registers far from the spine's centre.
-- Flat timing fails: SS setup -78.9 ps, 18 of the 20 worst paths from
-  `scan_in` into the lanes' scan inputs, which the top's constraints time
-  for hold alone outside shift; whether the flat session applies that
-  exception at the lane pins was not checked. FF hold -20.4 ps on 382 top
-  port inputs (`sh_in_data` into `u_ingress`), which the top's own
-  sign-off passes.
-- The lane's power on the workload is 31.0 mW (sixth pass) with its gate
-  clones.
-- The top was built on the sixth pass's lane, so the lane's seventh-pass
-  flow has not been under a top. No full `signoff run` of the lane's final
-  database ended: the first was stopped by the machine's out-of-memory
-  killer, and the second ran only slack, electrical, clocks, power, IR,
-  routing and DRC.
-- Idle power has not been measured on the seventh pass's top.
+- Top setup: 9 endpoints miss by up to 4.9 ps at SS
+  (`u_step_arb/reload_valid` to `u_admit/adm_ray[21]`).
+- Top hold: 18 endpoints miss by up to 4.0 ps at FF
+  (`u_hit_merge/format_errors[8]` to `u_hit_fifo.entry[0][50]`), and flat
+  timing finds lane outputs into `u_hit_merge` at -6.1 ps.
+- Top slew: 65 pins over at SS. The `scan_out` port buffers sit beside the
+  lanes' pins, about 200 um from their ports, and the ray store's select
+  nets (an INVx13 with 88 loads) run above the ray-store SRAMs. The ECO's
+  repair and route made them worse (83 violators), and was not kept.
+- Top clocks: the port registers spread 67.5 ps from the mean at SS
+  (limit 55.6 ps). The gates' tree along the spine reaches the south end
+  (input skid, hit merger) about 100 ps after the north end (step arbiter),
+  and extraction adds about 35 ps there to the global route's estimate. Two
+  register clock pins take 61.1 ps of ramp at TT against 60 ps.
+- The ECO removes and reroutes every signal wire, so that each round moves
+  paths that it did not repair.
 
 Other open items, with their cause:
 
