@@ -55,6 +55,9 @@ at the typical corner: 2.93 mW of standard-cell power idle against
 83.21 mW in the workload window, 3.52% against 15%, with 98.6% of the cell
 pins annotated. It passed.
 
+On the eighth pass's top and lane below, with their sign-off parasitics,
+idle power is 2.69 mW against 82.99 mW, 3.24%, and passes.
+
 The lane
 --------
 

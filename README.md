@@ -52,7 +52,7 @@ top rebuilt on it from synthesis with the flow of dacf5ee.
 | scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists (eighth pass) | `make scan-flush-top SCAN_STAGE=6_final` |
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state` |
 | SLVT share | at most 25% a level | lane 0.24% (154 of 64,731), top 9.27% (2,693 of 29,040), routed (eighth pass) | `make slvt-share` |
-| idle power | at most 15% of the workload's | 5.02% (2.91 of 57.96 mW in standard cells, typical corner), routed netlists of the fourth pass, the top on the flow's extraction; not yet measured on the seventh pass's top | `make idle-power`, fifth pass |
+| idle power | at most 15% of the workload's | 3.24% (2.69 of 82.99 mW in standard cells, typical corner, 98.6% of pins annotated), routed netlists and sign-off parasitics of the eighth pass | `make idle-power`, eighth pass |
 
 ## Status
 
