@@ -66,6 +66,19 @@ that the top is built on. The clean rebuild below made the same lane: its
 routed database, its final database and its netlist have the same SHA-1 as
 the seventh pass's.
 
+``signoff run signoff/rtu_lane.toml -j 4`` on it, with the committed
+configuration, ran 23 checks in 46 minutes, and the machine's
+out-of-memory killer then stopped it (15.5 GB), while a clean clone ran
+``.ci/run`` beside it. Of those checks, 22 passed, DRC, LVS, routing, IR
+drop (0.45% on VDD, 0.33% on VSS), electrical (no pin over its ramp
+limit), gate-level simulation, bench, coverage and mutants among them, and
+slack is open on its pending rows at -3.0 ps on 7 endpoints at SS
+(``u_in.u_result.full[1]`` to ``result_dist[6]``). The checks that it had
+not reached (clocks, sdc, constrained, exceptions, goals and record) ran
+afterwards in a run of their own (``--only``, ``build/signoff/rtu_lane_rest``).
+Since no single run ended, the lane has no report for the top's levels
+check.
+
 The top's tree
 --------------
 

@@ -37,8 +37,8 @@ top rebuilt on it from synthesis with the flow of dacf5ee.
 | lane cells (estimate) | about 24,000 | 55,798 at synthesis, 64,731 routed (seventh pass's lane) | `scripts/slvt_share.tcl`, eighth pass |
 | lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.0%, 164.43 x 189.00 um die, 162.27 x 186.84 um core | `make lane-check` |
 | top outline | at most 1.3:1 | 1.02:1, 395.06 x 403.11 um die, core inset 1.08 um, spine 64 um | `make rtu-check` |
-| lane setup, SS | 0 ps or better | -3.0 ps on 7 endpoints (TNS -9.3 ps) | lane sign-off run, seventh pass |
-| lane hold | 0 ps or better | +3.2 ps (FF) | lane sign-off run, sixth pass |
+| lane setup, SS | 0 ps or better | -3.0 ps on 7 endpoints (TNS -9.3 ps) | lane sign-off run, eighth pass |
+| lane hold | 0 ps or better | +4.6 ps (FF), +8.2 ps (SS) | lane sign-off run, eighth pass |
 | top setup, SS | 0 ps or better | -4.9 ps on 9 endpoints (TNS -22.0 ps), `u_step_arb/reload_valid` to `u_admit/adm_ray[21]` | top sign-off run, eighth pass |
 | top hold | 0 ps or better | -4.0 ps on 18 endpoints at FF (TNS -25.9 ps), +23.2 ps at SS | top sign-off run, eighth pass |
 | slew, SS | at most 0.32 ns, and 80 ps at a lane's data inputs and 60 ps at its clk | lane: none over (seventh pass's lane); top: 65 pins over at SS, worst 0.434 ns, `scan_out` port buffers and the ray store's select nets, with the ECO's repair not kept (5 pins in the seventh pass after the ECO) | sign-off runs, eighth pass |
@@ -46,7 +46,7 @@ top rebuilt on it from synthesis with the flow of dacf5ee.
 | port registers against the mean | within 55.6 ps | lane 23.5 ps (sixth pass); top 67.5 ps at SS on 694 of 2,431 (eighth pass; 58.2 ps on 159 in the seventh) | sign-off runs |
 | detailed routing | no violations | lane 0 in 38 minutes (seventh pass's lane), top 0 in 25 minutes (eighth pass) | flow logs |
 | DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass (eighth pass) | sign-off runs |
-| static IR drop | lane 0.5%, top 2.0% | both pass; lane 0.44% (sixth pass), top 1.61% (seventh pass) | sign-off runs |
+| static IR drop | lane 0.5%, top 2.0% | lane 0.45% (eighth pass); top 1.31% with the lanes drawing nothing, since the lane's own run had not ended (1.61% with them in the seventh pass) | sign-off runs |
 | flat timing across the levels | 0 ps or better | func SS setup -4.9 ps (43 endpoints), the top's own worst path; FF hold -6.1 ps (26 endpoints, lane outputs into `u_hit_merge`); shift SS passes | `make flat-timing`, eighth pass |
 | scan chains | at most 500 flip-flops | lane 43 of at most 465, top 180 of 449 to 472 with the lanes | scan stitching |
 | scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists (eighth pass) | `make scan-flush-top SCAN_STAGE=6_final` |
@@ -71,9 +71,17 @@ routed database was kept unrepaired. Flat timing now counts the port
 budgets from the top's own reference register and applies the `scan_in`
 exception through the lanes' pins.
 
-`make signoff` ran from a clean clone of 781e934 with the flow and its ECO
-stage. It rebuilt the lane to the same database as the seventh pass's and
-the top to GDS. How far it got is in `runs/eighth_pass.rst`.
+The lane's `signoff run` on its final database ran 23 checks, and 22 passed
+with slack open at -3.0 ps, before the machine's out-of-memory killer
+stopped it. Its remaining checks ran in a run of their own, so the lane
+has no single report, and the top's levels check has none to read.
+
+`make signoff` has not ended on this flow. A clean clone of 781e934
+rebuilt the lane to the same database as the seventh pass's and the top
+through detailed routing. Its lane sign-off was stopped by the
+out-of-memory killer, and the run itself was stopped in the top's ECO
+(`runs/eighth_pass.rst`). The last clean `make signoff` that ended is that
+of 533a861, in the fifth pass (`runs/fifth_pass.rst`).
 
 Open items of the routed levels, with their cause:
 
