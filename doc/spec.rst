@@ -425,7 +425,8 @@ buffers at the centre of the spine, which stands for the lanes' insertion
 delay (379 ps at SS from the lane's ``clk`` pin to the mean of its registers,
 in the lane's sign-off on extracted parasitics). The ungated registers branch off one stage before
 the chain's end and pass four buffers of their own, which stand for the gate
-that the others pass. The SRAM clock pins are behind the store's gate on
+that the others pass, and sit in groups of at most 16 within 20 um behind a
+BUFx4f each, as in the lane. The SRAM clock pins are behind the store's gate on
 that part of the tree. The tree builder builds the root, the chain's end, the
 branch's end and each root gate's output separately, so that it neither
 buffers the chain again nor delays the lane gates to match it.
