@@ -74,10 +74,11 @@ drop (0.45% on VDD, 0.33% on VSS), electrical (no pin over its ramp
 limit), gate-level simulation, bench, coverage and mutants among them, and
 slack is open on its pending rows at -3.0 ps on 7 endpoints at SS
 (``u_in.u_result.full[1]`` to ``result_dist[6]``). The checks that it had
-not reached (clocks, sdc, constrained, exceptions, goals and record) ran
-afterwards in a run of their own (``--only``, ``build/signoff/rtu_lane_rest``).
-Since no single run ended, the lane has no report for the top's levels
-check.
+not reached (clocks, sdc, constrained, exceptions, goals and record) were
+started again in a run of their own (``--only``, at 2 jobs). Its
+extraction and its nine timing sessions ended, and it was still in its
+constraint audits at the stop, so those checks did not report. No run of
+the lane ended, and the lane has no report for the top's levels check.
 
 The top's tree
 --------------

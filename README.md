@@ -73,8 +73,9 @@ exception through the lanes' pins.
 
 The lane's `signoff run` on its final database ran 23 checks, and 22 passed
 with slack open at -3.0 ps, before the machine's out-of-memory killer
-stopped it. Its remaining checks ran in a run of their own, so the lane
-has no single report, and the top's levels check has none to read.
+stopped it. A run of its remaining checks (clocks, sdc, constrained,
+exceptions, goals, record) had not ended at the stop, so the lane has no
+report, and the top's levels check has none to read.
 
 `make signoff` has not ended on this flow. A clean clone of 781e934
 rebuilt the lane to the same database as the seventh pass's and the top
