@@ -301,7 +301,7 @@ if {$ideal_clocks} {
   puts "port budgets count from $port_reference, as in $reference_sdc"
 }
 
-# The SDC takes its reference from the sign-off helper, which is defined
+# The SDC takes its reference from the sign-off procedure, which is defined
 # again here once the SDC has read it.
 set ::reference_taken 0
 rename source flat_source
