@@ -150,8 +150,11 @@ handoff:
 # Both levels rebuilt to GDS, the sign-off command at both levels, and the
 # project's own checks. Every part runs, and the target fails if any fails.
 # The lane's sign-off runs beside the top's build, which needs only the
-# lane's views, and writes to a log of its own. The top's flow runs without
-# a make job server, so that its stages run as they do alone.
+# lane's views, and writes to a log of its own. The top's sign-off starts
+# once the lane's has ended, since its levels check reads the lane's report,
+# and the two together need more memory than the machine has. The top's
+# flow runs without a make job server, so that its stages run as they do
+# alone.
 SIGNOFF_JOBS ?= 4
 RTU_SIGNOFF_JOBS ?= 10
 
@@ -160,8 +163,10 @@ signoff:
 	mkdir -p build/signoff
 	status=0; \
 	$(MAKE) --no-print-directory lane-signoff > build/signoff/lane_signoff.log 2>&1 & lane=$$!; \
-	$(MAKE) --no-print-directory rtu-signoff || status=1; \
+	top=0; $(MAKE) --no-print-directory rtu-views || { status=1; top=1; }; \
 	wait $$lane || { status=1; tail -40 build/signoff/lane_signoff.log; }; \
+	if [ $$top = 0 ]; then $(MAKE) --no-print-directory rtu-signoff || status=1; \
+	else echo "signoff: the top's build failed, so its sign-off did not run"; fi; \
 	$(MAKE) --no-print-directory -k handoff own-checks SCAN_STAGE=6_final || status=1; \
 	exit $$status
 
