@@ -153,7 +153,7 @@ Other targets:
 | `make lane-views` | rtu_lane to GDS, the ECO stage included, and its LEF and Liberty at three corners in `build/views` |
 | `make rtu-final` | rtu to GDS with the lane's views, the ECO stage included |
 | `make views` | hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC |
-| `make signoff` | both levels rebuilt, `signoff run` at both levels (the lane's beside the top's build), and the project's own checks; fails if any fails |
+| `make signoff` | both levels rebuilt, `signoff run` at both levels (the lane's beside the top's build, the top's once the lane's has ended), and the project's own checks; fails if any fails |
 | `make scan-flush-top` | scan flush through all 180 chains of the top with the lane's netlist |
 | `make four-state` | four-state reset run of the RTL |
 | `make flat-timing`, `make slvt-share`, `make idle-power` | the project's flat timing, SLVT share and idle power on the routed levels |
