@@ -112,8 +112,9 @@ bench runs are named by their plusargs (``test=NAME``).
        drop 3.0% against 2.5%.
      - high
      - Lane limit 0.5%, top 2.0%.
-     - ``signoff run`` ir check at both levels, fourth pass: lane 0.44%,
-       top 1.50% with the feed points of the integration notes
+     - ``signoff run`` ir check at both levels, ninth pass: lane 0.45%,
+       top 1.61% on VSS and 1.39% on VDD with the feed points of the
+       integration notes and each lane drawing the power of its own run
    * - R13
      - The size limits are twice the estimates (48,000 and 26,000 cells), so
        the size check passes up to three times the plan.

@@ -322,12 +322,42 @@ are propagated, and the routed lane's figures are those of
      - 0
      - 0
      - 4,617.6 um2 cells, 29,040 cells, 913,190 um
+   * - lane, ninth pass, the seventh pass's lane in one run
+     - ``rtu_lane``
+     - 7f5225f
+     - ``signoff run`` (SIGNOFF OPEN: slack on its pending rows)
+     - -3.0
+     - -9.3
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 12,876.9 um2 cells, 64,731 cells, 781,428 um, IR drop 0.45%
+   * - top, ninth pass, the eighth pass's top with the lane's report
+     - ``rtu``
+     - 7f5225f
+     - ``signoff run`` (SIGNOFF OPEN: slack, clocks, electrical, levels on their pending rows)
+     - -4.9
+     - -22.0
+     - -4.0 (FF)
+     - 0
+     - 0
+     - 151.1 mW with the lanes, IR drop 1.61%
+   * - top tree trial, ninth pass, not kept
+     - ``rtu``
+     - 7f5225f with changes not committed
+     - detailed routing, stopped after 25 iterations
+     - +8.2 (global route)
+     - 
+     - -71.0 (global route)
+     - 0
+     - 80 (router)
+     - port registers -49.5/+62.5 ps on the global route's estimate
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,
 ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``,
-``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst`` and
-``eighth_pass.rst``.
+``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``,
+``eighth_pass.rst`` and ``ninth_pass.rst``.
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
 ``rtu_lane_route.png`` (the routed lane, seventh pass), ``rtu_cts.png``
 (the top after its clock tree, first pass), ``rtu_grt.png`` (the top after

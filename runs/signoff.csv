@@ -7,18 +7,18 @@ rtu,bench_march_cycles,2564
 rtu,bench_steps_per_cycle,0.9583
 rtu,bench_workload_end_ns,32950.6
 rtu,bench_workload_start_ns,4527.88
-rtu,cell_area_um2,4662.35
+rtu,cell_area_um2,4617.63
 rtu,core_area_um2,157535
 rtu,die_area_um2,159254
 rtu,excepted_endpoints,344
 rtu,exceptions,8
-rtu,hold_slack_ns,0.005832
+rtu,hold_slack_ns,-0.004011
 rtu,period_ns,1.111
-rtu,power_mw,151.356
-rtu,setup_slack_ns,-0.009298
+rtu,power_mw,151.137
+rtu,setup_slack_ns,-0.004941
 rtu,synth_cells,16768
 rtu,timed_endpoints,37104
-rtu,wire_length_um,918010
+rtu,wire_length_um,913191
 rtu_lane,bench_cycles,35594
 rtu_lane,bench_idle_end_ns,39488.3
 rtu_lane,bench_idle_start_ns,38821.7

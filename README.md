@@ -21,9 +21,12 @@ the notes for chip integration in `doc/integration.rst`.
 
 Measured on the runs named in the last column (records in `runs/`). Figures
 of the RTL and the bench are from the current RTL. The layout figures are
-those of the eighth pass (`runs/eighth_pass.rst`): the seventh pass's lane,
-which a clean rebuild of 781e934 made again to the same database, and the
-top rebuilt on it from synthesis with the flow of dacf5ee.
+those of the eighth pass's databases (`runs/eighth_pass.rst`): the seventh
+pass's lane, and the top rebuilt on it from synthesis with the flow of
+dacf5ee. Clean rebuilds of 781e934 and 7f5225f made the same lane, and the
+second the same top placement, to the databases' SHA-1. The sign-off
+figures are those of the ninth pass's complete `signoff run` of each level
+on those databases (`runs/ninth_pass.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,16 +40,16 @@ top rebuilt on it from synthesis with the flow of dacf5ee.
 | lane cells (estimate) | about 24,000 | 55,798 at synthesis, 64,731 routed (seventh pass's lane) | `scripts/slvt_share.tcl`, eighth pass |
 | lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.0%, 164.43 x 189.00 um die, 162.27 x 186.84 um core | `make lane-check` |
 | top outline | at most 1.3:1 | 1.02:1, 395.06 x 403.11 um die, core inset 1.08 um, spine 64 um | `make rtu-check` |
-| lane setup, SS | 0 ps or better | -3.0 ps on 7 endpoints (TNS -9.3 ps) | lane sign-off run, eighth pass |
-| lane hold | 0 ps or better | +4.6 ps (FF), +8.2 ps (SS) | lane sign-off run, eighth pass |
-| top setup, SS | 0 ps or better | -4.9 ps on 9 endpoints (TNS -22.0 ps), `u_step_arb/reload_valid` to `u_admit/adm_ray[21]` | top sign-off run, eighth pass |
-| top hold | 0 ps or better | -4.0 ps on 18 endpoints at FF (TNS -25.9 ps), +23.2 ps at SS | top sign-off run, eighth pass |
-| slew, SS | at most 0.32 ns, and 80 ps at a lane's data inputs and 60 ps at its clk | lane: none over (seventh pass's lane); top: 65 pins over at SS, worst 0.434 ns, `scan_out` port buffers and the ray store's select nets, with the ECO's repair not kept (5 pins in the seventh pass after the ECO) | sign-off runs, eighth pass |
-| register clock-pin slew, TT | at most 60 ps | lane 51.4 ps (sixth pass); top 61.1 ps on 2 of 3,771 pins (eighth pass; 82.5 ps on 4 in the seventh) | sign-off runs |
-| port registers against the mean | within 55.6 ps | lane 23.5 ps (sixth pass); top 67.5 ps at SS on 694 of 2,431 (eighth pass; 58.2 ps on 159 in the seventh) | sign-off runs |
+| lane setup, SS | 0 ps or better | -3.0 ps on 7 endpoints (TNS -9.3 ps) | lane sign-off run, ninth pass |
+| lane hold | 0 ps or better | +4.6 ps (FF), +8.2 ps (SS) | lane sign-off run, ninth pass |
+| top setup, SS | 0 ps or better | -4.9 ps on 9 endpoints (TNS -22.0 ps), `u_step_arb/reload_valid` to `u_admit/adm_ray[21]` | top sign-off run, ninth pass |
+| top hold | 0 ps or better | -4.0 ps on 18 endpoints at FF (TNS -25.9 ps), +25.1 ps at SS | top sign-off run, ninth pass |
+| slew, SS | at most 0.32 ns, and 80 ps at a lane's data inputs and 60 ps at its clk | lane: none over (seventh pass's lane); top: 65 pins over at SS, worst 0.434 ns, `scan_out` port buffers and the ray store's select nets, with the ECO's repair not kept (5 pins in the seventh pass after the ECO) | sign-off runs, ninth pass |
+| register clock-pin slew, TT | at most 60 ps | lane 50.1 ps; top 61.1 ps on 2 of 3,771 pins (82.5 ps on 4 in the seventh pass) | sign-off runs, ninth pass |
+| port registers against the mean | within 55.6 ps | lane 22.6 ps; top 67.5 ps at SS on 694 of 2,431 (58.2 ps on 159 in the seventh pass) | sign-off runs, ninth pass |
 | detailed routing | no violations | lane 0 in 38 minutes (seventh pass's lane), top 0 in 25 minutes (eighth pass) | flow logs |
-| DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass (eighth pass) | sign-off runs |
-| static IR drop | lane 0.5%, top 2.0% | lane 0.45% (eighth pass); top 1.31% with the lanes drawing nothing, since the lane's own run had not ended (1.61% with them in the seventh pass) | sign-off runs |
+| DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass | sign-off runs, ninth pass |
+| static IR drop | lane 0.5%, top 2.0% | lane 0.45%; top 1.61% on VSS and 1.39% on VDD, each lane drawing the 31.0 mW of its own run | sign-off runs, ninth pass |
 | flat timing across the levels | 0 ps or better | func SS setup -4.9 ps (43 endpoints), the top's own worst path; FF hold -6.1 ps (26 endpoints, lane outputs into `u_hit_merge`); shift SS passes | `make flat-timing`, eighth pass |
 | scan chains | at most 500 flip-flops | lane 43 of at most 465, top 180 of 449 to 472 with the lanes | scan stitching |
 | scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists (eighth pass) | `make scan-flush-top SCAN_STAGE=6_final` |
@@ -59,30 +62,28 @@ top rebuilt on it from synthesis with the flow of dacf5ee.
 Neither level is signed off. The RTL is frozen at commit bb4ba4b, as the
 specification states, since no miss that remains calls for a change to it.
 
-In the eighth pass (`runs/eighth_pass.rst`) the seventh pass's lane became
-the lane of the build, and the top was rebuilt on it from synthesis, with
-its ungated registers grouped behind buffers and its tree's leaf clusters
-bounded to 25 um. The top's `signoff run` ended SIGNOFF FAIL with 25 checks
-passed, DRC, LVS, routing and IR drop among them. Setup misses by 4.9 ps at
-SS and hold by 4.0 ps at FF, 65 pins are over their ramp limit at SS, and
-clocks fails on port skew and clock-pin slew. The ECO's repair mended hold,
-but its route left setup 0.1 ps worse and more slew violators, so the
-routed database was kept unrepaired. Flat timing now counts the port
-budgets from the top's own reference register and applies the `scan_in`
-exception through the lanes' pins.
+In the ninth pass (`runs/ninth_pass.rst`) both levels went through
+`signoff run` in full on the eighth pass's databases. The lane's run ended
+SIGNOFF OPEN with 27 checks passed and slack open on its pending rows at
+-3.0 ps. The top's run ended SIGNOFF OPEN with 25 checks passed, DRC, LVS,
+routing, power and IR drop among them, and slack, clocks, electrical and
+levels open on their pending rows: setup misses by 4.9 ps at SS, hold by
+4.0 ps at FF, 65 pins are over their ramp limit at SS, the port registers
+spread 67.5 ps from their mean against 55.6 ps, two clock pins take
+61.1 ps of ramp against 60 ps, and levels is open because the lane is.
 
-The lane's `signoff run` on its final database ran 23 checks, and 22 passed
-with slack open at -3.0 ps, before the machine's out-of-memory killer
-stopped it. A run of its remaining checks (clocks, sdc, constrained,
-exceptions, goals, record) had not ended at the stop, so the lane has no
-report, and the top's levels check has none to read.
+`make signoff` from a clean clone of 7f5225f rebuilt the lane to the same
+databases, netlist and views as the build's, and the top to the eighth
+pass's placement, netlist and ECO figures. Its lane sign-off, beside the
+top's build, was stopped by the machine's out-of-memory killer while other
+runs shared the machine, so `make signoff` was started again in the same
+clone, where every stage was up to date (`runs/ninth_pass.rst`).
 
-`make signoff` has not ended on this flow. A clean clone of 781e934
-rebuilt the lane to the same database as the seventh pass's and the top
-through detailed routing. Its lane sign-off was stopped by the
-out-of-memory killer, and the run itself was stopped in the top's ECO
-(`runs/eighth_pass.rst`). The last clean `make signoff` that ended is that
-of 533a861, in the fifth pass (`runs/fifth_pass.rst`).
+A trial of three changes to the top's flow (port and fanout limits in
+repair, a larger hold margin, and a branch of its own for the gates at the
+spine's south end) narrowed the port registers' spread on the global
+route's estimate, but left hold at -71.0 ps after global routing and did
+not finish detailed routing. It was not kept (`runs/ninth_pass.rst`).
 
 Open items of the routed levels, with their cause:
 
@@ -96,11 +97,18 @@ Open items of the routed levels, with their cause:
 - Top slew: 65 pins over at SS. The `scan_out` port buffers sit beside the
   lanes' pins, about 200 um from their ports, and the ray store's select
   nets (an INVx13 with 88 loads) run above the ray-store SRAMs. The ECO's
-  repair and route made them worse (83 violators), and was not kept.
+  repair and route made them worse (83 violators), and was not kept. In the
+  ninth pass's trial a ramp limit on the output ports did not make repair
+  buffer the port nets; the next fix is to place each output port's buffer
+  at its port before repair.
 - Top clocks: the port registers spread 67.5 ps from the mean at SS
   (limit 55.6 ps). The gates' tree along the spine reaches the south end
   (input skid, hit merger) about 100 ps after the north end (step arbiter),
-  and extraction adds about 35 ps there to the global route's estimate. Two
+  and extraction adds about 35 ps there to the global route's estimate. In
+  the ninth pass's trial a branch of their own for the south gates took the
+  spread on the global route's estimate from -63.6/+67.2 ps to
+  -49.5/+62.5 ps, but the tree builder then hung the result steer's gates
+  on a slow leaf, and hold at its input registers read -71.0 ps. Two
   register clock pins take 61.1 ps of ramp at TT against 60 ps.
 - The ECO removes and reroutes every signal wire, so that each round moves
   paths that it did not repair.
@@ -110,7 +118,8 @@ Other open items, with their cause:
 - `-balance_levels`, still among the tree options of both levels, is
   obsolete in this OpenROAD and does nothing.
 - The lane is 2.3 times its cell estimate (design review R17), so the unit
-  is about 240,000 cells against the plan's 109,000.
+  counts 220,050 logic cells at all levels in the top's sign-off (ninth
+  pass) against the plan's 109,000.
 - The collar selects are held by case analysis on the lane's `bist_en` port,
   which stops at the lane's BIST register, so func and bist time the collar
   muxes both ways (pessimistic).
