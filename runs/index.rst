@@ -334,7 +334,7 @@ are propagated, and the routed lane's figures are those of
      - 12,876.9 um2 cells, 64,731 cells, 781,428 um, IR drop 0.45%
    * - top, ninth pass, the eighth pass's top with the lane's report
      - ``rtu``
-     - 7f5225f
+     - 2b59aec
      - ``signoff run`` (SIGNOFF OPEN: slack, clocks, electrical, levels on their pending rows)
      - -4.9
      - -22.0
