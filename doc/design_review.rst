@@ -84,7 +84,7 @@ bench runs are named by their plusargs (``test=NAME``).
      - scan flush simulation through every chain of both levels
        (``make scan-flush-top SCAN_STAGE=6_final``): 43 of 43 chains of the
        routed lane and 180 of 180 chains of the routed top flush, with
-       83,687 flip-flops shifted (fourth pass)
+       83,687 flip-flops shifted (ninth pass, clean ``make signoff``)
    * - R9
      - A distance of -0.0 compared above +inf as an unsigned integer, so after
        a restart the sorted positions changed and a child was never visited.

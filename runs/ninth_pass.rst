@@ -188,3 +188,50 @@ with an empty build folder, from 17:08.
 
 The databases of the top differ in their bytes from the tree stage on,
 while their netlists and every figure read here are the eighth pass's.
+
+``make signoff`` was then started again in the same clone at 20:42, with
+nothing else in sign-off on the machine. Every stage of both levels was up
+to date by its inputs' content; the placement checks ran again, and the
+lane's and the top's views were written again, to the same content.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+     - result
+   * - lane ``signoff run``, beside the top's views
+     - 58 minutes
+     - SIGNOFF OPEN, 27 passed, slack open on its pending rows; every
+       figure as in the build's run above
+   * - top ``signoff run``, after the lane's
+     - 45 minutes
+     - SIGNOFF OPEN, 26 passed, open: slack, clocks, electrical, levels;
+       record passed on 7f5225f's recorded figures
+   * - own checks: lane and top floorplan rules, four-state reset, scan
+       inputs
+     - 
+     - passed
+   * - scan flush
+     - 43 s and 179 s
+     - 43 of 43 lane chains (19,979 flip-flops) and 180 of 180 top chains
+       (83,687 flip-flops) flushed
+   * - SLVT share
+     - 
+     - lane 0.24% (154 of 64,731), top 9.27% (2,693 of 29,040), passed
+   * - flat timing, idle power
+     - 
+     - running at the time of this record
+
+Every figure of the clean top's sign-off equals that of the build's run
+above but the mutants'. In the build's run, the mutants check's search for
+differences that no output uses was stopped by the out-of-memory killer
+(Yosys exited with -9), so two more mutants stood as survivors there, and
+the figures read 28 of 30 and 19 of 20. In the clean clone's run, with the
+machine to itself, they read 29 of 30 (one survivor, one set aside by rule)
+and 20 of 20, as in the eighth pass.
+
+The idle-power bench, which takes 27 minutes to build, was built ahead in
+the clean clone by ``scripts/idle_power.py`` itself, run on the same
+netlists while the lane's sign-off ran; the script keeps a build while its
+sources and flags stay the same.

@@ -77,7 +77,11 @@ databases, netlist and views as the build's, and the top to the eighth
 pass's placement, netlist and ECO figures. Its lane sign-off, beside the
 top's build, was stopped by the machine's out-of-memory killer while other
 runs shared the machine, so `make signoff` was started again in the same
-clone, where every stage was up to date (`runs/ninth_pass.rst`).
+clone, where every stage was up to date. There the lane's sign-off ended
+SIGNOFF OPEN (27 passed) and the top's SIGNOFF OPEN (26 passed, record
+among them); the scan flush (180 of 180 and 43 of 43 chains) and SLVT share
+passed; flat timing and idle power had not ended when this was written, so
+`make signoff` has not yet ended on this flow (`runs/ninth_pass.rst`).
 
 A trial of three changes to the top's flow (port and fanout limits in
 repair, a larger hold margin, and a branch of its own for the gates at the
