@@ -219,7 +219,13 @@ lane's and the top's views were written again, to the same content.
    * - SLVT share
      - 
      - lane 0.24% (154 of 64,731), top 9.27% (2,693 of 29,040), passed
-   * - flat timing, idle power
+   * - flat timing
+     - six sessions of 166 to 188 s
+     - failed, as on these databases in the eighth pass: func and bist SS
+       setup -4.9 ps on 43 endpoints (the top's own worst path), FF hold
+       -6.1 ps on 26 endpoints (``u_lane1/hit_t[25]`` into
+       ``u_hit_merge``), shift SS passed
+   * - idle power
      - 
      - running at the time of this record
 

@@ -50,7 +50,7 @@ on those databases (`runs/ninth_pass.rst`).
 | detailed routing | no violations | lane 0 in 38 minutes (seventh pass's lane), top 0 in 25 minutes (eighth pass) | flow logs |
 | DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass | sign-off runs, ninth pass |
 | static IR drop | lane 0.5%, top 2.0% | lane 0.45%; top 1.61% on VSS and 1.39% on VDD, each lane drawing the 31.0 mW of its own run | sign-off runs, ninth pass |
-| flat timing across the levels | 0 ps or better | func SS setup -4.9 ps (43 endpoints), the top's own worst path; FF hold -6.1 ps (26 endpoints, lane outputs into `u_hit_merge`); shift SS passes | `make flat-timing`, eighth pass |
+| flat timing across the levels | 0 ps or better | func SS setup -4.9 ps (43 endpoints), the top's own worst path; FF hold -6.1 ps (26 endpoints, lane outputs into `u_hit_merge`); shift SS passes | `make flat-timing`, eighth pass, and the clean `make signoff` of the ninth pass |
 | scan chains | at most 500 flip-flops | lane 43 of at most 465, top 180 of 449 to 472 with the lanes | scan stitching |
 | scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists (eighth pass) | `make scan-flush-top SCAN_STAGE=6_final` |
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state` |
@@ -80,7 +80,8 @@ runs shared the machine, so `make signoff` was started again in the same
 clone, where every stage was up to date. There the lane's sign-off ended
 SIGNOFF OPEN (27 passed) and the top's SIGNOFF OPEN (26 passed, record
 among them); the scan flush (180 of 180 and 43 of 43 chains) and SLVT share
-passed; flat timing and idle power had not ended when this was written, so
+passed; flat timing ran and failed as on these databases in the eighth
+pass; idle power, the last part, had not ended when this was written, so
 `make signoff` has not yet ended on this flow (`runs/ninth_pass.rst`).
 
 A trial of three changes to the top's flow (port and fanout limits in
