@@ -21,7 +21,7 @@ LANE_SDC = flow func bist shift
 
 .PHONY: ci model-test function rtu-early scan-flush-lane scan-flush-top four-state script-tests \
   slvt-share flat-timing idle-power own-faults scan-inputs views handoff signoff lane-signoff rtu-signoff own-checks lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early \
-  lane-cts lane-grt lane-route lane-final lane-views
+  lane-cts lane-grt lane-route lane-final lane-views early-checks late-checks idle-power-bench
 
 # the test command: function at both levels, the lane through placement and
 # its checks, and the constraints of both levels
@@ -128,6 +128,11 @@ flat-timing:
 idle-power:
 	python3 scripts/idle_power.py
 
+# the idle-power bench alone, from both final netlists, kept while they stay
+# the same
+idle-power-bench:
+	python3 scripts/idle_power.py --bench-only
+
 # each of the checks above fails on its bad inputs
 own-faults:
 	scripts/check_faults.sh all
@@ -150,11 +155,13 @@ handoff:
 # Both levels rebuilt to GDS, the sign-off command at both levels, and the
 # project's own checks. Every part runs, and the target fails if any fails.
 # The lane's sign-off runs beside the top's build, which needs only the
-# lane's views, and writes to a log of its own. The top's sign-off starts
-# once the lane's has ended, since its levels check reads the lane's report,
-# and the two together need more memory than the machine has. The top's
-# flow runs without a make job server, so that its stages run as they do
-# alone.
+# lane's views. The top's sign-off starts once the lane's has ended, since
+# its levels check reads the lane's report, and the two together need more
+# memory than the machine has. Beside it run the own checks that read no
+# sign-off parasitics, and the idle-power bench's build; flat timing and
+# idle power, which read the parasitics of both sign-off runs, come last.
+# Each sign-off writes to a log of its own. The top's flow runs without a
+# make job server, so that its stages run as they do alone.
 SIGNOFF_JOBS ?= 4
 RTU_SIGNOFF_JOBS ?= 10
 
@@ -165,9 +172,15 @@ signoff:
 	$(MAKE) --no-print-directory lane-signoff > build/signoff/lane_signoff.log 2>&1 & lane=$$!; \
 	top=0; $(MAKE) --no-print-directory rtu-views || { status=1; top=1; }; \
 	wait $$lane || { status=1; tail -40 build/signoff/lane_signoff.log; }; \
-	if [ $$top = 0 ]; then $(MAKE) --no-print-directory rtu-signoff || status=1; \
-	else echo "signoff: the top's build failed, so its sign-off did not run"; fi; \
-	$(MAKE) --no-print-directory -k handoff own-checks SCAN_STAGE=6_final || status=1; \
+	if [ $$top = 0 ]; then \
+	  $(MAKE) --no-print-directory rtu-signoff > build/signoff/rtu_signoff.log 2>&1 & rtu=$$!; \
+	  $(MAKE) --no-print-directory -k handoff early-checks SCAN_STAGE=6_final || status=1; \
+	  wait $$rtu || { status=1; tail -40 build/signoff/rtu_signoff.log; }; \
+	else \
+	  echo "signoff: the top's build failed, so its sign-off did not run"; \
+	  $(MAKE) --no-print-directory -k handoff early-checks SCAN_STAGE=6_final || status=1; \
+	fi; \
+	$(MAKE) --no-print-directory -k -j2 late-checks || status=1; \
 	exit $$status
 
 lane-signoff: lane-views
@@ -176,7 +189,13 @@ lane-signoff: lane-views
 rtu-signoff: rtu-views
 	signoff run signoff/rtu.toml -j $(RTU_SIGNOFF_JOBS) --out build/signoff/rtu
 
-own-checks: lane-check rtu-check four-state scan-inputs scan-flush-top slvt-share flat-timing idle-power
+own-checks: early-checks late-checks
+
+# the own checks that read no sign-off parasitics, and the idle-power bench
+early-checks: lane-check rtu-check four-state scan-inputs scan-flush-top slvt-share idle-power-bench
+
+# the own checks that read the parasitics of both sign-off runs
+late-checks: flat-timing idle-power
 
 # the top's constraints on its synthesis, with views of the placed lane
 EARLY_VIEWS = LANE_VIEWS=$(CURDIR)/build/rtu_lane_views LANE_DB=$(LANE_RESULTS)/3_place.odb

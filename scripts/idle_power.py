@@ -36,6 +36,7 @@ def arguments():
     parser.add_argument("--lane-spef", default="build/signoff/rtu_lane/parasitics/TT.spef")
     parser.add_argument("--without-spef", action="store_true", help="pin loads only, for netlists that are not routed")
     parser.add_argument("--ideal-clocks", action="store_true", help="for netlists without a clock tree")
+    parser.add_argument("--bench-only", action="store_true", help="build the gate-level bench and stop, before the parasitics exist")
     parser.add_argument("--limit-pct", type=float, default=15.0)
     parser.add_argument("--annotated-pct", type=float, default=95.0, help="least share of cell pins with simulated activity")
     parser.add_argument("--out", default="build/flat/power")
@@ -257,7 +258,7 @@ def main():
     bench = [ROOT / name for name in design["bench"]["files"]]
     netlists = [ROOT / options.top_netlist, ROOT / options.lane_netlist]
     needed = [*packages, *bench, *macro_models, *netlists, ROOT / "scripts/idle_power.sv", ROOT / "scripts/idle_power.tcl"]
-    if not options.without_spef:
+    if not options.without_spef and not options.bench_only:
         needed += [ROOT / options.top_spef, ROOT / options.lane_spef]
     missing = [str(path) for path in needed if not path.is_file()]
     if missing:
@@ -269,6 +270,9 @@ def main():
                *macro_models, *netlists, *[path for path in bench if not path.name.endswith("_pkg.sv")],
                ROOT / "scripts/idle_power.sv"]
     program = build(sources, folder, options.jobs)
+    if options.bench_only:
+        print("bench only: idle power not measured")
+        return 0
     plusargs = [f"+verilator+seed+{options.seed}", *workload.split(), f"+period_ns={period}"]
 
     # whole run: it must pass, and it gives the windows
