@@ -158,8 +158,11 @@ handoff:
 # lane's views. The top's sign-off starts once the lane's has ended, since
 # its levels check reads the lane's report, and the two together need more
 # memory than the machine has. Beside it run the own checks that read no
-# sign-off parasitics, and the idle-power bench's build; flat timing and
-# idle power, which read the parasitics of both sign-off runs, come last.
+# sign-off parasitics and need little memory; flat timing and idle power,
+# which read the parasitics of both sign-off runs, come last, side by side.
+# The idle-power bench's build (12 GB) runs with them, not beside the top's
+# sign-off, whose mutant proofs take 14 GB: together with the rest of that
+# run they were more than the machine has.
 # Each sign-off writes to a log of its own. The top's flow runs without a
 # make job server, so that its stages run as they do alone.
 SIGNOFF_JOBS ?= 4
@@ -191,8 +194,8 @@ rtu-signoff: rtu-views
 
 own-checks: early-checks late-checks
 
-# the own checks that read no sign-off parasitics, and the idle-power bench
-early-checks: lane-check rtu-check four-state scan-inputs scan-flush-top slvt-share idle-power-bench
+# the own checks that read no sign-off parasitics
+early-checks: lane-check rtu-check four-state scan-inputs scan-flush-top slvt-share
 
 # the own checks that read the parasitics of both sign-off runs
 late-checks: flat-timing idle-power
