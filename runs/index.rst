@@ -352,12 +352,32 @@ are propagated, and the routed lane's figures are those of
      - 0
      - 80 (router)
      - port registers -49.5/+62.5 ps on the global route's estimate
+   * - both levels, tenth pass, clean ``make signoff`` of 6efc9bb
+     - ``rtu_lane``, ``rtu``
+     - 6efc9bb
+     - ``make signoff`` to its end in 5 h 1 min (lane and top SIGNOFF OPEN; flat timing failed)
+     - -4.9 (top)
+     - -22.0 (top)
+     - -4.0 (FF, top)
+     - 0
+     - 0
+     - every figure as in the ninth pass; top mutants 28 of 30 after an out-of-memory kill
+   * - top port-buffer trial, tenth pass, not kept
+     - ``rtu``
+     - 6efc9bb with a hook not committed
+     - the ECO's detailed route, stopped at 2 violations after 60 iterations
+     - -31.2 (ECO, before repair)
+     - -1,497.3
+     - -5.2 (FF, ECO, before repair)
+     - 0
+     - 0 (first detailed route)
+     - slew violators 5 at SS and 9 at FF, against 65 and 71
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,
 ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``,
 ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``,
-``eighth_pass.rst`` and ``ninth_pass.rst``.
+``eighth_pass.rst``, ``ninth_pass.rst`` and ``tenth_pass.rst``.
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
 ``rtu_lane_route.png`` (the routed lane, seventh pass), ``rtu_cts.png``
 (the top after its clock tree, first pass), ``rtu_grt.png`` (the top after

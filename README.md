@@ -26,7 +26,9 @@ pass's lane, and the top rebuilt on it from synthesis with the flow of
 dacf5ee. Clean rebuilds of 781e934 and 7f5225f made the same lane, and the
 second the same top placement, to the databases' SHA-1. The sign-off
 figures are those of the ninth pass's complete `signoff run` of each level
-on those databases (`runs/ninth_pass.rst`).
+on those databases (`runs/ninth_pass.rst`); the clean `make signoff` of
+6efc9bb in the tenth pass gave every one of them again
+(`runs/tenth_pass.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -50,12 +52,12 @@ on those databases (`runs/ninth_pass.rst`).
 | detailed routing | no violations | lane 0 in 38 minutes (seventh pass's lane), top 0 in 25 minutes (eighth pass) | flow logs |
 | DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass | sign-off runs, ninth pass |
 | static IR drop | lane 0.5%, top 2.0% | lane 0.45%; top 1.61% on VSS and 1.39% on VDD, each lane drawing the 31.0 mW of its own run | sign-off runs, ninth pass |
-| flat timing across the levels | 0 ps or better | func SS setup -4.9 ps (43 endpoints), the top's own worst path; FF hold -6.1 ps (26 endpoints, lane outputs into `u_hit_merge`); shift SS passes | `make flat-timing`, eighth pass, and the clean `make signoff` of the ninth pass |
+| flat timing across the levels | 0 ps or better | func SS setup -4.9 ps (43 endpoints), the top's own worst path; FF hold -6.1 ps (26 endpoints, lane outputs into `u_hit_merge`); shift SS passes | `make flat-timing`, eighth pass, and the clean `make signoff` runs of the ninth and tenth passes |
 | scan chains | at most 500 flip-flops | lane 43 of at most 465, top 180 of 449 to 472 with the lanes | scan stitching |
 | scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists (eighth pass) | `make scan-flush-top SCAN_STAGE=6_final` |
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state` |
 | SLVT share | at most 25% a level | lane 0.24% (154 of 64,731), top 9.27% (2,693 of 29,040), routed (eighth pass) | `make slvt-share` |
-| idle power | at most 15% of the workload's | 3.24% (2.69 of 82.99 mW in standard cells, typical corner, 98.6% of pins annotated), routed netlists and sign-off parasitics of the eighth pass | `make idle-power`, eighth pass |
+| idle power | at most 15% of the workload's | 3.24% (2.69 of 82.99 mW in standard cells, typical corner, 98.6% of pins annotated), routed netlists and sign-off parasitics of the eighth pass | `make idle-power`, eighth pass, and the clean `make signoff` of the tenth pass |
 
 ## Status
 
@@ -72,17 +74,22 @@ levels open on their pending rows: setup misses by 4.9 ps at SS, hold by
 spread 67.5 ps from their mean against 55.6 ps, two clock pins take
 61.1 ps of ramp against 60 ps, and levels is open because the lane is.
 
-`make signoff` from a clean clone of 7f5225f rebuilt the lane to the same
-databases, netlist and views as the build's, and the top to the eighth
-pass's placement, netlist and ECO figures. Its lane sign-off, beside the
-top's build, was stopped by the machine's out-of-memory killer while other
-runs shared the machine, so `make signoff` was started again in the same
-clone, where every stage was up to date. There the lane's sign-off ended
-SIGNOFF OPEN (27 passed) and the top's SIGNOFF OPEN (26 passed, record
-among them); the scan flush (180 of 180 and 43 of 43 chains) and SLVT share
-passed; flat timing ran and failed as on these databases in the eighth
-pass; idle power, the last part, had not ended when this was written, so
-`make signoff` has not yet ended on this flow (`runs/ninth_pass.rst`).
+`make signoff` ran to its end in one go from a clean clone of 6efc9bb in
+the tenth pass, in 5 hours 1 minute (`runs/tenth_pass.rst`). It rebuilt
+both levels to GDS with the ECO stage, ran `signoff run` at both levels
+(both SIGNOFF OPEN on their pending rows, with every figure of the ninth
+pass) and the project's own checks, and exited with status 2, since flat
+timing failed (setup -4.9 ps at SS, hold -6.1 ps at FF). The floorplan,
+four-state, scan-input, scan flush, SLVT share and idle-power checks
+passed. In that run the idle-power bench's build beside the top's
+sign-off left the machine short of memory, and the out-of-memory killer
+stopped one of the mutants check's proofs, so the top's mutants read 28 of
+30 and 19 of 20 there (29 of 30 and 20 of 20 with the machine to itself,
+ninth pass). The bench's build now runs after the top's sign-off
+(bc9d2cb); that order has not yet run as a whole. The lane's and the top's
+sign-off targets write their views again when `make signoff` starts them,
+while the top's flow and the hand-off read them: the content is the same,
+but the race is open.
 
 A trial of three changes to the top's flow (port and fanout limits in
 repair, a larger hold margin, and a branch of its own for the gates at the
@@ -104,8 +111,12 @@ Open items of the routed levels, with their cause:
   nets (an INVx13 with 88 loads) run above the ray-store SRAMs. The ECO's
   repair and route made them worse (83 violators), and was not kept. In the
   ninth pass's trial a ramp limit on the output ports did not make repair
-  buffer the port nets; the next fix is to place each output port's buffer
-  at its port before repair.
+  buffer the port nets. In the tenth pass's trial each output port's
+  buffer was moved to its port before repair: the ECO's extraction then
+  read 5 slew violators at SS and 9 at FF, against 65 and 71, but setup at
+  SS fell to -31.2 ps before the ECO's repair (127 endpoints, into
+  `u_step_arb/u_isect_ray_fifo`), and the ECO's route did not end; it was
+  not kept (`runs/tenth_pass.rst`).
 - Top clocks: the port registers spread 67.5 ps from the mean at SS
   (limit 55.6 ps). The gates' tree along the spine reaches the south end
   (input skid, hit merger) about 100 ps after the north end (step arbiter),
@@ -167,10 +178,11 @@ Other targets:
 | `make lane-views` | rtu_lane to GDS, the ECO stage included, and its LEF and Liberty at three corners in `build/views` |
 | `make rtu-final` | rtu to GDS with the lane's views, the ECO stage included |
 | `make views` | hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC |
-| `make signoff` | both levels rebuilt, `signoff run` at both levels (the lane's beside the top's build, the top's once the lane's has ended), and the project's own checks; fails if any fails |
+| `make signoff` | both levels rebuilt, `signoff run` at both levels (the lane's beside the top's build, the top's once the lane's has ended), and the project's own checks (those that read no sign-off parasitics beside the top's sign-off, then flat timing and idle power); fails if any fails |
 | `make scan-flush-top` | scan flush through all 180 chains of the top with the lane's netlist |
 | `make four-state` | four-state reset run of the RTL |
-| `make flat-timing`, `make slvt-share`, `make idle-power` | the project's flat timing, SLVT share and idle power on the routed levels |
+| `make flat-timing`, `make slvt-share`, `make idle-power` | the project's flat timing, SLVT share and idle power on the routed levels (`make idle-power-bench` builds the idle-power bench alone) |
+| `make early-checks`, `make late-checks` | the own checks that read no sign-off parasitics, and those that do (flat timing, idle power); `make own-checks` runs both |
 | `make own-faults` | each of those checks run on bad inputs, which it must fail |
 | `make rtu-check` | floorplan rules of the placed top |
 | `make lane-check` | floorplan and scan rules of the placed lane |
