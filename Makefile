@@ -20,7 +20,7 @@ LANE_SOURCES = $(shell python3 -c "import json; print(*json.load(open('designs/r
 LANE_SDC = flow func bist shift
 
 .PHONY: ci model-test function rtu-early scan-flush-lane scan-flush-top four-state script-tests \
-  slvt-share flat-timing idle-power own-faults scan-inputs views handoff signoff lane-signoff rtu-signoff own-checks lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early \
+  slvt-share flat-timing idle-power own-faults scan-inputs signoff lane-signoff rtu-signoff own-checks lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early \
   lane-cts lane-grt lane-route lane-final lane-views early-checks late-checks idle-power-bench
 
 # the test command: function at both levels, the lane through placement and
@@ -137,20 +137,7 @@ idle-power-bench:
 own-faults:
 	scripts/check_faults.sh all
 
-# hand-off views of both levels: GDS, LEF, Liberty at three corners,
-# netlists, SPEF and constraints
-HANDOFF = build/handoff
-
-views: lane-views rtu-views
-	$(MAKE) --no-print-directory handoff
-
-handoff:
-	mkdir -p $(HANDOFF)
-	cp build/views/rtu_lane.lef build/views/rtu_lane_slow.lib build/views/rtu_lane_typical.lib build/views/rtu_lane_fast.lib $(HANDOFF)/
-	for level in rtu_lane:$(LANE_RESULTS) rtu:$(RTU_RESULTS); do \
-	  for kind in gds v spef; do cp $${level#*:}/6_final.$$kind $(HANDOFF)/$${level%%:*}.$$kind || exit 1; done; \
-	done
-	cp constraints/*.sdc $(HANDOFF)/
+include flow/handoff.mk
 
 # Both levels rebuilt to GDS, the sign-off command at both levels, and the
 # project's own checks. Every part runs, and the target fails if any fails.
@@ -168,22 +155,30 @@ handoff:
 SIGNOFF_JOBS ?= 4
 RTU_SIGNOFF_JOBS ?= 10
 
+# Sub-makes are called by name here, not through $(MAKE), so that make -n
+# signoff prints the recipe and runs none of it. The sign-off runs are
+# called directly, without the view targets, which would touch the views
+# that the top's flow and the hand-off are reading.
+SIGNOFF_MAKE = make --no-print-directory
+
 signoff:
-	$(MAKE) --no-print-directory lane-views
+	$(SIGNOFF_MAKE) lane-views
 	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) --no-print-directory lane-signoff > build/signoff/lane_signoff.log 2>&1 & lane=$$!; \
-	top=0; $(MAKE) --no-print-directory rtu-views || { status=1; top=1; }; \
+	signoff run signoff/rtu_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtu_lane \
+	  > build/signoff/lane_signoff.log 2>&1 & lane=$$!; \
+	top=0; $(SIGNOFF_MAKE) rtu-views || { status=1; top=1; }; \
 	wait $$lane || { status=1; tail -40 build/signoff/lane_signoff.log; }; \
 	if [ $$top = 0 ]; then \
-	  $(MAKE) --no-print-directory rtu-signoff > build/signoff/rtu_signoff.log 2>&1 & rtu=$$!; \
-	  $(MAKE) --no-print-directory -k handoff early-checks SCAN_STAGE=6_final || status=1; \
+	  signoff run signoff/rtu.toml -j $(RTU_SIGNOFF_JOBS) --out build/signoff/rtu \
+	    > build/signoff/rtu_signoff.log 2>&1 & rtu=$$!; \
+	  $(SIGNOFF_MAKE) -k handoff early-checks SCAN_STAGE=6_final || status=1; \
 	  wait $$rtu || { status=1; tail -40 build/signoff/rtu_signoff.log; }; \
 	else \
 	  echo "signoff: the top's build failed, so its sign-off did not run"; \
-	  $(MAKE) --no-print-directory -k handoff early-checks SCAN_STAGE=6_final || status=1; \
+	  $(SIGNOFF_MAKE) -k handoff early-checks SCAN_STAGE=6_final || status=1; \
 	fi; \
-	$(MAKE) --no-print-directory -k -j2 late-checks || status=1; \
+	$(SIGNOFF_MAKE) -k -j2 late-checks || status=1; \
 	exit $$status
 
 lane-signoff: lane-views

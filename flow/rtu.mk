@@ -21,12 +21,19 @@ LANE_VIEWS ?= $(CURDIR)/build/views
 LANE_DB ?= $(CURDIR)/build/rtu_lane/results/asap7/rtu_lane/base/6_final.odb
 export LANE_VIEWS
 
-.PHONY: rtu-views rtu-lane-views rtu-synth rtu-floorplan rtu-place rtu-cts rtu-grt rtu-route rtu-final rtu-report rtu-check rtu-check-fault rtu-image rtu-clean
+.PHONY: rtu-lane-views rtu-synth rtu-floorplan rtu-place rtu-cts rtu-grt rtu-route rtu-final rtu-report rtu-check rtu-check-fault rtu-image rtu-clean
 
 rtu-lane-views: $(LANE_VIEWS)/rtu_lane.lef
 
-$(LANE_VIEWS)/rtu_lane.lef: $(wildcard $(LANE_DB)) flow/scripts/block_views.tcl
+# The views follow the content of their inputs, not their dates, since the
+# stage script touches a level's outputs each time that it finds them
+# current. The key file is rewritten only when the content changes.
+$(LANE_VIEWS)/inputs.sha256: FORCE
 	mkdir -p $(LANE_VIEWS)
+	sha256sum $(LANE_DB) flow/scripts/block_views.tcl > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LANE_VIEWS)/rtu_lane.lef: $(LANE_VIEWS)/inputs.sha256
 	for corner in slow typical fast; do \
 	  BLOCK_NAME=rtu_lane BLOCK_DB=$(LANE_DB) BLOCK_VIEWS=$(LANE_VIEWS) CORNER_NAME=$$corner \
 	    BLOCK_LIBS='$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib' \
@@ -55,16 +62,6 @@ rtu-route: rtu-grt
 rtu-final: rtu-route
 	$(RTU_STAGE) final finish
 
-# the top's own views, each corner in a session of its own
-rtu-views: rtu-final
-	mkdir -p build/handoff
-	for corner in slow typical fast; do \
-	  BLOCK_NAME=rtu BLOCK_DB=$(RTU_RESULTS)/6_final.odb BLOCK_VIEWS=$(CURDIR)/build/handoff CORNER_NAME=$$corner \
-	    BLOCK_LIBS='$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/rtu_lane_CORNER.lib' \
-	    openroad -no_init -exit -threads 8 flow/scripts/block_views.tcl \
-	    > build/handoff/rtu_$$corner.log 2>&1 || { tail -20 build/handoff/rtu_$$corner.log; exit 1; }; \
-	done
-
 rtu-report:
 	$(RTU_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rtu/report.tcl RUN_LOG_NAME_STEM=rtu_report
 
@@ -84,3 +81,5 @@ rtu-image:
 
 rtu-clean:
 	rm -rf $(RTU_WORK)
+
+FORCE:

@@ -110,6 +110,13 @@ def main():
     parser.add_argument("target", help="the flow's make target")
     arguments = parser.parse_args()
 
+    # make -n runs every line that names $(MAKE), this one too, so a dry run
+    # only prints what would be done and touches no output
+    flags = os.environ.get("MAKEFLAGS", "").split()
+    if flags and not flags[0].startswith("-") and "n" in flags[0]:
+        print(f"stages: dry run, {arguments.stage} {arguments.target}")
+        return
+
     flow = shlex.split(arguments.flow)
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     probe = subprocess.run(flow + ["print-RESULTS_DIR", "print-OBJECTS_DIR", "print-LOG_DIR", "print-NUM_CORES"],
