@@ -153,9 +153,11 @@ bench runs are named by their plusargs (``test=NAME``).
        cells against the plan's 109,000 and both outlines grow. The ray table
        holds about 14,000 flip-flops with three read ports.
      - medium
-     - None yet: the lane stays under its size limit (72,000 synthesized
-       cells) and the outlines follow the measured area. Moving tmin and the
-       flags into the spare bits of the ray SRAM word, and packing the stack
-       pointer, count and restart count into the stack word, would save about
-       6,500 cells but change the SRAM schedule.
+     - The planned size is corrected to about 56,000 synthesized cells a
+       lane (55,798 in the synthesis of the frozen RTL), and the outlines
+       follow the measured area. The lane stays under its size limit of
+       72,000 synthesized cells. Moving tmin and the flags into the spare
+       bits of the ray SRAM word, and packing the stack pointer, count and
+       restart count into the stack word, would save about 6,500 cells but
+       change the SRAM schedule, and is not done.
      - lane first synthesis run record; size check of ``signoff run``

@@ -366,14 +366,15 @@ Reset
 
 While ``rst_n`` is low, and until the unit has left reset, ``sh_in_ready``,
 ``node_res_ready`` and ``obj_ray_ready`` are low and ``hit_valid``,
-``nc_req_valid`` and ``isect_ray_valid`` are low. Ready falls in the cycle
-after the first edge at which ``rst_n`` is sampled low. A transfer accepted at
-that edge is discarded by the reset. The node cache, the intersection pipeline
-and the instance transform unit must be reset with ``rst_n`` as well, so that
-no result or object ray from before a reset reaches a tag that is reused after
-it. Any that does is discarded and counted, as above. The minimum length of a
-reset and the cycle at which the unit accepts transfers again are given in the
-specification, Reset.
+``nc_req_valid`` and ``isect_ray_valid`` are low. Ready and the output valids
+fall in the cycle after the first edge at which ``rst_n`` is sampled low. A
+transfer at that edge, on an input or an output, is discarded by the reset.
+The node cache, the intersection pipeline and the instance transform unit
+must be reset with ``rst_n`` as well, so that no result or object ray from
+before a reset reaches a tag that is reused after it. Any that does is
+discarded and counted, as above. The minimum length of a reset and the cycle
+at which the unit accepts transfers again are given in the specification,
+Reset.
 
 Lane ports
 ----------

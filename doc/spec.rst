@@ -387,6 +387,14 @@ Timing modes hold the collar selects by case analysis: ``func`` with the
 BIST-active register at the top and the lanes' ``bist_en`` ports at 0,
 ``bist`` with both at 1.
 
+``make collar-levels`` counts the collar on the routed netlist of each level
+with the selects held at their ``func`` value. A gate that a collar register
+reaches and whose output then follows a single functional input is a collar
+level, because only the collar puts it there, and a path from a functional
+register or port may cross at most one collar level into an SRAM input and
+none from read data to a functional endpoint (buffers, inverters and hold
+cells are not counted).
+
 Scan
 ----
 
@@ -447,11 +455,14 @@ top's constraints do not check setup from the ``scan_in`` ports to the lanes'
 Reset
 -----
 
-``rst_n`` is registered twice at the top (``rtu_reset_ctrl``), once more
-for each lane, and once inside each lane. A reset clears every slot, credit,
-buffer, counter and configuration register, stops BIST and clears its flags.
-The SRAM contents are not cleared: a new ray writes its own ray word, marks
-its trail fresh and starts with an empty stack.
+The unit has one clock and one reset, so the reset of its clock domain is
+the reset of the whole unit. ``rst_n`` is registered twice at the top
+(``rtu_reset_ctrl``), once more for each lane, and once inside each lane.
+The lanes' resets are these copies and never come alone. A reset clears
+every slot, credit, buffer, counter and configuration register, stops BIST
+and clears its flags. The SRAM contents are not cleared, because a new ray
+writes its own ray word, marks its trail fresh and starts with an empty
+stack.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +471,8 @@ its trail fresh and starts with an empty stack.
    * - edge
      - effect, with ``rst_n`` first sampled low at edge 0
    * - 0
-     - first reset stage low, so every ready output is low from cycle 1
+     - first reset stage and the port gate register low, so every ready and
+       every output valid is low from cycle 1
    * - 1
      - second stage low
    * - 2
@@ -469,22 +481,41 @@ its trail fresh and starts with an empty stack.
    * - 3
      - each lane's own reset register low; the top's lane-facing state
        (credits, grants, each lane's slots) reset, and the lanes' outputs
-       ignored
+       ignored except by the lane clock-gate enables
    * - 4
      - lane registers reset, and the top's lane-facing state reset again
        with them, so nothing a lane sent after edge 2 is kept
 
-A single cycle of ``rst_n`` low is enough, and is the minimum length: the
-reset moves through the pipeline as a pulse, the lane gates are open for the
-edges at which the lane copies and the lane's own register are low, and no
-handshake needs a second cycle. A longer reset holds every stage low for its
-length. The ready outputs and output valids are gated by a register loaded
-from ``rst_n``, both reset stages and the lane copies, so they are high again
-from the cycle after edge n+3, where n is the number of edges at which
-``rst_n`` was low. The first transfer is accepted at edge n+4 at the earliest
-(edge 5 after the minimum reset), and a transfer presented in the first cycle
-after ``rst_n`` rises waits until then. Only a transfer accepted at edge 0 can
-meet the reset, and it is discarded.
+A single cycle of ``rst_n`` low is enough, and is the minimum length. The
+reset moves through the four stages as a pulse, one edge at each. The top's
+reset opens the lane clock gates at edge 2 and the low lane copies hold them
+open at edge 3, so every lane is clocked at edges 3 and 4, at which its own
+reset register and then its registers take the reset, whether its gate was
+open before the reset or not. Every buffer, credit and handshake is reset at
+a single edge, and the top's lane-facing state once more at edge 4, so none
+needs a second cycle. A longer reset holds every stage low for its length.
+
+The ready outputs and output valids are gated by a register loaded from
+``rst_n``, both reset stages and the lane copies. With n the number of edges
+at which ``rst_n`` is sampled low, no port takes a transfer at edges 1 to
+n+3. Every input port is ready again at edge n+4, since every input buffer is
+empty, so a transfer presented in the first cycle after ``rst_n`` rises is
+accepted at edge n+4 (edge 5 after the minimum reset). The lanes leave reset
+at edge n+3 with the top's lane-facing state, and a ray accepted at edge n+4
+reaches its lane at edge n+6, which is the first transfer that a lane can
+receive after a reset. Only a transfer at edge 0 can meet the reset. It is
+discarded, and an output transfer at that edge is dropped by the outside
+units with their own reset.
+
+The lane clock-gate enables take each lane's ``busy`` output at every edge.
+After the minimum reset they take it at edge 4 while it still shows the
+lane's state from before the reset, so a lane that was busy keeps its clock
+for one cycle more than an idle lane. The phase of its SRAM schedule at its
+first admission, and with it whether a result leads to its request in 8 or 9
+cycles (see Pipeline), then depends on what the lane did before the reset.
+After a longer reset the lane copies are still low at the edge at which the
+enables take the old ``busy``, so the phase after it is always the same.
+Nothing else that a lane sends after edge 2 is kept.
 
 The lane's reset register keeps the lane's ``rst_n`` port to a single load:
 the reset reaches the lane's roughly 2,000 reset terms from inside the lane,
@@ -540,12 +571,35 @@ Lane outline
    area from the first synthesis, and its aspect is set so the SRAM column
    (3 x 46.8 um plus halos) fits the west edge.
 
-Port budgets
-   Top ports: 500 ps for ``sh_in`` and ``hit``, 450 ps for ``nc_req`` and
-   ``isect_ray``, 550 ps for ``node_res``, 600 ps for ``obj_ray`` and 450 ps
-   for the others in ``func`` and ``bist``, 5 ns in ``shift``, each counted
-   from the mean clock arrival at the port registers. Lane ports: 65% outside
-   and 35% inside.
+Top port budgets
+   Each budget is a delay outside the unit at SS, counted as the integration
+   notes give it (Timing budgets). The requirements set 500 ps for
+   ``sh_in`` and ``hit``, 450 ps for ``nc_req`` and ``isect_ray``, 550 ps
+   for ``node_res`` and 600 ps for ``obj_ray``. ``rst_n`` and the scan ports
+   take 450 ps, the shortest of these, since no requirement names them. The
+   unit keeps the rest of the 1,111 ps period, less the 33 ps setup
+   uncertainty: 578 ps behind ``sh_in`` and ``hit``, 628 ps behind
+   ``nc_req``, ``isect_ray``, ``rst_n`` and scan, 528 ps behind
+   ``node_res`` and 478 ps behind ``obj_ray``. ``bist`` runs on the same
+   clock and keeps these budgets. In ``shift`` every port has 5 ns, half of
+   the 10 ns period.
+
+Lane port budgets
+   Every lane input is captured by a register before any logic, the two
+   grants aside, which reach the valid register of their request and its
+   clock gate through a few gates, and every lane output leaves a register.
+   The lane's side of a port path is therefore one
+   buffered wire between the pin on its east edge and the register, with
+   the register's setup or clock-to-output. The top's side holds the
+   register in the spine, the steering or arbitration logic between it and
+   the four lanes, and the wire from a lane's pins to the north or south
+   end of the spine, up to the height of the die. The top takes 65% of the
+   period and the lane 35%, at inputs and outputs alike: 722.15 ps outside
+   and 388.85 ps inside in ``func`` and ``bist``, of which the lane gives
+   33 ps to the setup uncertainty, and 6.5 ns outside of 10 ns in
+   ``shift``. Both shares count from the mean clock arrival at the lane's
+   registers, and the top's registers are clocked at about that time (see
+   Clocks), so the two shares add up to one period.
 
 BIST cycles
    10 operations for each of 256 words, see BIST.

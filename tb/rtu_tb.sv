@@ -30,6 +30,12 @@ module rtu_tb;
   localparam int BACKLOG_LARGEST = 8;
   localparam int BACKLOG_ROUNDS = 2;
   localparam int BACKLOG_BOUND = 64;
+  localparam int POINTS = 6;
+  localparam int POINT_RECORDS = 6;
+  localparam int POINT_WAIT = 4000;
+  localparam int SWEEP_MIN_STEPS = 4;
+  localparam int SWEEP_MAX_STEPS = 8;
+  localparam int SCRAMBLE_CYCLES = 2000;
 
   // bench phases of a ray
   localparam int IDLE = 0;
@@ -245,6 +251,15 @@ module rtu_tb;
   int latency_worst = 0;
   int latency_samples = 0;
   bit quiet_check = 1'b0;
+
+  // reset tests
+  bit ready_after_reset = 1'b0;
+  bit scramble_on = 1'b0;
+  logic [2:0] first_access = '0;
+  bit sweep_on = 1'b0;
+  longint sweep_base = 0;
+  int sweep_events [$];
+  int sweep_reference [$];
 
   // port timing of rays sent alone, as cycle * 8 + transfer kind from the ray's acceptance
   bit trace_on = 1'b0;
@@ -1012,7 +1027,7 @@ module rtu_tb;
     ready_next[CH_ISECT] = choose_ready(CH_ISECT, ready_percent);
 
     // the outside leaves reset with the unit, so it takes nothing left over from before
-    if (cycle - last_low_cycle < RESET_SETTLE) begin
+    if (cycle - last_low_cycle < RESET_SETTLE && !ready_after_reset) begin
       for (int c = 0; c < 3; c++) begin
         ready_next[c] = 1'b0;
       end
@@ -1076,12 +1091,34 @@ module rtu_tb;
       end
     end
 
-    // outputs are empty from the edge after the top registers were reset
-    if (reset_seen && cycle >= reset_start_cycle + 3 && cycle - last_low_cycle <= RESET_SETTLE) begin
+    // outputs are empty from the edge after the first edge of a reset
+    if (reset_seen && cycle >= reset_start_cycle + 1 && cycle - last_low_cycle <= RESET_SETTLE) begin
       if (hit_valid !== 1'b0 || nc_req_valid !== 1'b0 || isect_ray_valid !== 1'b0) begin
         fail($sformatf("valid high %0d cycles after rst_n was sampled low (hit %b nc_req %b isect_ray %b)",
                        cycle - reset_start_cycle, hit_valid, nc_req_valid, isect_ray_valid));
       end
+    end
+
+    // every input port is ready again at edge n + 4 of a reset of n edges
+    if (reset_seen && cycle - last_low_cycle == RESET_SETTLE + 1) begin
+      if (sh_in_ready !== 1'b1 || node_res_ready !== 1'b1 || obj_ray_ready !== 1'b1) begin
+        fail($sformatf("ready low %0d cycles after rst_n was last sampled low (sh_in %b node_res %b obj_ray %b)",
+                       cycle - last_low_cycle, sh_in_ready, node_res_ready, obj_ray_ready));
+      end
+      if ((first_access[0] && !sh_fire) || (first_access[1] && !res_fire) || (first_access[2] && !obj_fire)) begin
+        fail($sformatf("transfers presented in the first cycle after the reset not all taken %0d cycles after it (sh_in %b node_res %b obj_ray %b)",
+                       cycle - last_low_cycle, sh_fire, res_fire, obj_fire));
+      end
+      first_access = '0;
+    end
+
+    if (sweep_on) begin
+      if (sh_fire) sweep_events.push_back(int'(cycle - sweep_base) * 8);
+      if (nc_fire) sweep_events.push_back(int'(cycle - sweep_base) * 8 + 1);
+      if (isect_fire) sweep_events.push_back(int'(cycle - sweep_base) * 8 + 2);
+      if (res_fire) sweep_events.push_back(int'(cycle - sweep_base) * 8 + 3);
+      if (obj_fire) sweep_events.push_back(int'(cycle - sweep_base) * 8 + 4);
+      if (hit_fire) sweep_events.push_back(int'(cycle - sweep_base) * 8 + 5);
     end
 
     if (!rst_n) begin
@@ -1150,14 +1187,28 @@ module rtu_tb;
       end
       if (res_fire) begin
         res_shown_valid = 1'b0;
-        take_result(res_shown);
       end
       if (obj_fire) begin
         obj_shown_valid = 1'b0;
-        take_object(obj_shown);
       end
       if (sh_fire) begin
         sh_shown_valid = 1'b0;
+      end
+      if (scramble_on) begin
+        res_fire = 1'b0;
+        obj_fire = 1'b0;
+        sh_fire = 1'b0;
+        nc_fire = 1'b0;
+        isect_fire = 1'b0;
+        hit_fire = 1'b0;
+      end
+      if (res_fire) begin
+        take_result(res_shown);
+      end
+      if (obj_fire) begin
+        take_object(obj_shown);
+      end
+      if (sh_fire) begin
         take_packet(sh_shown);
       end
       if (nc_fire) begin
@@ -1834,6 +1885,383 @@ module rtu_tb;
     apply_reset(length);
   endtask
 
+  // The coming edge is the only edge of the reset. Called once the inputs of the cycle are driven, so that
+  // a transfer due at that edge meets the reset.
+  task automatic minimum_reset();
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    last_progress = cycle;
+  endtask
+
+  task automatic after_drives();
+    #(period_ns * 3.0 / 8.0);
+  endtask
+
+  // port states at the coming edge
+  function automatic bit at_point(int point);
+    case (point)
+      0: return sh_in_valid && sh_in_ready && sh_shown.ray >= 0;
+      1: return node_res_valid && node_res_ready && !res_shown.injected;
+      2: return obj_ray_valid && obj_ray_ready && !obj_shown.injected;
+      3: return hit_valid && !hit_ready;
+      4: return nc_req_valid && !nc_req_ready;
+      default: return isect_ray_valid && !isect_ray_ready;
+    endcase
+  endfunction
+
+  function automatic string point_name(int point);
+    case (point)
+      0: return "a ray taken on sh_in";
+      1: return "a node result taken";
+      2: return "an object ray taken";
+      3: return "a hit record waiting for hit_ready";
+      4: return "a node request waiting for nc_req_ready";
+      default: return "an intersection ray waiting for isect_ray_ready";
+    endcase
+  endfunction
+
+  // status read, configuration, a result and an object ray for slots that wait for none, in the first cycle
+  task automatic first_cycle_work(output int answers);
+    answers = status_answers + 1;
+    push(kind_packet(KIND_STATUS), -1);
+    configure();
+    inject_result(TAGS - 1);
+    inject_object(TAGS - 2);
+    first_access = 3'b111;
+  endtask
+
+  // the status read taken first after a reset finds nothing left from before it
+  task automatic check_cleared(int answers, int drops, string after);
+    logic [HIT_W-1:0] record;
+    while (status_answers < answers) begin
+      @(negedge clk);
+    end
+    record = status_record;
+    if (record[3:2] != 2'b00 || record[17:4] != '0 || record[26:18] != 0 || record[42:27] > drops ||
+        record[58:43] != 0 || record[66:59] != 0 || record[91:67] != 0) begin
+      fail($sformatf("status after a reset at %s: bist done %0d busy %0d fail %b, %0d in flight, %0d dropped, %0d format errors, RESTART_LIMIT %0d, ROOT %h",
+                     after, record[2], record[3], record[17:4], record[26:18], record[42:27], record[58:43],
+                     record[66:59], record[91:67]));
+    end
+  endtask
+
+  // minimum resets in full traffic, each at an edge that carries a transfer or finds an output waiting
+  task automatic reset_points();
+    int answers;
+    int target;
+    bit found;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    hit_ready_percent = 60;
+    sh_gap_percent = 0;
+    res_gap_percent = 0;
+    obj_gap_percent = 0;
+    latency_min = 4;
+    latency_max = 30;
+    obj_delay_min = 1;
+    obj_delay_max = 10;
+    ready_after_reset = 1'b1;
+    push_all();
+    for (int point = 0; point < POINTS; point++) begin
+      target = records_total + POINT_RECORDS;
+      while (records_total < target) begin
+        @(negedge clk);
+      end
+      found = 1'b0;
+      for (int waited = 0; waited < POINT_WAIT && !found; waited++) begin
+        @(negedge clk);
+        after_drives();
+        found = at_point(point);
+      end
+      if (!found) begin
+        fail($sformatf("no edge with %s in %0d cycles", point_name(point), POINT_WAIT));
+        continue;
+      end
+      $display("minimum reset at %0.3f ns on %s, %0d rays in flight", $realtime, point_name(point), rays_active);
+      minimum_reset();
+      first_cycle_work(answers);
+      for (int r = 0; r < ray_count; r++) begin
+        if (ray_phase[r] == IDLE) begin
+          push_ray(r);
+        end
+      end
+      check_cleared(answers, 2, point_name(point));
+    end
+    wait_rays();
+    ready_after_reset = 1'b0;
+  endtask
+
+  // Shader packets are taken in the same cycles after every reset. The lanes' timing can move by a cycle,
+  // since a lane that was busy before the reset keeps its clock for one more cycle.
+  function automatic void sweep_compare(int edge_at);
+    int expected [$];
+    int seen [$];
+    foreach (sweep_reference[i]) begin
+      if (sweep_reference[i] % 8 == 0 && sweep_reference[i] / 8 <= edge_at) begin
+        expected.push_back(sweep_reference[i] / 8);
+      end
+    end
+    foreach (sweep_events[i]) begin
+      if (sweep_events[i] % 8 == 0) begin
+        seen.push_back(sweep_events[i] / 8);
+      end
+    end
+    if (seen != expected) begin
+      fail($sformatf("reset at edge %0d after the last one: sh_in took packets at edges %p, the first run at %p", edge_at,
+                     seen, expected));
+    end
+  endfunction
+
+  task automatic sweep_start(int rays [$]);
+    sweep_base = last_low_cycle;
+    sweep_events.delete();
+    configure();
+    foreach (rays[i]) begin
+      push_ray(rays[i]);
+    end
+    first_access = 3'b001;
+  endtask
+
+  // One ray in each lane runs after a minimum reset, and then again after every later reset, which comes
+  // one edge later each time until the last hit record of the first run. So a reset meets every cycle of
+  // every transfer between the top and the lanes, and every transfer before it is checked as in any test.
+  task automatic reset_sweep();
+    int rays [$];
+    int entering;
+    int span;
+    bit enters;
+    logic [31:0] outcome;
+    ready_mode = READY_FULL;
+    sh_gap_percent = 0;
+    res_gap_percent = 0;
+    obj_gap_percent = 0;
+    latency_min = 3;
+    latency_max = 3;
+    obj_delay_min = 2;
+    obj_delay_max = 2;
+    ready_after_reset = 1'b1;
+    entering = 0;
+    for (int r = 0; r < ray_count && rays.size() < LANES; r++) begin
+      outcome = ray_word(r, 10);
+      enters = enters_instance(r);
+      if (!ray_shared[r] && outcome[0] && ray_word(r, 16) >= SWEEP_MIN_STEPS && ray_word(r, 16) <= SWEEP_MAX_STEPS &&
+          (enters ? entering < LANES / 2 : rays.size() - entering < LANES / 2)) begin
+        rays.push_back(r);
+        entering += enters;
+      end
+    end
+    if (rays.size() < LANES) begin
+      fail($sformatf("%s has fewer than %0d rays with a hit in %0d to %0d steps", case_path, LANES, SWEEP_MIN_STEPS,
+                     SWEEP_MAX_STEPS));
+      return;
+    end
+
+    // first run
+    sweep_on = 1'b1;
+    @(negedge clk);
+    after_drives();
+    minimum_reset();
+    sweep_start(rays);
+    wait_rays();
+    sweep_reference = sweep_events;
+    span = sweep_reference[$] / 8;
+
+    // runs cut short
+    @(negedge clk);
+    after_drives();
+    minimum_reset();
+    sweep_start(rays);
+    for (int edge_at = RESET_SETTLE + 1; edge_at <= span; edge_at++) begin
+      while (cycle < sweep_base + edge_at - 1) begin
+        @(negedge clk);
+      end
+      after_drives();
+      minimum_reset();
+      sweep_compare(edge_at);
+      sweep_start(rays);
+    end
+    wait_rays();
+    sweep_compare(span);
+    sweep_on = 1'b0;
+    ready_after_reset = 1'b0;
+    check_status(1'b0, '0);
+    $display("%0d minimum resets, one at each edge from the first transfer to the last hit record of rays %0d %0d %0d %0d",
+             span - RESET_SETTLE, ray_id(rays[0]), ray_id(rays[1]), ray_id(rays[2]), ray_id(rays[3]));
+  endtask
+
+  // a ray alone in each lane after a minimum reset, each transfer as cycle * 8 + kind from its acceptance
+  task automatic probe_lanes(int rays [$], output int probe [LANES][$]);
+    after_drives();
+    minimum_reset();
+    configure();
+    wait_packets();
+    tick(IDLE_GAP);
+    foreach (rays[i]) begin
+      trace_events.delete();
+      trace_on = 1'b1;
+      push_ray(rays[i]);
+      wait_rays();
+      tick(IDLE_GAP);
+      trace_on = 1'b0;
+      probe[i] = trace_events;
+    end
+  endtask
+
+  // The lane gates take each lane's busy output at edge 4 of a minimum reset, while it still shows the
+  // lane's state from before the reset, so a lane whose only work was a ray waiting for its result keeps
+  // its clock one cycle longer than an idle lane. Its phase, and with it the timing of a ray that it
+  // runs alone later, then differs from that after a reset of an idle unit. The waiting rays sit in slot
+  // 15 + 8 * lane, with empty slots on both sides.
+  task automatic reset_busy_lanes();
+    int rays [$];
+    int idle [LANES][$];
+    int busy [LANES][$];
+    int parked [$];
+    int survivor [LANES];
+    bit running;
+    bit enters;
+    logic [31:0] outcome;
+    ready_mode = READY_FULL;
+    sh_gap_percent = 0;
+    res_gap_percent = 0;
+    obj_gap_percent = 0;
+    latency_min = 3;
+    latency_max = 3;
+    obj_delay_min = 2;
+    obj_delay_max = 2;
+    for (int r = 0; r < ray_count && rays.size() < LANES; r++) begin
+      outcome = ray_word(r, 10);
+      if (!ray_shared[r] && outcome[0] && ray_word(r, 16) >= SWEEP_MIN_STEPS && ray_word(r, 16) <= SWEEP_MAX_STEPS) begin
+        rays.push_back(r);
+      end
+    end
+    for (int r = ray_count - 1; r >= 0 && parked.size() < PARK_RAYS; r--) begin
+      if (!ray_shared[r]) begin
+        parked.push_back(r);
+      end
+    end
+    if (rays.size() < LANES || parked.size() < PARK_RAYS) begin
+      fail($sformatf("%s has too few rays for the busy-lane reset", case_path));
+      return;
+    end
+
+    // after a reset of an idle unit
+    wait_rays();
+    tick(IDLE_GAP);
+    @(negedge clk);
+    probe_lanes(rays, idle);
+
+    // park, then run every ray but one in each lane
+    for (int t = 0; t < TAGS; t++) begin
+      tag_hold[t] = cycle + 100000000;
+    end
+    foreach (parked[i]) begin
+      push_ray(parked[i]);
+    end
+    while (packets.size() > 0 || sh_shown_valid || unbound.size() > 0) begin
+      @(negedge clk);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      survivor[lane] = lane * SLOTS + 15 + 8 * lane;
+      if (tag_ray[survivor[lane]] < 0) begin
+        fail($sformatf("no ray parked on tag %0d", survivor[lane]));
+      end
+    end
+    for (int t = 0; t < TAGS; t++) begin
+      if (t % SLOTS != 15 + 8 * (t / SLOTS)) begin
+        tag_hold[t] = cycle;
+      end
+    end
+    running = 1'b1;
+    while (running) begin
+      @(negedge clk);
+      running = 1'b0;
+      foreach (parked[i]) begin
+        running |= ray_phase[parked[i]] != DONE && ray_tag[parked[i]] % SLOTS != 15 + 8 * (ray_tag[parked[i]] / SLOTS);
+      end
+    end
+    tick(IDLE_GAP);
+
+    // after a reset of lanes that each hold one waiting ray
+    probe_lanes(rays, busy);
+    for (int t = 0; t < TAGS; t++) begin
+      tag_hold[t] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (idle[lane].size() == 0 || idle[lane].size() != busy[lane].size()) begin
+        fail($sformatf("ray %0d: %0d and %0d transfers after the two resets", ray_id(rays[lane]), idle[lane].size(),
+                       busy[lane].size()));
+      end else if (idle[lane] == busy[lane]) begin
+        fail($sformatf("ray %0d has the same port timing after a reset of a busy lane as after one of an idle lane",
+                       ray_id(rays[lane])));
+      end
+    end
+    $display("rays %0d %0d %0d %0d alone after minimum resets of idle and of busy lanes", ray_id(rays[0]),
+             ray_id(rays[1]), ray_id(rays[2]), ray_id(rays[3]));
+  endtask
+
+  // Random packets of every kind, results and object rays for random tags and random ready, with the
+  // bench's model off, leave the unit in an arbitrary state, which a minimum reset must clear.
+  task automatic scramble_reset();
+    logic [SH_IN_W-1:0] data;
+    result_t result;
+    object_t item;
+    int kind;
+    int answers;
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    hit_ready_percent = 50;
+    sh_gap_percent = 20;
+    res_gap_percent = 20;
+    obj_gap_percent = 20;
+    scramble_on = 1'b1;
+    for (int i = 0; i < SCRAMBLE_CYCLES; i++) begin
+      if (packets.size() < 2) begin
+        for (int k = 0; k < SH_IN_W / 32; k++) begin
+          data[32 * k +: 32] = $urandom();
+        end
+        kind = $urandom_range(99);
+        data[3:0] = kind < 50 ? KIND_RAY : kind < 75 ? KIND_CONFIG : kind < 85 ? KIND_STATUS : kind < 95 ? 4'(4 + kind % 12) : KIND_BIST;
+        if (data[3:0] == KIND_CONFIG) begin
+          data[7:5] = 3'd0;
+        end
+        push(data, -1);
+      end
+      if (results.size() < 2) begin
+        for (int k = 0; k < NODE_RES_W / 32; k++) begin
+          result.data[32 * k +: 32] = $urandom();
+        end
+        result.due = cycle;
+        result.tag = result.data[7:0];
+        result.injected = 1'b1;
+        result.entry = -1;
+        result.nested = 1'b0;
+        results.push_back(result);
+      end
+      if (objects.size() < 2) begin
+        for (int k = 0; k < OBJ_RAY_W / 32; k++) begin
+          item.data[32 * k +: 32] = $urandom();
+        end
+        item.due = cycle;
+        item.tag = item.data[7:0];
+        item.injected = 1'b1;
+        item.entry = -1;
+        objects.push_back(item);
+      end
+      @(negedge clk);
+    end
+    after_drives();
+    minimum_reset();
+    scramble_on = 1'b0;
+    answers = status_answers + 1;
+    push(kind_packet(KIND_STATUS), -1);
+    configure();
+    first_access = 3'b001;
+    check_cleared(answers, 0, "random traffic");
+    $display("minimum reset after %0d cycles of random traffic", SCRAMBLE_CYCLES);
+  endtask
+
   task automatic test_reset();
     int injected;
     int missed;
@@ -1862,6 +2290,18 @@ module rtu_tb;
     inject_result(TAGS - 3);
     push_all();
     wait_rays();
+
+    // minimum resets
+    reset_points();
+    reset_sweep();
+    reset_busy_lanes();
+    scramble_reset();
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    hit_ready_percent = 80;
+    sh_gap_percent = 0;
+    res_gap_percent = 10;
+    obj_gap_percent = 0;
 
     // Object rays for slots that wait for a result, one for every slot number, and now and then a
     // result for a slot that waits for its object ray. Each must show in the dropped count while the
