@@ -55,7 +55,7 @@
       "+test=restart",
       "+test=instance",
       "+test=stalls",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2",
       "+test=gating",
       "+test=bist",
       "+test=bist +inject=all",
