@@ -19,13 +19,26 @@ LANE_STAGE = python3 flow/scripts/stages.py --flow "$(LANE_FLOW)" \
 LANE_SOURCES = $(shell python3 -c "import json; print(*json.load(open('designs/rtu_lane.json'))['files'])")
 LANE_SDC = flow func bist shift
 
-.PHONY: ci model-test function rtu-early scan-flush-lane scan-flush-top four-state script-tests \
+.PHONY: ci ci-function ci-lane ci-model model-test function rtu-early scan-flush-lane scan-flush-top four-state script-tests \
   slvt-share flat-timing idle-power own-faults scan-inputs signoff lane-signoff rtu-signoff own-checks lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early \
   lane-cts lane-grt lane-route lane-final lane-views early-checks late-checks idle-power-bench
 
-# the test command: function at both levels, the lane through placement and
-# its checks, and the constraints of both levels
-ci: model-test function lane-place lane-early rtu-early four-state scan-flush-lane script-tests
+# The test command: function at both levels, the lane through placement and
+# its checks, and the constraints of both levels. Three groups run side by
+# side, since none reads what another writes: the sign-off runs of
+# function, the lane's flow with what reads its placement, and the model and
+# four-state runs.
+ci:
+	$(MAKE) --no-print-directory -j3 ci-function ci-lane ci-model
+
+ci-function: function
+
+ci-lane:
+	$(MAKE) --no-print-directory -j1 lane-place
+	$(MAKE) --no-print-directory -j3 lane-early rtu-early scan-flush-lane
+	$(MAKE) --no-print-directory script-tests
+
+ci-model: model-test four-state
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -114,6 +127,7 @@ script-tests: scan-flush-lane
 	SCAN_FLUSH_LANE=$(CURDIR)/build/scan/lane/rtu_lane.odb python3 -m pytest -q -p no:cacheprovider tests
 
 include flow/rtu.mk
+include flow/checks.mk
 
 # SLVT share of each level, at most 25% of its cells
 slvt-share:
@@ -146,7 +160,8 @@ include flow/handoff.mk
 # its levels check reads the lane's report, and the two together need more
 # memory than the machine has. Beside it run the own checks that read no
 # sign-off parasitics and need little memory; flat timing and idle power,
-# which read the parasitics of both sign-off runs, come last, side by side.
+# which read the parasitics of both sign-off runs, come last, side by side,
+# and then the hand-off, whose tables read both sign-off reports.
 # The idle-power bench's build (12 GB) runs with them, not beside the top's
 # sign-off, whose mutant proofs take 14 GB: together with the rest of that
 # run they were more than the machine has.
@@ -172,13 +187,14 @@ signoff:
 	if [ $$top = 0 ]; then \
 	  signoff run signoff/rtu.toml -j $(RTU_SIGNOFF_JOBS) --out build/signoff/rtu \
 	    > build/signoff/rtu_signoff.log 2>&1 & rtu=$$!; \
-	  $(SIGNOFF_MAKE) -k handoff early-checks SCAN_STAGE=6_final || status=1; \
+	  $(SIGNOFF_MAKE) -k early-checks SCAN_STAGE=6_final || status=1; \
 	  wait $$rtu || { status=1; tail -40 build/signoff/rtu_signoff.log; }; \
 	else \
 	  echo "signoff: the top's build failed, so its sign-off did not run"; \
-	  $(SIGNOFF_MAKE) -k handoff early-checks SCAN_STAGE=6_final || status=1; \
+	  $(SIGNOFF_MAKE) -k early-checks SCAN_STAGE=6_final || status=1; \
 	fi; \
 	$(SIGNOFF_MAKE) -k -j2 late-checks || status=1; \
+	$(SIGNOFF_MAKE) handoff || status=1; \
 	exit $$status
 
 lane-signoff: lane-views
@@ -190,7 +206,7 @@ rtu-signoff: rtu-views
 own-checks: early-checks late-checks
 
 # the own checks that read no sign-off parasitics
-early-checks: lane-check rtu-check four-state scan-inputs scan-flush-top slvt-share
+early-checks: lane-check rtu-check four-state scan-inputs scan-flush-top slvt-share collar-levels
 
 # the own checks that read the parasitics of both sign-off runs
 late-checks: flat-timing idle-power
