@@ -80,6 +80,7 @@ export PLACE_DENSITY = 0.55
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.30
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_KEEP_OVERFLOW = 0
+export PRE_RESIZE_TCL = $(ROOT)/flow/rtu/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(ROOT)/flow/rtu/release_regions.tcl
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/rtu/repair_placed.tcl
 export PRE_IO_PLACEMENT_TCL = $(ROOT)/flow/rtu/pins.tcl
@@ -125,7 +126,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/scripts/scan_stitch.tcl
 # 28 ps sooner, and the port registers' arrivals ran from 38 ps before their
 # mean to 41 ps after it, against 49 and 41 ps with the search's choice.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 \
-  -repair_clock_nets -balance_levels -apply_ndr none -buf_list BUFx12f_ASAP7_75t_R
+  -repair_clock_nets -apply_ndr none -buf_list BUFx12f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ROOT)/flow/rtu/pre_cts.tcl
 export POST_CTS_TCL = $(ROOT)/flow/rtu/post_cts.tcl

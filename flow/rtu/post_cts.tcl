@@ -1,7 +1,68 @@
-# The delay chain and the lanes' clk-pin buffers are clock tree, not data,
+# The tree builder gives a band with few loads a shallower tree: behind the
+# register chain the north and south bands, with 5 and 15 loads, took two
+# levels where a middle band with 57 took three, and their registers took
+# the clock about 40 ps ahead of the middle band's. With four bands every
+# band behind the register chain took two levels and those behind the gates
+# three, and hold repair then met 1,951 endpoints and left global routing
+# congested (GRT-0232). Each band's tree is therefore padded at its trunk's
+# end with BUFx12f stages to the level count of the deepest band behind
+# either chain, so that every branch has the same number of stages and the
+# two chains keep the balance that their own stage counts give. The pads
+# are inserted through the resizer, since buffers made in the database here
+# left the parasitics estimate out of step, and repair stopped with
+# EST-0104.
+proc tree_levels {net} {
+  set levels 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_free_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set levels [expr {max($levels, [tree_levels $output] + 1)}]
+  }
+  return $levels
+}
+set block [ord::get_db_block]
+set ends {}
+foreach trunk {clock_trunked clock_register_trunked} {
+  set found {}
+  set last 0
+  foreach net [$block getNets] {
+    if {[regexp "^${trunk}_(south|lower|upper|north)_(\[0-9\]+)\$" [$net getName]]} {
+      lappend found $net
+      set last [expr {max($last, [lindex [split [$net getName] _] end])}]
+    }
+  }
+  set found [lmap net $found {expr {[string match *_$last [$net getName]] ? $net : [continue]}}]
+  if {![llength $found]} {
+    utl::error FLW 9543 "no trunk end named ${trunk}_BAND_N to pad"
+  }
+  set ends [concat $ends $found]
+}
+set deepest [tcl::mathfunc::max {*}[lmap net $ends {tree_levels $net}]]
+set micron [$block getDbUnitsPerMicron]
+foreach net $ends {
+  set levels [tree_levels $net]
+  set name [$net getName]
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  lassign [[$driver getInst] getLocation] x y
+  for {set pad 0} {$pad < $deepest - $levels} {incr pad} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $loads] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron + ($pad + 1) * 0.27}]] \
+      -buffer_name ${name}_pad$pad -net_name ${name}_padded$pad
+    set net [[$block findITerm [lindex $loads 0]] getNet]
+  }
+  utl::info FLW 9542 "$name: tree of $levels levels padded to $deepest"
+}
+detailed_placement
+
+# The delay chain, the trunks and the lanes' clk-pin buffers are clock tree, not data,
 # so repair must leave them alone.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match clock_delay_* [$inst getName]] || [string match clock_register_delay_* [$inst getName]]
+      || [string match clock_trunk* [$inst getName]] || [string match clock_register_trunk* [$inst getName]]
       || [string match u_lane*_clk_buffer [$inst getName]]} {
     $inst setDoNotTouch 1
   }

@@ -5,10 +5,13 @@ set_wire_rc -clock -layer M5
 # An inferred gate that clocks hundreds of flip-flops takes the clock about
 # 230 ps ahead of them, through its own subtree, and the tree builder does
 # not balance that subtree against the ungated registers. Each inferred gate
-# is therefore an ICGx4, cloned so that one gate drives at most 16 flip-flops
-# near it directly, without a subtree of its own.
+# is therefore an ICGx4, cloned so that one gate drives at most 12 flip-flops
+# within 20 um directly, without a subtree of its own. Bounded by count
+# alone, one of the result steer's gates clocked 11 skid flip-flops spread
+# over 75 um, and their clock pins took 92.6 ps of ramp at SS on placement
+# estimates (61.1 ps at TT after routing, against 60).
 source flow/scripts/split_clock_gates.tcl
-set clones [split_clock_gates ICGx4_ASAP7_75t_R 16 u_clock_ctrl*]
+set clones [split_clock_gates ICGx4_ASAP7_75t_R 12 u_clock_ctrl* [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]]
 utl::info FLW 9525 "$clones clock-gate clones added"
 
 # inferred gates to their flip-flops; the root gates stay at the spine's centre
@@ -37,7 +40,8 @@ source flow/scripts/place_clock_gates.tcl
 # SS), about 4.4 stages. The chain is five stages shorter again, which leaves
 # the top's registers a little ahead of the lanes' and favours the paths into
 # the lanes, where flat timing failed in the fifth pass.
-set delay_stages 9
+# Four of the chain's stages now make up the regional trunks below.
+set delay_stages 5
 set register_tap [expr {$delay_stages - 2}]
 set register_stages 4
 set block [ord::get_db_block]
@@ -161,10 +165,84 @@ global_connect
 detailed_placement
 utl::info FLW 9522 "[expr {[llength $loads] - [llength $registers]}] top clock pins behind $delay_stages delay buffers, [llength $registers] ungated flip-flops behind [expr {$register_tap + 1 + $register_stages}]"
 
-# The tree builder builds only the nets listed: the root, the net behind the
-# chain and the root gates' outputs. Left to itself it buffered the chain
+# Regional trunks. Built over the whole spine, the tree behind the chain
+# reached the gates by the shader ports through two unbuffered wires of
+# about 100 um each (84 ps at FF), so their port registers took the clock
+# 67.5 ps after the port registers' mean at SS, and the step arbiter's 40 ps
+# before it. The loads behind the chain and behind the register chain are
+# split into four bands of the core's height, each about 100 um high, and
+# each band is reached through a trunk of its own, with the same number of
+# BUFx12f stages, laid from the chain to the centre of the band's loads. The
+# tree builder then builds a compact tree in each band. With three bands,
+# the middle one 200 um high and its trunk left at the chain, the middle
+# band's port registers took the clock about 35 ps after the others on the
+# global route's estimate. Nets and buffers take different names: a net
+# named as an instance loses its internal nodes when SPEF is read back.
+set trunk_stages 4
+proc build_trunks {net stages prefix} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set height [expr {[$core yMax] - [$core yMin]}]
+  set names {south lower upper north}
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set driver ""
+  set bands [dict create south {} lower {} upper {} north {}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set index [expr {min(3, max(0, 4 * ($y - [$core yMin]) / $height))}]
+    dict lappend bands [lindex $names $index] $iterm
+  }
+  if {$driver eq ""} {
+    utl::error FLW 9539 "no driver on [$net getName] to start the trunks from"
+  }
+  lassign [$driver getAvgXY] found start_x start_y
+  set ends {}
+  dict for {band loads} $bands {
+    if {![llength $loads]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set end_x [expr {$sum_x / [llength $loads]}]
+    set end_y [expr {$sum_y / [llength $loads]}]
+    set previous $net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set fraction [expr {double($stage + 1) / $stages}]
+      set buffer [odb::dbInst_create $block $master ${prefix}_${band}_$stage]
+      $buffer setLocation [expr {round($start_x + ($end_x - $start_x) * $fraction)}] \
+        [expr {round($start_y + ($end_y - $start_y) * $fraction)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block ${prefix}ed_${band}_$stage]
+      $previous setSigType CLOCK
+      [$buffer findITerm Y] connect $previous
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    set micron [$block getDbUnitsPerMicron]
+    utl::info FLW 9538 "[llength $loads] clock pins of the $band band behind [$net getName] on a trunk of $stages stages to ([expr {$end_x / $micron}], [expr {$end_y / $micron}]) um"
+    lappend ends $previous
+  }
+  return $ends
+}
+set gate_trunks [build_trunks $chain_end $trunk_stages clock_trunk]
+set register_trunks [build_trunks $register_end $trunk_stages clock_register_trunk]
+detailed_placement
+
+# The tree builder builds only the nets listed: the root, the trunks' ends
+# and the root gates' outputs. Left to itself it buffered the chain
 # again and balanced the lanes' root gates against it, which undid the chain.
-set tree_nets [list [$clock_net getName] [$chain_end getName] [$register_end getName]]
+set tree_nets [concat [list [$clock_net getName]] [lmap net [concat $gate_trunks $register_trunks] {$net getName}]]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || ![string match u_clock_ctrl* [$inst getName]]} continue
   set net [[$inst findITerm GCLK] getNet]

@@ -46,6 +46,29 @@ file mkdir $::env(BLOCK_VIEWS)
 set view $::env(BLOCK_VIEWS)/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $view
 
+# write_timing_model gives each output one clock-to-output table, from the
+# latest arrival. The fast view serves hold at the level above, so its
+# tables are moved to the earliest arrival: on the lane's hit_t[25] the
+# latest was 13 ps after the earliest at FF, and the top, reading the latest,
+# passed hold by 8 ps where flat timing missed by 6. The model is written
+# without derates, so the arrivals are read without them too.
+set earlier {}
+if {$corner eq "fast"} {
+  unset_timing_derate
+  foreach port [get_ports -filter "direction == output"] {
+    set pin [sta::get_port_pin $port]
+    foreach edge {rise fall} {
+      set latest [get_property $pin arrival_max_$edge]
+      set earliest [get_property $pin arrival_min_$edge]
+      if {$latest eq "" || $earliest eq "" || $latest < $earliest} continue
+      dict set earlier [get_full_name $port] $edge [expr {$latest - $earliest}]
+    }
+  }
+  if {![dict size $earlier]} {
+    utl::error FLW 9536 "views: no output arrival found in the fast corner"
+  }
+}
+
 # The top's flow reads a copy without the input limits below. With them, the
 # placer's virtual repair buffered some 4,000 nets more at the top, and
 # global placement diverged (GPL-0305). Sign-off reads the limited views.
@@ -66,11 +89,24 @@ set lines [split [read $channel] \n]
 close $channel
 set limited {}
 set pin ""
+set output ""
+set table ""
 set inputs 0
+set moved 0
 foreach line $lines {
+  if {$table ne "" && [regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent numbers]} {
+    set shift [dict get $earlier $output $table]
+    set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] - $shift}]}] ,]
+    set line "${indent}values(\"$numbers\");"
+    set table ""
+    incr moved
+  }
   lappend limited $line
   if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> name]} {
     set pin $name
+    set output [expr {[dict exists $earlier $name] ? $name : ""}]
+  } elseif {$output ne "" && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+    set table [expr {[dict exists $earlier $output $edge] ? $edge : ""}]
   } elseif {[regexp {^(\s*)direction : input;} $line -> indent]} {
     if {$pin eq ""} {
       utl::error FLW 9531 "views: an input direction in $view outside a pin"
@@ -84,10 +120,13 @@ foreach line $lines {
 if {$inputs == 0} {
   utl::error FLW 9532 "views: no input pin found in $view"
 }
+if {$corner eq "fast" && $moved == 0} {
+  utl::error FLW 9537 "views: no clock-to-output table of $view moved to the earliest arrival"
+}
 set channel [open $view w]
 puts -nonewline $channel [join $limited \n]
 close $channel
-utl::info FLW 9533 "views: $inputs inputs of $view limited to $data_limit ps, clk to $clock_limit ps"
+utl::info FLW 9533 "views: $inputs inputs of $view limited to $data_limit ps, clk to $clock_limit ps, $moved clock-to-output tables moved to the earliest arrival"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(BLOCK_VIEWS)/$design.lef
 }
