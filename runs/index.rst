@@ -372,12 +372,33 @@ are propagated, and the routed lane's figures are those of
      - 0
      - 0 (first detailed route)
      - slew violators 5 at SS and 9 at FF, against 65 and 71
+   * - top, eleventh pass, three bands (``rtu_t11``), trial
+     - ``rtu``
+     - bcebe3c, with trial hooks (three bands)
+     - detailed route, no ECO
+     - -102.6 (own extraction)
+     - -9,744
+     - -10.6 (FF)
+     - 0
+     - 0
+     - port registers -40.1 to +58.1 ps at SS, 4 over 55.6
+   * - top, eleventh pass, four bands, padded, fanout limit (``rtu_t11d``), trial
+     - ``rtu``
+     - 301aecd, with the hooks of the next commit but for the trunk nets' names
+     - detailed route, no ECO
+     - -104.7 (own extraction, ``scan_out[140]`` in func)
+     - -6,537
+     - -2.8 (FF)
+     - 0
+     - 0
+     - port registers -25.2 to +48.0 ps at SS, none over 55.6; worst port-register clock-pin ramp 56.9 ps at SS
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,
 ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``,
 ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``,
-``eighth_pass.rst``, ``ninth_pass.rst`` and ``tenth_pass.rst``.
+``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst`` and
+``eleventh_pass.rst``.
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
 ``rtu_lane_route.png`` (the routed lane, seventh pass), ``rtu_cts.png``
 (the top after its clock tree, first pass), ``rtu_grt.png`` (the top after
