@@ -152,9 +152,11 @@ ECO then in development (its scripts are not in the flow yet) ran on
      - 0 (worst 56.9 ps at SS)
      -
 
-Its detailed route of the 1,154 nets whose wires it removed stood at 2,429
-violations after four iterations when this record was written, and its
-extraction after the route was not read. The ECO's session reads the
+Its detailed route of the 1,154 nets whose wires it removed did not
+converge: 13,156 violations after the first iteration, then 4,258, 3,341,
+2,429, 2,244, 2,075, 1,936 and 1,887 after the eighth, about five minutes
+each. It was stopped there, so no extraction after it was read. The
+eighth pass's database had needed 336 nets rerouted by the same ECO. The ECO's session reads the
 flow's constraints, so its FF hold differs from the session above
 (-2.8 ps).
 

@@ -96,7 +96,8 @@ but setup missed by 104.7 ps on `scan_out[140]` in func, the lanes'
 up to 42.6 ps into the hit merger's FIFO, which the old tree's late south
 clock had helped. An incremental ECO, still in development and not in the
 flow, repaired that trial to -20.7 ps (`scan_out[140]` alone) and FF hold
-to +1.2 ps on its own estimate; its route had not ended at this record. No top built with this flow has been through
+to +1.2 ps on its own estimate, but its route of the 1,154 nets that it
+touched did not converge and was stopped. No top built with this flow has been through
 `signoff run`; the figures in the table are still those of the eighth
 pass's databases (`runs/eleventh_pass.rst`). The known weaknesses are
 listed at the end of that record.
