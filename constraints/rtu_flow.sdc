@@ -14,4 +14,9 @@ set_multicycle_path -hold 8 -from [get_ports scan_en]
 # the ungated branch, whose wires extract later than global routing estimates
 # them. In the fourth pass, hold from obj_ray_data read +10.0 ps after global
 # routing and -39.9 ps in sign-off at SS, with no hold buffer on the path.
-set_input_delay {*}$outside -min -50 $object_inputs
+# The ECO times extracted wires, so it sets rtu_extracted and drops the
+# margin. With it, the ECO took the landing registers' hold at FF for
+# -28.9 ps where sign-off's constraints give them +21 ps.
+if {![info exists ::rtu_extracted]} {
+  set_input_delay {*}$outside -min -50 $object_inputs
+}

@@ -68,8 +68,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/scripts/pre_grt.tcl
 # the ungated flip-flops (flow/scripts/pre_cts.tcl). With the default
 # double-spaced rule on the gates' root nets, global routing overflowed by up
 # to 190 tracks a tile where their flops share a region, so the tree takes
-# the default rule.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list BUFx12f_ASAP7_75t_R
+# the default rule. This OpenROAD ignores -balance_levels (CTS-0132 in the
+# tree's log); it stays here only because the lane's routed database was
+# built with it, and the stage keys read the options as written.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none -buf_list BUFx12f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(ROOT)/flow/scripts/post_cts.tcl

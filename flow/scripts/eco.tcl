@@ -1,39 +1,21 @@
-# The ECO runs in a session of its own, started from the final stage. The
-# routed database is read without its stage's constraints, which name the
-# register that the port budgets count from as it was chosen after the tree.
-# The flow's constraints are read once the parasitics are extracted, so that
-# the budgets count from the extracted mean arrival, as in sign-off.
 source $::env(SCRIPTS_DIR)/load.tcl
-foreach name {RCX_RULES CORNERS DONT_USE_CELLS REPORTS_DIR LOG_DIR OBJECTS_DIR DESIGN_NAME LAYER_ADJUSTMENT SIGNAL_LAYERS CLOCK_LAYERS} {
+foreach name {RCX_RULES CORNERS DONT_USE_CELLS REPORTS_DIR OBJECTS_DIR DESIGN_NAME LAYER_ADJUSTMENT
+              SIGNAL_LAYERS CLOCK_LAYERS ECO_STEP ECO_ROUND ECO_INPUT ECO_TRY} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 9601 "eco: $name is not set"
   }
 }
-# The rounds run as scripts, not sourced, so they end with exit, since a
-# return outside a procedure is an error there.
-# The first round repairs the routed database. When its route leaves hold
-# misses, flow/scripts/eco_hook.tcl runs a second round in a session of its
-# own, which repairs hold alone on the first round's database. A second
-# global route in the first round's session stopped with GRT-0116 on the
-# routed top, while the first, in a session that had just read its database,
-# routed clean.
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$round ni {1 2}} {
-  utl::error FLW 9618 "eco: ECO_ROUND is $round, not 1 or 2"
+set step $::env(ECO_STEP)
+set round $::env(ECO_ROUND)
+set results $::env(RESULTS_DIR)
+if {$step ni {measure repair route}} {
+  utl::error FLW 9618 "eco: ECO_STEP is $step, not measure, repair or route"
 }
-close [open $::env(RESULTS_DIR)/eco_none.sdc w]
-load_design [expr {$round == 1 ? "5_route.odb" : "6_1_fill_eco_first.odb"}] eco_none.sdc
 
 proc read_corners {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
-}
-
-proc extract_corners {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_corners $spef
 }
 
 proc clock_pin_slew {pin scenes} {
@@ -45,8 +27,43 @@ proc clock_pin_slew {pin scenes} {
   return $worst
 }
 
-proc report_misses {stage clock_slew_limit} {
-  set misses 0
+# Sign-off holds register clock pins to 60 ps at the typical corner. The ECO
+# applies that limit at the corners that it loads, which are slower.
+set clock_slew_limit 60
+
+# The routed database is read without its stage's constraints, which name
+# the register that the port budgets count from as it was chosen after the
+# tree. The flow's constraints follow the parasitics, so that the budgets
+# count from the extracted mean arrival, as in sign-off, and the parasitics
+# are read again after them, since a later load is timed wrongly until then.
+proc read_constraints {spef} {
+  read_corners $spef
+  set ::clock_tree_built 1
+  set ::rtu_extracted 1
+  read_sdc constraints/$::env(DESIGN_NAME)_flow.sdc
+  set_propagated_clock [all_clocks]
+  read_corners $spef
+}
+
+if {$step eq "route"} {
+  read_db $results/$::env(ECO_INPUT)
+} else {
+  close [open $results/eco_none.sdc w]
+  load_design $::env(ECO_INPUT) eco_none.sdc
+}
+set block [ord::get_db_block]
+
+# measure
+# Extraction rewrites every wire and drops the detailed router's patches, so
+# a session that extracts never routes or writes its database.
+if {$step eq "measure"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/eco_$round.spef
+  write_spef $spef
+  read_constraints $spef
+
+  set channel [open $results/eco_$round.txt w]
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
     set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
@@ -77,73 +94,229 @@ proc report_misses {stage clock_slew_limit} {
 
     utl::info FLW 9603 [format \
       "eco %s, %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d slew and %d capacitance violators, %d clock pins over %g ps (worst %.1f)" \
-      $stage $corner $setup $setup_total $hold $hold_total \
+      $::env(ECO_INPUT) $corner $setup $setup_total $hold $hold_total \
       $violators(max_slew) $violators(max_capacitance) $over $clock_slew_limit $worst]
-    incr misses [expr {($setup < 0) + ($hold < 0) + $violators(max_slew) + $violators(max_capacitance) + $over}]
-    set ::worst_slack([string map {{ } _} $stage],$corner) [list $setup $hold]
-  }
-  return $misses
-}
-
-# worst setup and hold slack of each corner at a stage, to a file and back
-proc save_slacks {stage file} {
-  set channel [open $file w]
-  foreach corner $::env(CORNERS) {
-    puts $channel [list $corner {*}$::worst_slack([string map {{ } _} $stage],$corner)]
+    puts $channel [list $corner [format %.1f $setup] [format %.1f $hold] \
+      $violators(max_slew) $violators(max_capacitance) $over]
   }
   close $channel
-}
-
-proc load_slacks {stage file} {
-  if {![file exists $file]} {
-    utl::error FLW 9619 "eco: no slacks of the first round ($file)"
-  }
-  set channel [open $file]
-  foreach line [split [string trim [read $channel]] \n] {
-    lassign $line corner setup hold
-    set ::worst_slack([string map {{ } _} $stage],$corner) [list $setup $hold]
-  }
-  close $channel
-}
-
-proc cell_signature {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  return [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation] $nets]
-}
-
-# Sign-off holds register clock pins to 60 ps at the typical corner. The ECO
-# applies that limit at the corners that it loads, which are slower.
-set clock_slew_limit 60
-
-set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
-
-# before repair
-set before_spef $::env(OBJECTS_DIR)/[expr {$round == 1 ? "eco_before.spef" : "eco_first.spef"}]
-extract_corners $before_spef
-set ::clock_tree_built 1
-read_sdc constraints/$::env(DESIGN_NAME)_flow.sdc
-set_propagated_clock [all_clocks]
-read_corners $before_spef
-if {$round == 1} {
-  set misses [report_misses "before repair" $clock_slew_limit]
-  save_slacks "before repair" $::env(RESULTS_DIR)/eco_before.txt
-} else {
-  report_misses "before hold repair" $clock_slew_limit
-  load_slacks "before repair" $::env(RESULTS_DIR)/eco_before.txt
-  load_slacks "after repair" $::env(RESULTS_DIR)/eco_first.txt
-  set misses 1
-}
-
-if {$misses == 0} {
-  utl::info FLW 9604 "eco: no setup, hold, slew, capacitance or clock-pin slew miss, 6_1_fill.odb is the routed database unchanged"
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
   exit
 }
+
+proc overlaps {box window} {
+  lassign $window x0 y0 x1 y1
+  expr {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0}
+}
+
+# nets with a wire in one of the windows
+proc nets_in_windows {windows} {
+  set found {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    # A wire runs at most a little way outside its pins' box.
+    set near {}
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[overlaps [$net getTermBBox] [list [expr {$x0 - 20000}] [expr {$y0 - 20000}] [expr {$x1 + 20000}] [expr {$y1 + 20000}]]]} {
+        lappend near $window
+      }
+    }
+    if {[llength $near] == 0} {
+      continue
+    }
+    $paths begin $wire
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {!$hit && [$paths getNextShape $shape]} {
+        set box [[$shape cget -shape] getBox]
+        foreach window $near {
+          if {[overlaps $box $window]} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+# Names the nets that the next try routes afresh. A try that would route no
+# more nets afresh would repeat this one exactly, and from the third try on
+# the neighbours have had their chance, so the next try routes every net
+# afresh, on the guides, as the ECO did before it routed incrementally.
+proc route_again {nets reason} {
+  global results round afresh everything
+  if {$everything} {
+    utl::warn FLW 9615 "eco: round $round not kept, detailed routing left $reason"
+    exit
+  }
+  set nets [lmap name $nets {expr {[dict exists $afresh $name] ? [continue] : $name}}]
+  if {[llength $nets] == 0 || $::env(ECO_TRY) >= 3} {
+    utl::warn FLW 9636 "eco: detailed routing of round $round is tried again with every signal wire removed: $reason"
+    foreach name {all retry} {
+      close [open $results/eco_${round}_$name.txt w]
+    }
+    exit
+  }
+  utl::warn FLW 9623 "eco: detailed routing of round $round is tried again, with the wires of [llength $nets] more nets removed: $reason"
+  foreach name {reroute retry} {
+    set channel [open $results/eco_${round}_$name.txt a]
+    puts $channel [join $nets \n]
+    close $channel
+  }
+  exit
+}
+
+# route
+# The first try finds the access points and keeps them in
+# eco_ROUND_pins.odb, from which the later tries start.
+if {$step eq "route"} {
+  set reroute_file $results/eco_${round}_reroute.txt
+  set rerouted [dict create]
+  if {[file exists $reroute_file]} {
+    set channel [open $reroute_file]
+    foreach name [split [string trim [read $channel]] \n] {
+      dict set rerouted $name 1
+    }
+    close $channel
+  }
+  set everything [file exists $results/eco_${round}_all.txt]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ($everything || [dict exists $rerouted [$net getName]])} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {$::env(ECO_INPUT) ne "eco_${round}_pins.odb"} {
+    pin_access
+    orfs_write_db $results/eco_${round}_pins.odb
+  }
+
+  set afresh [dict create]
+  set wires [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      if {[$net getTermCount] > 1 && ![$net isConnectedByAbutment]} {
+        dict set afresh [$net getName] 1
+      }
+    } else {
+      dict set wires [$net getName] [$wire length]
+    }
+  }
+  utl::info FLW 9621 "eco: detailed routing of [dict size $afresh] nets without wires, [dict size $wires] routed nets kept"
+
+  # The router keeps the wires that it finds, so only the nets without wires
+  # are routed, and their neighbours where they meet. It can stop with
+  # DRT-1231 on a pin of a routed net that repair did not touch, and the
+  # next try routes that net afresh. Where such a route converged, it did so
+  # by the 21st iteration, so it is stopped at the 30th.
+  set iterations [expr {$everything ? 64 : 30}]
+  set report_file $::env(REPORTS_DIR)/eco_route_drc_$round.rpt
+  file delete $report_file
+  utl::teeStringBegin
+  set failed [catch {detailed_route -no_pin_access -droute_end_iter $iterations -output_drc $report_file -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    set nets {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      set pin [string map {PIN/ {}} $pin]
+      set term [$block findITerm $pin]
+      if {$term eq "NULL"} {
+        set term [$block findBTerm $pin]
+      }
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        utl::error FLW 9628 "eco: detailed routing stopped on pin $pin, which has no net in the database"
+      }
+      set net [$term getNet]
+      if {[dict exists $afresh [$net getName]]} {
+        utl::error FLW 9629 "eco: pin $pin has no access point, though its net [$net getName] was routed afresh"
+      }
+      lappend nets [$net getName]
+    }
+    if {[llength $nets] == 0} {
+      utl::error FLW 9622 "eco: detailed routing stopped: $message"
+    }
+    route_again $nets "pins without an access point"
+  }
+
+  # The count comes from the router's own report. On the routed top,
+  # detailed_route_num_drvs gave a count that failed the test below while it
+  # printed as 0, after a last iteration with 0 violations.
+  if {![file exists $report_file]} {
+    utl::error FLW 9613 "eco: detailed routing wrote no report ($report_file)"
+  }
+  set channel [open $report_file]
+  set report [read $channel]
+  close $channel
+  set violations [regexp -all -line {^\s*violation type:} $report]
+
+  set moved 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $wires $name] && [[$net getWire] length] != [dict get $wires $name]} {
+      incr moved
+    }
+  }
+  utl::info FLW 9624 "eco: $violations routing violations, [dict size $afresh] nets routed afresh and $moved routed nets changed by the router"
+
+  # On the routed top, two spacing violations between a rerouted net and an
+  # SRAM's blockage stood from the 21st iteration to the 64th, while the
+  # flow's wires held the tracks beside it. The next try routes afresh every
+  # net with a wire within 2 um of a violation.
+  if {$violations > 0} {
+    set windows {}
+    set nets {}
+    foreach {line names x0 y0 x1 y1} [regexp -all -inline \
+        {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
+      lappend windows [lmap value [list [expr {$x0 - 2}] [expr {$y0 - 2}] [expr {$x1 + 2}] [expr {$y1 + 2}]] {
+        expr {round($value * [$block getDbUnitsPerMicron])}
+      }]
+      foreach {source name} [regexp -all -inline {net:(\S+)} $names] {
+        lappend nets $name
+      }
+    }
+    if {[llength $windows] != $violations} {
+      utl::error FLW 9630 "eco: read [llength $windows] of $violations violations in $report_file"
+    }
+    route_again [lsort -unique [concat $nets [nets_in_windows $windows]]] "$violations routing violations ($report_file)"
+  }
+  if {![design_is_routed]} {
+    utl::warn FLW 9615 "eco: round $round not kept, routing left unrouted nets"
+    exit
+  }
+  # ASAP7 has no diode cell, so a rerouted net that breaks an antenna rule
+  # stays so.
+  set antenna_report $::env(REPORTS_DIR)/eco_antennas_$round.log
+  set antennas [check_antennas -report_file $antenna_report]
+  if {$antennas > 0} {
+    utl::warn FLW 9635 "eco: round $round not kept, $antennas nets break an antenna rule ($antenna_report)"
+    exit
+  }
+
+  set channel [open $results/eco_fillers.txt]
+  filler_placement [string trim [read $channel]]
+  close $channel
+  global_connect
+  check_placement
+  orfs_write_db $results/eco_$round.odb
+  exit
+}
+
+# repair
+read_constraints $::env(OBJECTS_DIR)/eco_[expr {$round - 1}].spef
 
 # FILL_CELLS is not passed to the final stage, so the fillers are taken from
 # the database.
@@ -155,211 +328,331 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
+set channel [open $results/eco_fillers.txt w]
+puts $channel [dict keys $fillers]
+close $channel
 
-# Only the nets that repair touches are routed globally again. The
-# incremental global route stops with GRT-0228 unless it has the layers and
-# the adjustment of the flow's own global route.
+# The incremental global route stops with GRT-0228 unless it has the layers
+# and the adjustment of the flow's own global route.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
 global_route -start_incremental
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_signature $inst]
-}
-
-if {$round == 1} {
-  # clock leaf drivers, one size up until their clock pins meet the limit
-  set scenes [lmap corner $::env(CORNERS) {sta::find_scene $corner}]
-  set leaf_nets [dict create]
-  foreach pin [all_registers -clock_pins] {
-    if {[clock_pin_slew $pin $scenes] > $clock_slew_limit} {
-      dict lappend leaf_nets [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
-  set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-  dict for {name pins} $leaf_nets {
-    set net [get_nets -of_objects [lindex $pins 0]]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    set master [expr {$driver eq "" ? "a port" : [get_property [get_cells -of_objects $driver] ref_name]}]
-    set size [lsearch -exact $clock_buffers $master]
-    if {$size < 0} {
-      utl::warn FLW 9605 "eco: clock net $name is driven by $master, which the ECO does not size"
-      continue
-    }
-    set driver [get_cells -of_objects $driver]
-    set worst [tcl::mathfunc::max {*}[lmap pin $pins {clock_pin_slew $pin $scenes}]]
-    foreach larger [lrange $clock_buffers [expr {$size + 1}] end] {
-      replace_cell $driver $larger
-      set worst [tcl::mathfunc::max {*}[lmap pin $pins {clock_pin_slew $pin $scenes}]]
-      if {$worst <= $clock_slew_limit} {
-        break
+# A cell that repair swaps for another threshold voltage keeps its size,
+# pins and obstructions, and its nets keep their wires.
+proc footprint {master} {
+  global footprints footprint_ids
+  set name [$master getName]
+  if {![info exists footprints($name)]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [$mterm getName] [box_shape $box]
+        }
       }
     }
-    utl::info FLW 9606 [format "eco: %s from %s to %s for %d clock pins over the limit, now %.1f ps worst" \
-      [get_full_name $driver] $master [get_property $driver ref_name] [llength $pins] $worst]
+    foreach box [$master getObstructions] {
+      lappend shapes [box_shape $box]
+    }
+    if {![dict exists $footprint_ids $shapes]} {
+      dict set footprint_ids $shapes [dict size $footprint_ids]
+    }
+    set footprints($name) [dict get $footprint_ids $shapes]
   }
+  return $footprints($name)
+}
 
-  # Repair estimates the nets that it changes from placement and times the
-  # others on their extracted parasitics.
-  estimate_parasitics -placement
-  read_corners $before_spef
+proc box_shape {box} {
+  set layer [$box getTechLayer]
+  set layer [expr {$layer eq "NULL" ? [[$box getTechVia] getName] : [$layer getName]}]
+  return [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 
-  # repair, with the HB delay cells for hold as after the tree
-  set_dont_use $::env(DONT_USE_CELLS)
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+# pins, with their cells' place and footprint
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getOrient] {*}[$inst getLocation] \
+      [footprint [$inst getMaster]]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set footprint_ids [dict create]
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_signature $net]
+  }
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [footprint [$inst getMaster]]
+}
+
+# BIST collar on SRAM enable pins: synthesis merged the collar's mux into the
+# functional enable as an AND2 of the write register and the inverted BIST
+# select, shared with ce_in, followed by an AOI21 in front of we_in. That is
+# two levels, where the specification allows one mux level. The AOI21 and
+# the AND2 that drives its B input make one AOI22:
+#   !((A1 & A2) | (A & B)) = AOI22(A1, A2, B1 = A, B2 = B)
+# so the AOI21 is replaced by an AOI22 of the same drive and threshold on
+# the AND2's inputs, and the AND2 stays while ce_in still reads it. A pin
+# whose first logic cell is not that pair is left to the collar check.
+proc merge_collar_pins {pins} {
+  set merged {}
+  foreach name $pins {
+    set pin [get_pins $name]
+    if {$pin eq ""} {
+      utl::error FLW 9640 "eco: collar pin $name not found"
+    }
+    # back through the buffers, inverters and hold cells in front of the pin
+    set net [get_nets -of_objects $pin]
+    while 1 {
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      set cell [get_cells -of_objects $driver]
+      if {$cell eq ""} {
+        utl::error FLW 9644 "eco: collar pin $name is driven by a port or by nothing"
+      }
+      set master [get_property $cell ref_name]
+      if {![regexp {^(BUF|INV|HB)} $master]} {
+        break
+      }
+      set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+    }
+    if {![regexp {^AOI21(x\d+)_ASAP7_75t_(\w+)$} $master -> size flavor]} {
+      utl::info FLW 9641 "eco: collar pin $name is driven by $master, left as it is"
+      continue
+    }
+    set inner [get_nets -of_objects [get_pins [get_full_name $cell]/B]]
+    set and_pin [get_pins -of_objects $inner -filter "direction == output"]
+    set and_cell [get_cells -of_objects $and_pin]
+    if {$and_cell eq "" || ![regexp {^AND2x\d+_ASAP7_75t_\w+$} [get_property $and_cell ref_name]]} {
+      utl::info FLW 9641 "eco: collar pin $name is driven by $master, whose B input is no AND2, left as it is"
+      continue
+    }
+    set library_cell [lindex [get_lib_cells */AOI22${size}_ASAP7_75t_$flavor] 0]
+    if {$library_cell eq ""} {
+      utl::error FLW 9642 "eco: no AOI22${size}_ASAP7_75t_$flavor for collar pin $name"
+    }
+    set old [get_full_name $cell]
+    set inputs [dict create \
+      A1 [get_nets -of_objects [get_pins $old/A1]] A2 [get_nets -of_objects [get_pins $old/A2]] \
+      B1 [get_nets -of_objects [get_pins [get_full_name $and_cell]/A]] \
+      B2 [get_nets -of_objects [get_pins [get_full_name $and_cell]/B]]]
+    set output [get_nets -of_objects [get_pins $old/Y]]
+    set location [[[ord::get_db_block] findInst $old] getLocation]
+    set orient [[[ord::get_db_block] findInst $old] getOrient]
+    delete_instance $cell
+    set new ${old}_collar
+    make_instance $new $library_cell
+    dict for {port input} $inputs {
+      connect_pin $input $new/$port
+    }
+    connect_pin $output $new/Y
+    set inst [[ord::get_db_block] findInst $new]
+    $inst setLocation {*}$location
+    $inst setOrient $orient
+    $inst setPlacementStatus PLACED
+    utl::info FLW 9643 "eco: collar pin $name: $old ($master) and the AND2 [get_full_name $and_cell] before it merged into $new (AOI22${size}_ASAP7_75t_$flavor)"
+    lappend merged {*}[dict values $inputs] $output
+  }
+  return $merged
+}
+
+# The collar pins are merged in the first round only; the later rounds start
+# from its database. The merged cells' nets have no global route to the new
+# cell in the first round, nor in the second, and repair stops on such a net
+# (RSZ-0074), so repair leaves them alone in every round. Their slack is over
+# 400 ps.
+set collar_nets {}
+if {[env_var_exists_and_non_empty COLLAR_PINS]} {
+  if {$round == 1} {
+    merge_collar_pins $::env(COLLAR_PINS)
+  }
+  foreach inst [$block getInsts] {
+    if {[string match *_collar [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend collar_nets [get_nets [[$iterm getNet] getName]]
+        }
+      }
+    }
+  }
+}
+
+# clock leaf drivers, one size up until their clock pins meet the limit
+set scenes [lmap corner $::env(CORNERS) {sta::find_scene $corner}]
+set leaf_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[clock_pin_slew $pin $scenes] > $clock_slew_limit} {
+    dict lappend leaf_nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+dict for {name pins} $leaf_nets {
+  set net [get_nets -of_objects [lindex $pins 0]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set master [expr {$driver eq "" ? "a port" : [get_property [get_cells -of_objects $driver] ref_name]}]
+  set size [lsearch -exact $clock_buffers $master]
+  if {$size < 0} {
+    utl::warn FLW 9605 "eco: clock net $name is driven by $master, which the ECO does not size"
+    continue
+  }
+  set driver [get_cells -of_objects $driver]
+  set worst [tcl::mathfunc::max {*}[lmap pin $pins {clock_pin_slew $pin $scenes}]]
+  foreach larger [lrange $clock_buffers [expr {$size + 1}] end] {
+    replace_cell $driver $larger
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {clock_pin_slew $pin $scenes}]]
+    if {$worst <= $clock_slew_limit} {
+      break
+    }
+  }
+  utl::info FLW 9606 [format "eco: %s from %s to %s for %d clock pins over the limit, now %.1f ps worst" \
+    [get_full_name $driver] $master [get_property $driver ref_name] [llength $pins] $worst]
+}
+
+# Repair estimates the nets that it changes from their incremental global
+# route, and times the others on their extracted parasitics. With placement
+# estimates, repair on the routed top rebuffered the ray store's select
+# nets, and the route took them to 422 ps of slew at SS.
+# Some nets' guides miss a pin that moved or whose access point changed
+# (EST-0026), and repair stops with RSZ-0074 when it rebuffers such a net.
+# Those nets, and those that stopped an earlier try of this round, are
+# routed globally again. The global route takes a net as changed when an
+# access point of one of its pins is set, so one is set again as it is.
+# That did not mend every net that stopped a try: on the trial top, repair
+# stopped on ray[229] again in the next try. A net that stopped a try is
+# therefore also left alone by repair in the tries after it.
+proc route_globally_again {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set iterm [lindex [[$block findNet $name] getITerms] 0]
+    if {$iterm eq ""} {
+      continue
+    }
+    set points [$iterm getPrefAccessPoints]
+    if {[llength $points]} {
+      $iterm setAccessPoint [[lindex $points 0] getMPin] [lindex $points 0]
+    } else {
+      $iterm setAccessPoint [lindex [[$iterm getMTerm] getMPins] 0] NULL
+    }
+  }
+}
+
+set dirty_file $results/eco_${round}_dirty.txt
+set dirty {}
+if {[file exists $dirty_file]} {
+  set channel [open $dirty_file]
+  set dirty [split [string trim [read $channel]] \n]
+  close $channel
+}
+route_globally_again $dirty
+utl::teeStringBegin
+estimate_parasitics -global_routing
+set log [utl::teeStringEnd]
+route_globally_again [lsort -unique [lmap {line name} [regexp -all -inline {EST-0026\] Missing route to pin \S+ in net (\S+)\.} $log] {set name}]]
+read_corners $::env(OBJECTS_DIR)/eco_[expr {$round - 1}].spef
+
+# repair, with the HB delay cells for hold as after the tree
+# Setup repair keeps every buffer. On the routed lane, with buffer removal,
+# it took out 72, and hold at the object port's landing registers fell from
+# +9.6 to -33.1 ps. Without it hold there still fell to -17.2 ps, through
+# resizing, and hold repair found no room that kept setup.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+set untouched [concat $collar_nets [lmap name $dirty {get_nets $name}]]
+if {[llength $untouched]} {
+  set_dont_touch $untouched
+}
+utl::teeStringBegin
+set failed [catch {
   repair_design_helper
-  # Setup repair keeps every buffer. On the routed lane, with buffer removal,
-  # it took out 72, and hold at the object port's landing registers fell from
-  # +9.6 to -33.1 ps. Without it hold there still fell to -17.2 ps, through
-  # resizing, and hold repair found no room that kept setup.
   repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 5 -verbose
-} else {
-  # hold alone, on the extraction of the first round's route
-  estimate_parasitics -placement
-  read_corners $before_spef
-  set_dont_use $::env(DONT_USE_CELLS)
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-  repair_timing -hold -hold_margin 5 -verbose
-}
-
-# Cells that kept their master since the snapshot are locked, so that only
-# new and resized cells move.
-proc place_changed {snapshot} {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $snapshot $name]
-        && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} $log line name]} {
+    utl::error FLW 9631 "eco: repair stopped: $message"
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  if {$name in $dirty} {
+    utl::error FLW 9633 "eco: repair stopped with RSZ-0074 on net $name, though it was left alone"
   }
-}
-
-# The detailed router does not take routed wires back cleanly. On the routed
-# top, with only the touched nets' wires removed, its first pass counted
-# 977,678 violations. Every signal wire is therefore removed, and the whole
-# design is routed again on the guides of the flow's global route, with new
-# guides only for the nets that repair touched, so that the clock nets keep
-# their layers and paths. Returns what failed, or nothing.
-proc route_again {round} {
-  set block [ord::get_db_block]
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
+  utl::warn FLW 9632 "eco: repair of round $round is tried again, with net $name routed globally again and left alone"
+  foreach file {dirty retry} {
+    set channel [open $results/eco_${round}_$file.txt a]
+    puts $channel $name
+    close $channel
   }
-  utl::info FLW 9614 "eco: wires of $rerouted nets removed"
-  # In the second round on the routed top, global routing of the few nets
-  # that hold repair touched stopped with GRT-0116 at each try, in a fresh
-  # session too, while the first round's thousands routed clean. The
-  # second round lets it end with its overflow written to the congestion
-  # report, and the detailed route's violation count below decides.
-  set congestion [expr {$round == 2 ? "-allow_congestion" : ""}]
-  global_route -end_incremental {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getTermCount] > 1 && ![$net isConnectedByAbutment]
-        && [llength [$net getGuides]] == 0} {
-      incr unrouted
-    }
-  }
-  if {$unrouted > 0} {
-    return "$unrouted nets without a global route"
-  }
-  set report_file $::env(REPORTS_DIR)/eco_route_drc_$round.rpt
-  file delete $report_file
-  detailed_route -output_drc $report_file -verbose 1
-
-  # The count comes from the router's own report. On the routed top,
-  # detailed_route_num_drvs gave a count that failed the test below while it
-  # printed as 0, after a last iteration with 0 violations.
-  if {![file exists $report_file]} {
-    utl::error FLW 9613 "eco: detailed routing wrote no report ($report_file)"
-  }
-  set report [open $report_file]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  # a route with violations is not kept
-  set failed {}
-  if {$violations > 0} {
-    lappend failed "$violations routing violations ($report_file)"
-  }
-  if {![design_is_routed]} {
-    lappend failed "unrouted nets"
-  }
-  return [join $failed { and }]
-}
-
-place_changed $before
-set failed [route_again $round]
-set final_stage [expr {$round == 1 ? "after repair" : "after hold repair"}]
-set repaired_db ""
-if {$failed ne "" && $round == 1} {
-  utl::warn FLW 9615 "eco: repaired database not kept, routing left $failed"
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill_eco.odb
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
   exit
-} elseif {$failed ne ""} {
-  utl::warn FLW 9616 "eco: second hold repair not kept, routing left $failed; the first repair stands"
-  set final_stage "after repair"
-  set repaired_db $::env(RESULTS_DIR)/6_1_fill_eco_first.odb
-} else {
-  filler_placement [dict keys $fillers]
-  global_connect
-  check_placement
-  # Extraction drops the detailed router's patches, so the database is
-  # written first. Written after it, the top's database had 4,988
-  # corner-spacing violations in sign-off.
-  set repaired_db $::env(RESULTS_DIR)/[expr {$round == 1 ? "6_1_fill_eco_first.odb" : "6_1_fill_eco.odb"}]
-  orfs_write_db $repaired_db
-  extract_corners $::env(OBJECTS_DIR)/[expr {$round == 1 ? "eco_after.spef" : "eco_after_hold.spef"}]
-  report_misses $final_stage $clock_slew_limit
+}
+if {[llength $untouched]} {
+  unset_dont_touch $untouched
 }
 
-# Rerouted nets move, and hold can come out worse where repair did not reach.
-# On the routed top of the seventh pass, setup went from -69.3 to -4.0 ps at
-# SS and hold from -18.4 to -27.0 ps at FF, on scan paths that had not
-# missed before the route. Hold is then repaired once more, in a second
-# round, on the extracted wires of the new route.
-if {$round == 1} {
-  set hold_misses 0
-  foreach corner $::env(CORNERS) {
-    if {[lindex $::worst_slack(after_repair,$corner) 1] < 0} {
-      incr hold_misses
-    }
+# Cells that kept their footprint are locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [footprint [$inst getMaster]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  if {$hold_misses} {
-    save_slacks "after repair" $::env(RESULTS_DIR)/eco_first.txt
-    close [open $::env(RESULTS_DIR)/eco_second_round w]
-    utl::info FLW 9620 "eco: hold misses after the route at $hold_misses corners, hold is repaired again in a second round"
-    exit
-  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
-# The repaired database is kept only if no corner's worst setup or hold
-# slack is worse than before repair.
-set worse {}
-foreach corner $::env(CORNERS) {
-  foreach check {setup hold} before $::worst_slack(before_repair,$corner) after $::worst_slack([string map {{ } _} $final_stage],$corner) {
-    if {$after < 0 && $after < $before} {
-      lappend worse [format "%s %s %.1f ps from %.1f ps" $corner $check $after $before]
-    }
+# touched nets
+set touched [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net])} {
+    dict set touched $name $net
   }
 }
-if {[llength $worse]} {
-  utl::warn FLW 9612 "eco: repaired database not kept, worse at [join $worse {, }]"
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
-} else {
-  utl::info FLW 9617 "eco: repaired database kept ($final_stage)"
-  file copy -force $repaired_db $::env(RESULTS_DIR)/6_1_fill.odb
+if {[dict size $touched] == 0} {
+  utl::info FLW 9625 "eco: repair changed no net in round $round"
+  exit
 }
+# The incremental route of 336 nets on the routed top and of 120 on the
+# routed lane ended clean within 7 iterations. That of 1,154 nets on a trial
+# top still had 1,887 violations after 8 iterations of five minutes each, so
+# a larger repair routes every net afresh.
+if {[dict size $touched] > 1000} {
+  utl::info FLW 9637 "eco: repair touched [dict size $touched] nets, every signal net is routed again"
+  close [open $results/eco_${round}_all.txt w]
+}
+
+# Only the touched nets lose their wires and get new guides.
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 9614 "eco: wires of [dict size $touched] nets removed"
+# The flow's wires count against the capacity of the incremental global
+# route, which then reports overflow where the detailed router still finds
+# room, so the router's count of violations decides.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
+set unguided {}
+dict for {name net} $touched {
+  if {[$net getTermCount] > 1 && ![$net isConnectedByAbutment] && [llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  utl::warn FLW 9608 "eco: round $round not kept, [llength $unguided] nets without a global route ([lrange $unguided 0 4])"
+  exit
+}
+orfs_write_db $results/eco_${round}_placed.odb
