@@ -392,15 +392,35 @@ are propagated, and the routed lane's figures are those of
      - 0
      - 0
      - port registers -25.2 to +48.0 ps at SS, none over 55.6; worst port-register clock-pin ramp 56.9 ps at SS
+   * - lane, twelfth pass, final stage with the incremental ECO
+     - ``rtu_lane``
+     - f6726ce
+     - GDS, sign-off
+     - +15.8
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0 (ECO rounds of 126 and 6 nets)
+     - 12,878 um2 cells, 64,733 cells; collar one level on every SRAM pin; sign-off FAIL on the record check alone
+   * - top, twelfth pass, four bands, trunk nets named apart (``rtu_t12``), trial
+     - ``rtu``
+     - f6726ce, the flow of b6b2f74 through routing
+     - GDS, sign-off (FAIL)
+     - -0.1 (``scan_out[140]``; -75.0 before the ECO, own extraction)
+     - -0.1
+     - +5.8 (FF)
+     - 0
+     - 0 (route 20 minutes; ECO rounds of 225 nets and fewer)
+     - 4,701 um2 cells, 29,497 cells; port registers 48.9 ps, clock-pin slew 38.3 ps at TT, 74 supply pins on no net
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,
 ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``,
 ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``,
-``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst`` and
-``eleventh_pass.rst``.
+``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``,
+``eleventh_pass.rst`` and ``twelfth_pass.rst``.
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
-``rtu_lane_route.png`` (the routed lane, seventh pass), ``rtu_cts.png``
+``rtu_lane_route.png`` (the routed lane, twelfth pass), ``rtu_cts.png``
 (the top after its clock tree, first pass), ``rtu_grt.png`` (the top after
-global routing, second pass) and ``rtu_route.png`` (the routed top, eighth
-pass).
+global routing, second pass) and ``rtu_route.png`` (the routed top, trial ``rtu_t12``
+of the twelfth pass).

@@ -7,18 +7,18 @@ rtu,bench_march_cycles,2564
 rtu,bench_steps_per_cycle,0.9583
 rtu,bench_workload_end_ns,32950.6
 rtu,bench_workload_start_ns,4527.88
-rtu,cell_area_um2,4617.63
+rtu,cell_area_um2,4701.25
 rtu,core_area_um2,157535
 rtu,die_area_um2,159254
 rtu,excepted_endpoints,344
 rtu,exceptions,8
-rtu,hold_slack_ns,-0.004011
+rtu,hold_slack_ns,0.005789
 rtu,period_ns,1.111
 rtu,power_mw,151.137
-rtu,setup_slack_ns,-0.004941
+rtu,setup_slack_ns,-0.000125
 rtu,synth_cells,16768
-rtu,timed_endpoints,37104
-rtu,wire_length_um,913191
+rtu,timed_endpoints,37275
+rtu,wire_length_um,927363
 rtu_lane,bench_cycles,35594
 rtu_lane,bench_idle_end_ns,39488.3
 rtu_lane,bench_idle_start_ns,38821.7
@@ -27,15 +27,15 @@ rtu_lane,bench_march_cycles,2564
 rtu_lane,bench_steps_per_cycle,0.9583
 rtu_lane,bench_workload_end_ns,32950.6
 rtu_lane,bench_workload_start_ns,4527.88
-rtu_lane,cell_area_um2,12823.9
+rtu_lane,cell_area_um2,12877.9
 rtu_lane,core_area_um2,30318.5
 rtu_lane,die_area_um2,31077.3
 rtu_lane,excepted_endpoints,0
 rtu_lane,exceptions,5
-rtu_lane,hold_slack_ns,0.003221
+rtu_lane,hold_slack_ns,0.006031
 rtu_lane,period_ns,1.111
-rtu_lane,power_mw,30.991
-rtu_lane,setup_slack_ns,-0.015693
+rtu_lane,power_mw,31.0931
+rtu_lane,setup_slack_ns,0.015757
 rtu_lane,synth_cells,55798
 rtu_lane,timed_endpoints,132788
-rtu_lane,wire_length_um,775903
+rtu_lane,wire_length_um,781323

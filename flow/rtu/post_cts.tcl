@@ -59,7 +59,11 @@ foreach net $ends {
 detailed_placement
 
 # The delay chain, the trunks and the lanes' clk-pin buffers are clock tree, not data,
-# so repair must leave them alone.
+# so repair must leave them alone. The trunks and pads get their supplies
+# first, since global_connect skips a cell that is held: in the twelfth
+# pass's trial their 37 supply pins stayed on no net, and sign-off's IR
+# check could not count their current.
+global_connect
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match clock_delay_* [$inst getName]] || [string match clock_register_delay_* [$inst getName]]
       || [string match clock_trunk* [$inst getName]] || [string match clock_register_trunk* [$inst getName]]

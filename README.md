@@ -19,88 +19,79 @@ the notes for chip integration (views, budgets, BIST map) are in
 ## Targets and results
 
 Figures of the RTL and the bench are from the runs of the commits named.
-The layout figures are those of the eighth pass's databases
-(`runs/eighth_pass.rst`) and of the ninth pass's complete `signoff run` of
-each level on them (`runs/ninth_pass.rst`), which the clean `make signoff`
-of 6efc9bb gave again (`runs/tenth_pass.rst`). Figures marked (estimate)
-rest on the typical-only model of the ray-store SRAMs, which sign-off
-derates by 10% at every corner, or, at the top, on the lane's Liberty
-abstract.
+The layout figures are those of this pass's databases (`runs/twelfth_pass.rst`):
+the lane rebuilt through the flow's final stage with the incremental ECO,
+and the top from trial `rtu_t12` of the banded tree, also through the ECO,
+each judged by a complete `signoff run`. Figures marked (estimate) rest on
+the typical-only model of the ray-store SRAMs, which sign-off derates by
+10% at every corner, or, at the top, on the lane's Liberty abstract.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | node steps a cycle, sustained | at least 0.95 | 0.958 | bench `test=workload` |
 | result to next request, no contention | at most 10 cycles | 10 (world-space step), 9 otherwise | bench `test=workload` |
 | March C- of all 14 macros | at most 6,000 cycles | 2,564 | bench `test=bist` |
-| collar logic on SRAM pins | none on read data, one mux level on address, enable and write data | top: 0 and 1, 1, 1; lane: 0 on read data, 1 on address and write data, **2 on `we_in` of `u_stack` and `u_trail`** (an AND2 and an AOI21 where one mux level is allowed) | `make collar-levels` on the eighth pass's routed netlists |
-| bench runs passing | every run | 15 of 15 at both levels on the RTL (4901385); on the routed netlists, 24 of 24 at the lane (15e3b08) and 15 of 15 at the top (ninth pass, before the new reset tests) | sign-off runs |
-| line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff run` of 4901385 |
-| lane mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` of 4901385 |
-| top mutants caught | 26 of 30, 14 of 20 | 30 of 30 (1 set aside) and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` of 4901385 |
-| lane cells (estimate) | about 24,000 | 55,798 at synthesis, 64,731 routed (seventh pass's lane) | `scripts/slvt_share.tcl`, eighth pass |
+| collar logic on SRAM pins | none on read data, one mux level on address, enable and write data | 0 on read data and 1 on address, enable and write data at both levels | `make collar-levels`, twelfth pass |
+| bench runs passing | every run | 15 of 15 at both levels on the RTL; 12 runs, the reset run among them, on the synthesized and on the routed netlist of each level (24 of 24) | sign-off runs, twelfth pass |
+| line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off runs, twelfth pass |
+| lane mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | lane sign-off run, twelfth pass |
+| top mutants caught | 26 of 30, 14 of 20 | 30 of 30 (1 set aside) and 20 of 20 | top sign-off run, twelfth pass |
+| lane cells (estimate) | about 24,000 | 55,798 at synthesis, 64,733 routed | `make slvt-share`, twelfth pass |
 | lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.0%, 164.43 x 189.00 um die, 162.27 x 186.84 um core | `make lane-check` |
 | top outline | at most 1.3:1 | 1.02:1, 395.06 x 403.11 um die, core inset 1.08 um, spine 64 um | `make rtu-check` |
-| lane setup, SS | 0 ps or better | -3.0 ps on 7 endpoints (TNS -9.3 ps) | lane sign-off run, ninth pass |
-| lane hold | 0 ps or better | +4.6 ps (FF), +8.2 ps (SS) | lane sign-off run, ninth pass |
-| top setup, SS (estimate) | 0 ps or better | -4.9 ps on 9 endpoints (TNS -22.0 ps), `u_step_arb/reload_valid` to `u_admit/adm_ray[21]` | top sign-off run, ninth pass |
-| top hold (estimate) | 0 ps or better | -4.0 ps on 18 endpoints at FF (TNS -25.9 ps), +25.1 ps at SS | top sign-off run, ninth pass |
-| slew, SS | at most 0.32 ns, and 80 ps at a lane's data inputs and 60 ps at its clk | lane: none over (seventh pass's lane); top: 65 pins over at SS, worst 0.434 ns, `scan_out` port buffers and the ray store's select nets, with the ECO's repair not kept (5 pins in the seventh pass after the ECO) | sign-off runs, ninth pass |
-| register clock-pin slew, TT | at most 60 ps | lane 50.1 ps; top 61.1 ps on 2 of 3,771 pins (82.5 ps on 4 in the seventh pass) | sign-off runs, ninth pass |
-| port registers against the mean | within 55.6 ps | lane 22.6 ps; top 67.5 ps at SS on 694 of 2,431 (58.2 ps on 159 in the seventh pass) | sign-off runs, ninth pass |
-| detailed routing | no violations | lane 0 in 38 minutes (seventh pass's lane), top 0 in 25 minutes (eighth pass) | flow logs |
-| DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass | sign-off runs, ninth pass |
-| static IR drop (estimate) | lane 0.5%, top 2.0% | lane 0.45%; top 1.61% on VSS and 1.39% on VDD, each lane drawing the 31.0 mW of its own run | sign-off runs, ninth pass |
-| flat timing across the levels (estimate) | 0 ps or better | func SS setup -4.9 ps (43 endpoints), the top's own worst path; FF hold -6.1 ps (26 endpoints, lane outputs into `u_hit_merge`); shift SS passes | `make flat-timing`, eighth pass, and the clean `make signoff` runs of the ninth and tenth passes |
+| lane setup, SS | 0 ps or better | +15.8 ps (was -3.0 ps) | lane sign-off run, twelfth pass |
+| lane hold | 0 ps or better | +6.0 ps (FF), +7.6 ps (SS) | lane sign-off run, twelfth pass |
+| top setup, SS (estimate) | 0 ps or better | -0.1 ps on 1 endpoint, `u_lane3/scan_out[3]` to `scan_out[140]`; every register path met | top sign-off run, twelfth pass |
+| top hold (estimate) | 0 ps or better | +5.8 ps at FF, +28.7 ps at SS | top sign-off run, twelfth pass |
+| slew, SS | at most 0.32 ns, and 80 ps at a lane's data inputs and 60 ps at its clk | none over at either level; top worst 64.2 ps at a lane input | sign-off runs, twelfth pass |
+| register clock-pin slew, TT | at most 60 ps | lane 50.3 ps; top 38.3 ps | sign-off runs, twelfth pass |
+| port registers against the mean | within 55.6 ps | lane 22.6 ps; top 48.9 ps | sign-off runs, twelfth pass |
+| detailed routing | no violations | lane 0 (seventh pass's route and the ECO's 126 and 6 nets); top 0 in 20 minutes, and 0 in each ECO round | flow logs, twelfth pass |
+| DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass | sign-off runs, twelfth pass |
+| power grid | every supply pin on its net | lane passes; top: 74 supply pins of 37 trunk and pad buffers on no net, so the IR check could not run | sign-off runs, twelfth pass |
+| static IR drop (estimate) | lane 0.5%, top 2.0% | lane 0.45% on VDD, 0.33% on VSS; top not measured this pass (1.61% on VSS in the ninth pass) | sign-off runs |
+| flat timing across the levels (estimate) | 0 ps or better | func and bist SS setup -12.3 ps on 8 endpoints (6 `scan_out` ports, 2 intersection-ray FIFO registers); FF hold -0.9 ps in every mode, `scan_in[62]` into a lane's SI pin; shift SS passes | `make flat-timing`, twelfth pass |
 | scan chains | at most 500 flip-flops | lane 43 of at most 465, top 180 of 449 to 472 with the lanes | scan stitching |
-| scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists (eighth pass) | `make scan-flush-top SCAN_STAGE=6_final` |
-| control outputs after reset | never unknown | none unknown in 300 edges | `make four-state` |
-| resets at the minimum length | every channel, mid-traffic, first cycle after | `test=reset`: six resets in full traffic, one at each of 115 edges of the lanes' transfers, busy and idle lanes, random traffic, from random register and SRAM contents; passes at both levels, and on the lane's routed netlist from seeds 1 to 3 and all ones | sign-off runs of 15e3b08 and 4901385 |
-| SLVT share | at most 25% a level | lane 0.24% (154 of 64,731), top 9.27% (2,693 of 29,040), routed (eighth pass) | `make slvt-share` |
-| idle power | at most 15% of the workload's | 3.24% (2.69 of 82.99 mW in standard cells, typical corner, 98.6% of pins annotated), routed netlists and sign-off parasitics of the eighth pass | `make idle-power`, eighth pass, and the clean `make signoff` of the tenth pass |
+| scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists | `make scan-flush-top SCAN_STAGE=6_final`, twelfth pass |
+| control outputs after reset | never unknown | none unknown in 300 edges | `make four-state`, twelfth pass |
+| resets at the minimum length | every channel, mid-traffic, first cycle after | `test=reset`: six resets in full traffic, one at each of 115 edges of the lanes' transfers, busy and idle lanes, random traffic, from random register and SRAM contents; passes at both levels on the RTL and on both routed netlists | sign-off runs, twelfth pass |
+| SLVT share | at most 25% a level | lane 0.24% (153 of 64,733), top 9.27% (2,734 of 29,497) | `make slvt-share`, twelfth pass |
+| idle power | at most 15% of the workload's | not run on this pass's databases; 3.24% on the eighth pass's | `make idle-power` |
 
 ## Status
 
-Neither level is signed off. Both levels' last complete `signoff run`
-(ninth pass, and the clean `make signoff` of 6efc9bb) ended SIGNOFF OPEN on
-their pending rows (`signoff/pending`). The RTL is frozen at bb4ba4b.
+The lane passed every check of its complete `signoff run` but one: the
+record check, which holds the run's main figures to within 2% of
+`runs/signoff.csv`, found setup at +15.8 ps where the seventh pass had
+recorded -15.7 ps. The table now holds this run's figures. No run has yet
+given SIGNOFF PASS, so the lane is not signed off. The ECO stage took its setup from -14.9 ps to +15.8 ps,
+removed the slew misses, and made its collar one level on every SRAM pin.
 
-What is open, with its cause:
+The top is not signed off. Its complete `signoff run` on trial `rtu_t12`
+ended SIGNOFF FAIL on five checks:
 
-- Lane setup misses by 3.0 ps at SS on 7 endpoints (`u_in.u_result.full[1]`
-  to `result_dist[6]`).
-- Top setup misses by 4.9 ps at SS. The worst path, `u_step_arb/reload_valid`
-  to `u_admit/adm_ray[21]`, runs through 18 buffers that repair strung in a
-  chain; 8 of the 9 failing endpoints are on `obj_ray_data` inputs.
-- Top hold misses by 4.0 ps at FF, and flat timing by 6.1 ps on lane outputs
-  into `u_hit_merge`. The lane's fast view gave each output its latest
-  clock-to-output, 13 to 15 ps after the earliest; it now gives the
-  earliest, but no top has yet been built and signed off on it.
-- Top slew: 65 pins over at SS, the output-port buffers beside their
-  drivers, up to 380 um from their ports, and the ray store's select nets.
-- Top clocks: the port registers spread 67.5 ps from their mean at SS
-  against 55.6 ps, and two clock pins take 61.1 ps of ramp at TT against
-  60 ps.
-- The lane's collars put two gates on `we_in` of `u_stack` and `u_trail`,
-  where one mux level is allowed.
-- `make signoff` has not run as a whole on the current flow.
+- `scan_out[140]` misses its output budget by 0.1 ps at SS, from
+  `u_lane3/scan_out[3]`, whose pin is about 300 um from its port. Every
+  register path, hold, port skew, clock slew and pin slew passed.
+- Grid and IR: the 37 trunk and pad buffers of the clock bands were held
+  from repair before `global_connect` reached them, so their 74 supply pins
+  are on no net and the IR check could not count their current. The flow
+  now connects them before holding them (`flow/rtu/post_cts.tcl`); no top
+  has been rebuilt with that change.
+- Levels and record: the lane's sign-off run beside it was stopped by the
+  machine's memory limit, so the top's run found no lane report and counted
+  no lane power. The two runs must not run side by side, as `make signoff`
+  already orders them.
 
-The eleventh pass changed the top's flow (b6b2f74) for the clock, slew and
-setup misses: a clock tree in four bands of the core, each behind an equal
-trunk from the chain, output-port buffers at their ports, clock-gate clones
-within 20 um and a fanout limit in repair. On a trial of that flow from the
-eighth pass's global placement, routed with no violations and extracted in a
-session run by hand, the port registers spread -25.2/+48.0 ps at SS,
-one pin broke its slew limit and the worst register clock ramp was 56.9 ps,
-but setup missed by 104.7 ps on `scan_out[140]` in func, the lanes'
-`scan_out` pins now reaching their port buffers through repeaters, and by
-up to 42.6 ps into the hit merger's FIFO, which the old tree's late south
-clock had helped. An incremental ECO, still in development and not in the
-flow, repaired that trial to -20.7 ps (`scan_out[140]` alone) and FF hold
-to +1.2 ps on its own estimate, but its route of the 1,154 nets that it
-touched did not converge and was stopped. No top built with this flow has been through
-`signoff run`; the figures in the table are still those of the eighth
-pass's databases (`runs/eleventh_pass.rst`). The known weaknesses are
-listed at the end of that record.
+Flat timing across both levels misses by 12.3 ps of setup on `scan_out`
+ports and by 0.9 ps of hold into a lane's scan input, which the top's own
+run on the lane's abstract does not show.
+
+The top was built on the views of the seventh pass's lane and judged with
+those of this pass's lane. `make signoff` has not run as a whole on the
+current flow, and the top must be rebuilt from its tree on for the supply
+fix and the new lane views. The open rows are in `signoff/pending`, and
+the known weaknesses are listed at the end of `runs/twelfth_pass.rst`.
 
 `signoff` is a tool that the project needs: only its SIGNOFF PASS signs a
 level off. The project's own checks cover only what it does not measure:
