@@ -206,7 +206,12 @@ the trunk and pad buffers from repair (``setDoNotTouch``) and
 pads never got their supplies. The GDS is not affected, since the cells
 sit in the rows and touch the rails, but the database's connectivity is
 incomplete. ``post_cts.tcl`` now runs ``global_connect`` before it holds
-them. The levels and record failures come from the lane run that was
+them. On a copy of the trial's database whose 74 supply pins were connected by a
+short odb script (held cells released, pins connected, held again), ``signoff
+run --only grid,power,ir`` passed grid and IR, with 1.48% drop on VDD and
+1.62% on VSS against 2.0%, and gave 151.9 mW with each lane counting 31.1 mW.
+That copy is not a flow result, and its figures stand only as a check of the
+cause. The levels and record failures come from the lane run that was
 stopped: the top found no lane report and counted its own 27.6 mW without
 the lanes' power. The record table keeps the top's recorded power.
 

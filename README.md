@@ -49,7 +49,7 @@ the typical-only model of the ray-store SRAMs, which sign-off derates by
 | detailed routing | no violations | lane 0 (seventh pass's route and the ECO's 126 and 6 nets); top 0 in 20 minutes, and 0 in each ECO round | flow logs, twelfth pass |
 | DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass | sign-off runs, twelfth pass |
 | power grid | every supply pin on its net | lane passes; top: 74 supply pins of 37 trunk and pad buffers on no net, so the IR check could not run | sign-off runs, twelfth pass |
-| static IR drop (estimate) | lane 0.5%, top 2.0% | lane 0.45% on VDD, 0.33% on VSS; top not measured this pass (1.61% on VSS in the ninth pass) | sign-off runs |
+| static IR drop (estimate) | lane 0.5%, top 2.0% | lane 0.45% on VDD, 0.33% on VSS; top not measured on a flow database this pass (1.48% on VDD and 1.62% on VSS on a copy of the trial with its 74 supply pins connected by script) | sign-off runs, twelfth pass |
 | flat timing across the levels (estimate) | 0 ps or better | func and bist SS setup -12.3 ps on 8 endpoints (6 `scan_out` ports, 2 intersection-ray FIFO registers); FF hold -0.9 ps in every mode, `scan_in[62]` into a lane's SI pin; shift SS passes | `make flat-timing`, twelfth pass |
 | scan chains | at most 500 flip-flops | lane 43 of at most 465, top 180 of 449 to 472 with the lanes | scan stitching |
 | scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists | `make scan-flush-top SCAN_STAGE=6_final`, twelfth pass |
