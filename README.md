@@ -113,7 +113,7 @@ own checks failing on bad inputs; and the reference model's tests with the
 four-state reset run.
 A clean clone of 393b4d4 ran `.ci/run` in 32 min 43 s with at most
 15.3 GB in one process, against about 49 minutes when the groups ran one
-after another. The lane's group is the longest: the lane's synthesis,
+after another, and the landing CI of a8ab37f took 23 min 28 s. The lane's group is the longest: the lane's synthesis,
 floorplan and placement with their checks come before everything in it that
 reads the placed lane, so a CI much shorter than that would have to drop a
 check.
