@@ -272,6 +272,7 @@ module rtu_lane
   logic                   object_waiting_res;
   logic                   object_expected;
   logic                   result_done;
+  logic                   result_taken;
   logic [SLOTS-1:0]       ready_slots;
   logic [SLOTS-1:0]       done_slots;
   logic                   occupied;
@@ -314,6 +315,8 @@ module rtu_lane
     .arrival_instance   (arrival_instance),
     .arrival_slot       (arrival_slot),
     .result_done        (result_done),
+    .result_taken       (result_taken),
+    .taken_slot         (result_slot),
     .issue_select       (issue_select),
     .release_select     (release_select),
     .proc_slot          (queue_slot),
@@ -550,6 +553,7 @@ module rtu_lane
     .pipe_to_done       (pipe_to_done),
     .pipe_leave         (pipe_leave),
     .result_done        (result_done),
+    .result_taken       (result_taken),
     .admit_write        (admit_write),
     .reload_write       (reload_write),
     .object_write       (object_write),

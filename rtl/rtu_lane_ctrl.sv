@@ -105,6 +105,7 @@ module rtu_lane_ctrl
   output logic                      pipe_to_done,
   output logic                      pipe_leave,
   output logic                      result_done,
+  output logic                      result_taken,
   output logic                      admit_write,
   output logic                      reload_write,
   output logic                      object_write,
@@ -256,6 +257,7 @@ module rtu_lane_ctrl
   end
 
   assign result_drop = take && !head_wait_res;
+  assign result_taken = take && head_wait_res;
 
   // stage fields, held two cycles each
   logic [SLOT_W-1:0]    stage1_slot;
@@ -575,7 +577,7 @@ module rtu_lane_ctrl
   assign reload_write = reload_go;
   assign object_write = object_go;
 
-  // ray SRAM reads: the processed ray first, else the lowest READY slot
+  // ray SRAM reads: the processed ray first, else the next READY slot in turn
   logic              pipe_ray;
   logic              ready_issue;
   logic [SLOT_W-1:0] ready_pick;
@@ -584,20 +586,39 @@ module rtu_lane_ctrl
 
   logic [SLOTS-1:0]  ready_first;
   logic              any_ready;
+  logic [SLOTS-1:0]  after_last;
+  logic [SLOTS-1:0]  low_first;
+  logic [SLOT_W-1:0] low_pick;
+  logic [SLOTS-1:0]  turn_first;
+  logic [SLOT_W-1:0] turn_pick;
+  logic              turn_any;
   logic [SLOTS-1:0]  next_ready_first;
   logic [SLOT_W-1:0] next_ready_pick;
   logic              next_any_ready;
 
-  // picks are registered: a picked slot keeps its state until the pick is used, and a
-  // slot that changes state meanwhile is taken at a later pick
+  // Ready slots take turns: the pick is the lowest READY slot above the slot last issued,
+  // else the lowest READY slot. Picks are registered: a picked slot keeps its state until
+  // the pick is used, and a slot that changes state meanwhile is taken at a later pick.
   rtu_first_one #(
     .WIDTH (SLOTS)
   ) u_ready_pick (
     .bits  (ready_slots),
-    .first (next_ready_first),
-    .index (next_ready_pick),
+    .first (low_first),
+    .index (low_pick),
     .found (next_any_ready)
   );
+
+  rtu_first_one #(
+    .WIDTH (SLOTS)
+  ) u_turn_pick (
+    .bits  (ready_slots & after_last),
+    .first (turn_first),
+    .index (turn_pick),
+    .found (turn_any)
+  );
+
+  assign next_ready_first = turn_any ? turn_first : low_first;
+  assign next_ready_pick = turn_any ? turn_pick : low_pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -610,6 +631,17 @@ module rtu_lane_ctrl
   always_ff @(posedge clk) begin
     ready_first <= next_ready_first;
     ready_pick <= next_ready_pick;
+  end
+
+  // the slots above the one last issued from the ready pick
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!rst_n) begin
+        after_last[s] <= 1'b0;
+      end else if (ready_issue) begin
+        after_last[s] <= SLOT_W'(s) > ready_pick;
+      end
+    end
   end
 
   assign pipe_ray = stage2_valid && !stage2_drop;
@@ -697,7 +729,7 @@ module rtu_lane_ctrl
     end
   end
 
-  // hit output: pick the lowest DONE slot and free it, then read its record through the
+  // hit output: pick a DONE slot in turn and free it, then read its record through the
   // step port of the table, which steps use only in write phases
   logic              hit_pending;
   logic              hit_pick;
@@ -707,18 +739,38 @@ module rtu_lane_ctrl
 
   logic [SLOTS-1:0]  done_first;
   logic              any_done;
+  logic [SLOTS-1:0]  after_released;
+  logic [SLOTS-1:0]  low_done_first;
+  logic [SLOT_W-1:0] low_done_pick;
+  logic [SLOTS-1:0]  turn_done_first;
+  logic [SLOT_W-1:0] turn_done_pick;
+  logic              turn_any_done;
   logic [SLOTS-1:0]  next_done_first;
   logic [SLOT_W-1:0] next_done_pick;
   logic              next_any_done;
 
+  // DONE slots take turns as ready slots do: the lowest DONE slot above the slot last
+  // released, else the lowest DONE slot
   rtu_first_one #(
     .WIDTH (SLOTS)
   ) u_done_pick (
     .bits  (done_slots),
-    .first (next_done_first),
-    .index (next_done_pick),
+    .first (low_done_first),
+    .index (low_done_pick),
     .found (next_any_done)
   );
+
+  rtu_first_one #(
+    .WIDTH (SLOTS)
+  ) u_turn_done_pick (
+    .bits  (done_slots & after_released),
+    .first (turn_done_first),
+    .index (turn_done_pick),
+    .found (turn_any_done)
+  );
+
+  assign next_done_first = turn_any_done ? turn_done_first : low_done_first;
+  assign next_done_pick = turn_any_done ? turn_done_pick : low_done_pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -731,6 +783,17 @@ module rtu_lane_ctrl
   always_ff @(posedge clk) begin
     done_first <= next_done_first;
     done_pick <= next_done_pick;
+  end
+
+  // the slots above the one last released
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!rst_n) begin
+        after_released[s] <= 1'b0;
+      end else if (hit_pick) begin
+        after_released[s] <= SLOT_W'(s) > done_pick;
+      end
+    end
   end
 
   assign hit_pick = !hit_valid && !hit_pending && any_done;

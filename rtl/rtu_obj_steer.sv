@@ -105,7 +105,9 @@ module rtu_obj_steer
 
   // object-ray bus, shared by the lanes except for valid
   assign {obj_slot, sent_error, obj_ray} = sent_entry;
-  assign format_error = sent_error && |obj_valid;
+  // counted only while the lane is out of reset, as dropped transfers are, so that an
+  // entry sent in the top's reset is not counted after the counters clear
+  assign format_error = sent_error && |(obj_valid & lane_rst_n);
 
   // the gate request uses the candidate lane without its credit, to keep the port path short
   always_comb begin

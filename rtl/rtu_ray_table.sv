@@ -43,6 +43,8 @@ module rtu_ray_table
   input  logic                   arrival_instance,
   input  logic [SLOT_W-1:0]      arrival_slot,
   input  logic                   result_done,
+  input  logic                   result_taken,
+  input  logic [SLOT_W-1:0]      taken_slot,
   input  logic [SLOTS-1:0]       issue_select,
   input  logic [SLOTS-1:0]       release_select,
 
@@ -93,6 +95,8 @@ module rtu_ray_table
   localparam logic [2:0] WAIT_RES = 3'd2;
   localparam logic [2:0] WAIT_OBJ = 3'd3;
   localparam logic [2:0] DONE = 3'd4;
+  // the slot's result has entered the lane pipeline and is not yet decided
+  localparam logic [2:0] PROC = 3'd5;
 
   logic [2:0]           state [SLOTS];
   logic                 in_instance [SLOTS];
@@ -151,6 +155,8 @@ module rtu_ray_table
         state[s] <= WAIT_RES;
       end else if (release_select[s]) begin
         state[s] <= FREE;
+      end else if (result_taken && taken_slot == SLOT_W'(s)) begin
+        state[s] <= PROC;
       end
     end
   end
@@ -234,6 +240,11 @@ module rtu_ray_table
   // read ports as one-hot AND-OR trees, which map to far fewer cells than index muxes
   logic [SLOTS-1:0] proc_select;
   logic [SLOTS-1:0] step_select;
+  logic             proc_taken;
+
+  // a result loaded at the edge that takes an earlier result for the same slot finds the
+  // slot still in WAIT_RES, so that take counts as the slot leaving WAIT_RES
+  assign proc_taken = result_taken && taken_slot == proc_slot;
 
   always_comb begin
     proc_wait_res = 1'b0;
@@ -250,7 +261,7 @@ module rtu_ray_table
     proc_inst = '0;
     for (int s = 0; s < SLOTS; s++) begin
       proc_select[s] = proc_slot == SLOT_W'(s);
-      proc_wait_res = proc_wait_res | (proc_select[s] && state[s] == WAIT_RES);
+      proc_wait_res = proc_wait_res | (proc_select[s] && state[s] == WAIT_RES && !proc_taken);
       proc_inside = proc_inside | (proc_select[s] && in_instance[s]);
       proc_level = proc_level | ({LEVEL_W{proc_select[s]}} & level[s]);
       proc_sp = proc_sp | ({INDEX_W{proc_select[s]}} & sp[s]);
@@ -303,7 +314,7 @@ module rtu_ray_table
   assign admit_live = state[admit_slot] != FREE;
   assign admit_inside = in_instance[admit_slot];
   assign object_waiting_obj = state[object_slot] == WAIT_OBJ;
-  assign object_waiting_res = state[object_slot] == WAIT_RES;
+  assign object_waiting_res = state[object_slot] == WAIT_RES || state[object_slot] == PROC;
   assign object_expected = leaf_pending[object_slot] || (arrival_instance && arrival_slot == object_slot);
 
   always_comb begin

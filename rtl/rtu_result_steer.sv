@@ -114,7 +114,9 @@ module rtu_result_steer
 
   // result bus, shared by the lanes except for valid
   assign {res_slot, sent_error, res_kind, res_mask, res_dist, res_ptr} = sent_entry;
-  assign format_error = sent_error && |res_valid;
+  // counted only while the lane is out of reset, as dropped transfers are, so that an
+  // entry sent in the top's reset is not counted after the counters clear
+  assign format_error = sent_error && |(res_valid & lane_rst_n);
 
   // The gate request uses the candidate lane without its credit. The port
   // term is written apart from the skid term, with the lane field taken
