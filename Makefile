@@ -20,7 +20,7 @@ LANE_SOURCES = $(shell python3 -c "import json; print(*json.load(open('designs/r
 LANE_SDC = flow func bist shift
 
 .PHONY: ci ci-function ci-lane ci-model model-test function rtu-early scan-flush-lane scan-flush-top four-state script-tests \
-  slvt-share flat-timing idle-power own-faults scan-inputs signoff lane-signoff rtu-signoff own-checks lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early \
+  slvt-share flat-timing idle-power own-faults scan-inputs select-timing select-timing-fault signoff lane-signoff rtu-signoff own-checks lane-lint lane-synth lane-floorplan lane-place lane-check lane-timing lane-image lane-early \
   lane-cts lane-grt lane-route lane-final lane-views early-checks late-checks idle-power-bench
 
 # The test command: function at both levels, the lane through placement and
@@ -36,6 +36,7 @@ ci-function: function
 ci-lane:
 	$(MAKE) --no-print-directory -j1 lane-place
 	$(MAKE) --no-print-directory -j3 lane-early rtu-early scan-flush-lane
+	$(MAKE) --no-print-directory select-timing select-timing-fault SELECT_TOP_STAGE=1_synth $(EARLY_VIEWS)
 	$(MAKE) --no-print-directory script-tests
 
 ci-model: model-test four-state
@@ -112,6 +113,28 @@ scan-flush-top: scan-flush-lane
 	cp $(RTU_RESULTS)/$(SCAN_STAGE).odb build/scan/top/rtu.odb
 	cp $(RTU_RESULTS)/scan_chains.txt build/scan/top/
 	python3 scripts/scan_flush.py build/scan/top/rtu.odb --lane build/scan/lane/rtu_lane.odb --work build/scan/flush_top
+
+# BIST selects and the paths into and out of them timed at the functional
+# clock in func and bist, on the placed or routed lane and the synthesized or
+# routed top
+SELECT_TOP_STAGE ?= 6_final
+SELECT_LANE = $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_select_timing.tcl SELECT_LEVEL=lane \
+  CHECK_DB=$(LANE_RESULTS)/$(SCAN_STAGE).odb
+SELECT_TOP = $(RTU_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_select_timing.tcl SELECT_LEVEL=top \
+  CHECK_DB=$(RTU_RESULTS)/$(SELECT_TOP_STAGE).odb
+
+select-timing:
+	for mode in func bist; do \
+	  $(SELECT_LANE) RUN_LOG_NAME_STEM=select_$$mode CHECK_SDC=constraints/rtu_lane_$$mode.sdc || exit 1; \
+	  $(SELECT_TOP) RUN_LOG_NAME_STEM=select_$$mode CHECK_SDC=constraints/rtu_$$mode.sdc || exit 1; \
+	done
+
+# the check must fail with the selects held by case analysis
+select-timing-fault:
+	if $(SELECT_LANE) RUN_LOG_NAME_STEM=select_fault CHECK_SDC=tests/cases/select_held_lane.sdc; then \
+	  echo "select timing passed a lane with its select held"; exit 1; fi
+	if $(SELECT_TOP) RUN_LOG_NAME_STEM=select_fault CHECK_SDC=tests/cases/select_held_top.sdc; then \
+	  echo "select timing passed a top with its selects held"; exit 1; fi
 
 # scan data reaches only scan inputs of flip-flops on scan_en, for the top's
 # setup-only false path from scan_in into the lanes outside shift
@@ -206,7 +229,7 @@ rtu-signoff: rtu-views
 own-checks: early-checks late-checks
 
 # the own checks that read no sign-off parasitics
-early-checks: lane-check rtu-check four-state scan-inputs scan-flush-top slvt-share collar-levels
+early-checks: lane-check rtu-check four-state scan-inputs scan-flush-top slvt-share collar-levels select-timing
 
 # the own checks that read the parasitics of both sign-off runs
 late-checks: flat-timing idle-power

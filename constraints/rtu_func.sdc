@@ -1,9 +1,11 @@
 set rtu_mode func
 
-# Collar selects at functional, at the top and in every lane. The BIST-active
-# register of the ray store has only an inverted output, so QN is held at 1.
-set_case_analysis 1 [get_pins {u_mbist/store_bist_en$*/QN}]
-set_case_analysis 0 [get_pins u_lane*/bist_en]
+# The collar selects are not held. The ray store's BIST-active register in
+# u_mbist and the lanes' BIST-active registers, loaded from u_mbist's
+# lane_bist_en register, switch the collar muxes at the functional clock on
+# the edge that brings the first BIST operation. The selects, the paths into
+# them and the paths through both inputs of each mux are therefore timed at
+# 1.111 ns, and this mode times the same paths as bist.
 
 # scan muxes and clock-gate test enables at functional
 set_case_analysis 0 [get_ports scan_en]

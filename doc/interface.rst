@@ -82,7 +82,9 @@ Top-level ports
 
 The ready of each channel belongs to the receiver: ``sh_in_ready``,
 ``node_res_ready`` and ``obj_ray_ready`` are outputs, ``hit_ready``,
-``nc_req_ready`` and ``isect_ray_ready`` are inputs. ``SCAN_CHAINS`` is
+``nc_req_ready`` and ``isect_ray_ready`` are inputs. At idle,
+``sh_in_ready`` and ``node_res_ready`` are high, and so is ``obj_ray_ready``
+except in the cycle after it takes an object ray. ``SCAN_CHAINS`` is
 ``TOP_SCAN_CHAINS + 4 * LANE_SCAN_CHAINS`` (``rtu_pkg``). Chains 0 to
 ``TOP_SCAN_CHAINS - 1`` hold the top-level flip-flops, and lane k holds
 chains ``TOP_SCAN_CHAINS + k * LANE_SCAN_CHAINS`` onwards.
@@ -92,9 +94,10 @@ Tags
 
 A ray is known inside the unit and on the outside channels by an 8-bit tag.
 Bits 7:6 give the lane and bits 5:0 the slot in that lane. The unit assigns
-the tag when it accepts the ray and frees it when the hit record enters the
-two-entry output buffer of ``hit_data``. The shader's own 16-bit ray identifier travels with the
-ray and returns in its hit record, so the shader never sees tags.
+the tag when the ray leaves the input buffer of ``sh_in``, and frees it at
+the edge after the one at which the hit record enters the two-entry output
+buffer of ``hit_data``. The shader's own 16-bit ray identifier travels with
+the ray and returns in its hit record, so the shader never sees tags.
 
 Shader packets
 --------------
@@ -146,7 +149,8 @@ Registers
 ---------
 
 Registers are written by configuration packets and read back in the status
-record. A write to another index is ignored.
+record. A write to another index is ignored, and so are value bits above a
+register's width.
 
 .. list-table::
    :header-rows: 1
@@ -169,10 +173,12 @@ record. A write to another index is ignored.
      - 0
      - node pointer of the top-level root
 
-A write takes effect for every step decided from the cycle after the write
-is accepted. Rays already in flight can see either value on a step decided
-in the same cycle, so the shader writes the registers before it sends rays
-that depend on them.
+A write leaves the input buffer of ``sh_in`` at the edge after its
+transfer, unless a packet ahead of it waits (see Concurrent requests).
+``ROOT`` then takes effect for every step decided from the second cycle
+after that edge, and ``RESTART_LIMIT`` from the third. A ray sent after the
+write starts at the new ``ROOT``, and a ray sent before it can start at
+either value.
 
 Hit and status records
 ----------------------
@@ -196,14 +202,22 @@ Bits 1:0 of ``hit_data`` give the record kind.
 A ray that found nothing returns found = 0, t equal to its cleaned tmax,
 primitive 0 and instance 0xfffff. A hit on top-level geometry returns
 instance 0xfffff. The incomplete flag is set when the ray reached its restart
-limit or an internal node at level 63 (see the specification, Traversal). Its
-t, primitive and instance are then the closest hit found so far.
+limit or an internal node at level 63 with a child left to visit (see the
+specification, Traversal). Its t, primitive and instance are then the closest
+hit found so far.
 
-The two counters saturate at 0xffff and clear only at reset. Dropped
-transfers count node results and object rays for a slot that was not waiting
-for one, and instance leaves reached inside an instance. Format errors count
-reserved packet kinds on ``sh_in`` and set reserved bits on ``node_res`` and
-``obj_ray``.
+The status record's rays in flight are the rays that hold a tag, so a ray in
+the input buffer of ``sh_in`` is not counted. The two counters saturate at
+0xffff and clear only at reset. Dropped transfers count node results and
+object rays for a slot that was not waiting for one, and instance leaves
+reached inside an instance. Format errors count reserved packet kinds on
+``sh_in``, and node results and object rays with reserved bits set. Such a
+result or object ray is otherwise used as if those bits were zero.
+
+Status reads are answered in order, each with the state of the cycle in
+which its record is built, after every packet ahead of the read has acted. A
+status record counts every transfer that the unit took at least 48 cycles
+before the status read, and none taken after its record was built.
 
 Node-cache requests and intersection rays
 -----------------------------------------
@@ -258,9 +272,11 @@ Node results
 
 A leaf hit carries its distance t in bits 63:32 and its primitive in bits
 87:64. An instance leaf carries the root pointer of the bottom-level hierarchy
-in bits 88:64 and the instance identifier in bits 115:96. A leaf miss carries
-no fields. Fields that a kind does not use are ignored, except the reserved
-bits, which are checked for every kind.
+in bits 88:64 and the instance identifier in bits 115:96. Any instance
+identifier is legal. A hit in an instance with identifier 0xfffff returns the
+same instance field as a top-level hit. A leaf miss carries no fields.
+Fields that a kind does not use are ignored, except the reserved bits, which
+are checked for every kind.
 
 The intersection pipeline returns exactly one node result for every step, in
 any order and with any latency. A child that the box test misses has its mask
@@ -290,9 +306,12 @@ Object rays
 
 When the intersection pipeline returns an instance leaf, it passes the ray to
 the instance transform unit, which sends the object-space ray on ``obj_ray``.
-The object ray must not be sent before its instance leaf has been accepted on
-``node_res``. The unit keeps tmin and the closest-hit distance itself, so the
-object ray carries only origin and direction.
+The pipeline passes only instance leaves of world-space steps (bit 20 of
+``isect_ray_data`` clear) to the transform unit, so no object ray follows an
+instance leaf reached inside an instance. The object ray may be transferred
+at the same edge as its instance leaf on ``node_res``, never earlier. The
+unit keeps tmin and the closest-hit distance itself, so the object ray
+carries only origin and direction.
 
 Distances
 ---------
@@ -322,6 +341,12 @@ the distances.
 Concurrent requests
 -------------------
 
+A packet that must wait (a ray with every slot busy, a ray during BIST, a
+BIST start with rays in flight or during BIST, a status read while the output
+buffer of ``hit_data`` is full) waits at the head of the two-entry input
+buffer of ``sh_in``. The port then takes at most one packet behind it, and
+packets behind it act only after it.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -343,17 +368,25 @@ Concurrent requests
      - Round robin between the four lanes and the status record. The order
        between different rays is free.
    * - status read during BIST
-     - Answered at once, with BIST busy set and the fail bits found so far.
+     - Answered while BIST runs, with BIST busy set and the fail bits found
+       so far.
+   * - ray packet with every slot busy
+     - Waits at the head of ``sh_in`` until a hit record frees a tag.
    * - BIST start with rays in flight
-     - The packet waits at the head of ``sh_in`` until the last ray in flight
-       has returned its hit record. Packets behind it wait too.
+     - Waits at the head of ``sh_in`` until no ray holds a tag.
+   * - BIST start during BIST
+     - Waits at the head of ``sh_in`` until BIST is done, then starts BIST
+       again.
    * - ray packet during BIST
      - Waits at the head of ``sh_in`` until BIST is done. Configuration and
-       status packets are accepted while BIST runs.
+       status packets that reach the head act while BIST runs.
    * - configuration write with rays in flight
      - Applies to the steps decided after it (see Registers).
    * - node result for a slot that is not waiting for one
-     - Discarded and counted as a dropped transfer.
+     - Discarded and counted as a dropped transfer. A slot stops waiting when
+       its result enters the lane's pipeline, so a second result for the same
+       step that arrives while the first is in the lane is discarded, however
+       closely it follows.
    * - object ray for a slot that is not waiting for one
      - Discarded and counted as a dropped transfer.
    * - instance leaf for a ray already inside an instance

@@ -13,12 +13,9 @@ of one hardened partition ``rtu_lane`` (instances ``u_lane0`` to ``u_lane3``)
 and two ray-store SRAMs. Each lane holds three SRAMs, so the unit has 14. The
 ports, packet formats and registers are given in the interface document.
 
-The RTL is frozen at commit bb4ba4b. None of the misses that remain in the
-sign-off of either level calls for a change to it, since each comes from the
-clock trees, the repair, the parasitic estimates or the drive of the lanes'
-inputs in the flow. A later
-change to the RTL needs a reason from a sign-off report, a design review
-finding or a failing test, and is recorded with that reason.
+The RTL is frozen at commit 2f47ac1. A later change to the RTL needs a
+reason from a sign-off report, a design review finding or a failing test,
+and is recorded with that reason.
 
 Units
 -----
@@ -94,7 +91,8 @@ goes out as one ``nc_req`` and one ``isect_ray`` transfer. Its node result
 comes back on ``node_res``. ``rtu_result_steer`` passes it to the lane, which
 sorts the children, updates the trail and the stack, and decides the next
 node. When the ray ends, its hit record goes through ``rtu_hit_merge`` to
-``hit_data``, and the tag is freed one cycle after the hit record is granted.
+``hit_data``, and the tag is freed at the edge after the one at which the
+record enters the two-entry output buffer of ``hit_data``.
 
 Traversal
 ---------
@@ -111,8 +109,10 @@ and one word each in the stack, trail and ray SRAMs, at the slot's address.
      - use
    * - state
      - 3
-     - free, ready (next step to issue), waiting for a result, waiting for
-       an object ray, done (hit record to send)
+     - free, ready (next step to issue), waiting for a result, result in
+       the pipeline (from the edge at which the lane takes the result until
+       the decision writes the table), waiting for an object ray, done (hit
+       record to send)
    * - node, level
      - 25, 6
      - current node and its level (the top-level root is level 0)
@@ -299,13 +299,15 @@ A result enters the lane pipeline only in a read phase, and nothing after that
 can stall it. The decision of cycle 7 always writes the ray table. When the
 step register is free or is being granted, the step is loaded from the ray
 SRAM word read in cycle 6. Otherwise the ray is left ready and is issued in a
-later read phase, ready rays being taken lowest slot first after the ray just
-decided. A ray that ends is left done and its hit record waits for the hit
-register. So the processing of a result never waits for an output, and
-``node_res_ready`` depends only on result credits, which return within a few
-cycles whatever the outputs do. This removes the loop in which results wait
-for step slots, step slots wait for ``isect_ray_ready``, and the intersection
-pipeline waits for ``node_res_ready``.
+later read phase, in which the ray just decided goes first and the ready rays
+take turns (see Credits and grants). A ray that ends is left done and its hit
+record waits for the hit register. So the processing of a result never waits
+for an output, and ``node_res_ready`` depends only on result credits. Outside
+reset, ``node_res_ready`` is never low for more than 4 cycles in a row, and
+``obj_ray_ready`` never for more than 32, whatever the outputs do. This
+removes the loop in which results wait for step slots, step slots wait for
+``isect_ray_ready``, and the intersection pipeline waits for
+``node_res_ready``.
 
 Credits and grants
 ------------------
@@ -319,14 +321,23 @@ its buffer when the buffer is empty, and is otherwise stored behind the
 waiting entries, so the landing register adds no cycle and no entry. The ray table is read for the head when it is
 loaded, one cycle ahead of sort stage 1, and the result credit returns when
 the head enters the sort. The step output is a port register with one spare
-entry behind it. Ready rays are picked lowest slot first from a registered
-pick, and a lane sends at most one hit record every four cycles. An object ray
-that arrives while its slot still waits for a result is kept only while an
-instance-leaf result for that slot is inside the lane, and is otherwise
-dropped and counted. At the top, an object ray lands in a register that
-is not clock-gated, one cycle before it is steered, and is held back while a
-result for the same lane waits in the result steer's skid entry, so an object
-ray never overtakes its instance leaf.
+entry behind it. A read phase with no decided ray to read, and with the spare
+entry free, issues a ready ray from a registered pick, the lowest ready slot
+above the slot last issued, or else the lowest ready slot. Done slots are
+picked for their hit records in the same way, from above the slot last
+released, and a lane sends at most one hit record every four cycles.
+
+A slot stops waiting for a result at the edge at which the lane takes the
+result into the sort, and a result loaded into the head register at that
+edge already finds the slot not waiting. A second result for the slot that
+reaches the lane while the first is inside it is therefore dropped and
+counted, however closely it follows. An object ray that arrives before its
+slot waits for one is held while an instance-leaf result for that slot is
+inside the lane, and is otherwise dropped and counted. At the top, an object
+ray lands in a register that is not clock-gated, one cycle before it is
+steered, and is held back while a result for the same lane waits in the
+result steer's skid entry, so an object ray never overtakes its instance
+leaf.
 
 Every signal between the top and a lane leaves a register and is captured by a
 register. The top sends a result, an admission or reload, or an object ray to
@@ -379,13 +390,19 @@ The controller drives each lane through registered ports (``bist_en``,
 are registered once and then pass one collar mux in front of each SRAM's
 address, enable and write data. Read data is never muxed. The lane compares
 the read word with the expected value one cycle after the read and keeps a
-sticky fail flag for each macro. BIST clears the fail flags when it starts and
-sets BIST done when it ends. It starts only with no ray in flight, and the
-SRAM contents are not kept across it.
+sticky fail flag for each macro. BIST clears the fail flags and BIST done when
+it starts, and sets BIST done when it ends. It starts only with no ray in
+flight, and the SRAM contents are not kept across it.
 
-Timing modes hold the collar selects by case analysis: ``func`` with the
-BIST-active register at the top and the lanes' ``bist_en`` ports at 0,
-``bist`` with both at 1.
+No collar select is held by case analysis in any mode, at either level, and
+``scan_en`` is the only signal held (see Scan and Clocks). The ray store's
+BIST-active register in ``u_mbist``, and each lane's BIST-active register,
+which ``u_mbist``'s ``lane_bist_en`` register loads through the lane's
+``bist_en`` port, switch the collar muxes at the functional clock on the edge
+that brings the first BIST operation. ``func`` and ``bist`` therefore time
+the selects, the paths into them and both inputs of every collar mux at
+1.111 ns, and the two modes time the same paths. The lane's ``bist_en`` port
+is timed like its other inputs and has a check in the lane's Liberty views.
 
 ``make collar-levels`` counts the collar on the routed netlist of each level
 with the selects held at their ``func`` value. A gate that a collar register
@@ -426,10 +443,10 @@ send decisions, so that a gate opens on the edge at which a transfer is
 launched and the lane clocks it in on the next one. The store's gate is open
 for admission writes, world-step reads, BIST and reset.
 
-The top's own registers use clock gates inferred by synthesis, each cloned
-before the tree so that one gate clocks at most 16 flip-flops near it. The
-top's gates and the ray store's gate take the clock through a chain of nine
-buffers at the centre of the spine, which stands for the lanes' insertion
+The top's own registers use clock gates inferred by synthesis, each an
+ICGx4 cloned before the tree so that one gate clocks at most 12 flip-flops
+within 20 um. The top's gates and the ray store's gate take the clock through
+a chain of nine buffers at the centre of the spine, which stands for the lanes' insertion
 delay (379 ps at SS from the lane's ``clk`` pin to the mean of its registers,
 in the lane's sign-off on extracted parasitics). The ungated registers branch off one stage before
 the chain's end and pass four buffers of their own, which stand for the gate
