@@ -54,15 +54,15 @@
       "+test=workload",
       "+test=restart",
       "+test=instance",
-      "+test=stalls",
+      "+test=stalls +then=stream,tree,throttle",
       "+test=reset +verilator+rand+reset+2",
       "+test=gating",
       "+test=bist",
       "+test=bist +inject=all",
-      "+test=special",
+      "+test=special +then=duplicate",
       "+test=limit",
       "+test=deadlock +then=backlog",
-      "+test=counters"
+      "+test=counters +then=reset_errors"
     ],
     "instance": "dut.u_lane0",
     "timescale": "1ns/1ps",

@@ -674,6 +674,32 @@ def build_workload(seed, depth):
     return cases
 
 
+STREAM_ONE_STEP_RAYS = 1200
+STREAM_TWO_STEP_RAYS = 6000
+STREAM_TREE_RAYS = 400
+
+
+def build_stream(seed, depth):
+    scene = Scene(seed, "stream")
+    scene.top = scene.hierarchy("top", Layout(width=(CHILDREN, CHILDREN), terminal_from=3, max_depth=3))
+    cases = CaseSet("stream", seed, scene, depth)
+
+    # one step: no child of the root is hit
+    view = cases.ray()
+    script(view)
+    cases.add_group(view, [view.ray] + [cases.sibling() for _ in range(STREAM_ONE_STEP_RAYS - 1)])
+
+    # two steps: one child of the root is hit and none below it
+    view = cases.ray()
+    script(view).internal(1.0)
+    cases.add_group(view, [view.ray] + [cases.sibling() for _ in range(STREAM_TWO_STEP_RAYS - 1)])
+
+    # the whole tree: every child box is hit and no leaf
+    view = cases.ray(policy=Policy(valid=(0.0,) * CHILDREN + (1.0,), hit=0.0))
+    cases.add_group(view, [view.ray] + [cases.sibling() for _ in range(STREAM_TREE_RAYS - 1)])
+    return cases
+
+
 BUILDERS = {
     "small": build_small,
     "special": build_special,
@@ -681,6 +707,7 @@ BUILDERS = {
     "restart": build_restart,
     "limit": build_limit,
     "workload": build_workload,
+    "stream": build_stream,
 }
 
 

@@ -110,6 +110,8 @@ module rtu_tb;
   string case_path = "";
   string inject = "";
   string then_name = "";
+  typedef string string_queue_t [$];
+  string_queue_t followers;
   bit cycles_shown = 1'b0;
   int seed = 1;
   bit verbose = 1'b0;
@@ -335,6 +337,9 @@ module rtu_tb;
 
   task automatic load_case();
     int words;
+    int first_with_id [logic [RAY_ID_W-1:0]];
+    int first_with_key [logic [VEC_W-1:0]];
+    logic [VEC_W-1:0] key;
     $readmemh(case_path, vectors);
     if (vectors[0] !== MAGIC) begin
       stop($sformatf("%s is not a vector file (word 0 is %h)", case_path, vectors[0]));
@@ -368,12 +373,21 @@ module rtu_tb;
       ray_phase[r] = IDLE;
       ray_lanes[r] = 0;
     end
-    for (int a = 0; a < ray_count; a++) begin
-      for (int b = a + 1; b < ray_count; b++) begin
-        if (ray_id(a) == ray_id(b) || same_key(a, b)) begin
-          ray_shared[a] = 1'b1;
-          ray_shared[b] = 1'b1;
-        end
+    for (int r = 0; r < ray_count; r++) begin
+      for (int k = 2; k < 8; k++) begin
+        key[32 * (k - 2) +: 32] = ray_word(r, k);
+      end
+      if (first_with_id.exists(ray_id(r))) begin
+        ray_shared[r] = 1'b1;
+        ray_shared[first_with_id[ray_id(r)]] = 1'b1;
+      end else begin
+        first_with_id[ray_id(r)] = r;
+      end
+      if (first_with_key.exists(key)) begin
+        ray_shared[r] = 1'b1;
+        ray_shared[first_with_key[key]] = 1'b1;
+      end else begin
+        first_with_key[key] = r;
       end
     end
     $display("case %s: %0d rays, %0d node entries, %0d primitives, ROOT %h, RESTART_LIMIT %0d", case_path,
@@ -2644,6 +2658,446 @@ module rtu_tb;
     finish_run(1'b1, '0);
   endtask
 
+  // a test that follows another in the same run starts from these
+  function automatic void outside_defaults();
+    ready_mode = READY_FULL;
+    ready_percent = 100;
+    hit_ready_percent = 100;
+    sh_gap_percent = 0;
+    res_gap_percent = 0;
+    obj_gap_percent = 0;
+    latency_min = 1;
+    latency_max = 1;
+    obj_delay_min = 1;
+    obj_delay_max = 1;
+    capacity = 0;
+    malformed_percent = 0;
+    uncull_percent = 0;
+    nested_percent = 0;
+  endfunction
+
+  // A node result sent again 1 to 8 cycles after the first one finds its slot waiting for no result,
+  // whether the first one ended the ray or took it into an instance whose object ray is held back.
+  // Each ray runs alone, so the four rays after each reset take the four lanes in turn, and the result
+  // latency takes two values so that the first result meets both phases of the lane.
+  localparam int DUPLICATE_GAPS = 8;
+  localparam int DUPLICATE_LATENCY = 4;
+  localparam int DUPLICATE_HOLD = 24;
+  localparam int DUPLICATE_SETTLE = 40;
+
+  int hit_records = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && hit_valid && hit_ready && hit_data[1:0] == REC_HIT) begin
+      hit_records++;
+    end
+  end
+
+  task automatic duplicate_result(int r, logic [1:0] kind, int gap, output int lane);
+    result_t copy;
+    logic [HIT_W-1:0] record;
+    string name;
+    int returned;
+    int accepted;
+    int records;
+    longint taken;
+    bit found;
+    lane = -1;
+    name = "leaf-miss";
+    if (kind == RES_INSTANCE) begin
+      name = "instance-leaf";
+    end
+    records = hit_records;
+    returned = returned_count;
+    push_ray(r);
+
+    // the result of that kind, then its copy
+    found = 1'b0;
+    while (!found && ray_phase[r] != DONE) begin
+      @(negedge clk);
+      found = returned_count != returned && !res_shown.injected && res_shown.data[9:8] == kind;
+      returned = returned_count;
+    end
+    if (!found) begin
+      fail($sformatf("ray %0d ended without a %s result", ray_id(r), name));
+      return;
+    end
+    taken = cycle;
+    lane = res_shown.tag / SLOTS;
+    if (kind == RES_INSTANCE) begin
+      tag_hold[res_shown.tag] = cycle + DUPLICATE_HOLD;
+    end
+    copy = res_shown;
+    copy.injected = 1'b1;
+    copy.due = taken + gap - 1;
+    results.push_front(copy);
+    expected_drops++;
+    accepted = injected_accepted;
+    while (injected_accepted == accepted) begin
+      @(negedge clk);
+    end
+    if (cycle != taken + gap) begin
+      fail($sformatf("lane %0d: a %s result taken at edge t was taken again at edge t+%0d, not t+%0d", lane, name,
+                     cycle - taken, gap));
+    end
+
+    wait_rays();
+    tick(DUPLICATE_SETTLE);
+    read_status(record);
+    if (hit_records != records + 1 || record[26:18] != 0 || record[42:27] != COUNT_W'(expected_drops) ||
+        record[58:43] != 0) begin
+      fail($sformatf("lane %0d: a %s result taken at edge t and again at edge t+%0d, at result latency %0d, gives %0d hit records, %0d rays in flight, %0d dropped transfers and %0d format errors, expected 1, 0, %0d and 0",
+                     lane, name, gap, latency_min, hit_records - records, record[26:18], record[42:27],
+                     record[58:43], expected_drops));
+    end
+  endtask
+
+  task automatic test_duplicate();
+    logic [31:0] outcome;
+    logic [1:0] kinds [2];
+    int rays [2];
+    bit [LANES-1:0] lanes;
+    int lane;
+    outside_defaults();
+    obj_delay_min = 2;
+    obj_delay_max = 2;
+    kinds[0] = RES_LEAF_MISS;
+    kinds[1] = RES_INSTANCE;
+    rays[0] = -1;
+    rays[1] = -1;
+    for (int r = ray_count - 1; r >= 0; r--) begin
+      outcome = ray_word(r, 10);
+      if (!ray_shared[r] && !enters_instance(r) && !outcome[0] && ray_word(r, 16) == 2) begin
+        rays[0] = r;
+      end
+      if (!ray_shared[r] && enters_instance(r) && ray_word(r, 16) <= 4) begin
+        rays[1] = r;
+      end
+    end
+    if (rays[0] < 0 || rays[1] < 0) begin
+      stop($sformatf("%s has no two-step ray ending on a leaf miss or no short ray through an instance", case_path));
+    end
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        lanes = '0;
+        latency_min = DUPLICATE_LATENCY + offset;
+        latency_max = latency_min;
+        for (int gap = 1; gap <= DUPLICATE_GAPS; gap++) begin
+          start(1);
+          for (int turn = 0; turn < LANES; turn++) begin
+            duplicate_result(rays[kind], kinds[kind], gap, lane);
+            if (lane >= 0) begin
+              lanes[lane] = 1'b1;
+            end
+          end
+        end
+        if (lanes != '1) begin
+          fail($sformatf("results sent again at latency %0d in lanes %b only", latency_min, lanes));
+        end
+      end
+    end
+    $display("leaf-miss and instance-leaf results of rays %0d and %0d sent again 1 to %0d cycles later in every lane, at result latencies %0d and %0d",
+             ray_id(rays[0]), ray_id(rays[1]), DUPLICATE_GAPS, DUPLICATE_LATENCY, DUPLICATE_LATENCY + 1);
+    finish_run(1'b0, '0);
+  endtask
+
+  // Node results or object rays with a reserved bit set, sent back to back for free slots of one lane,
+  // fill the lane's buffer and the steer's skid entry, and a minimum reset meets them 1 to 20 edges
+  // after the first one is taken. The first status record after the reset counts none of them.
+  localparam int FLOOD_TRANSFERS = 14;
+  localparam int FLOOD_EDGES = 20;
+
+  bit flood_on = 1'b0;
+  bit flood_held = 1'b0;
+  int flood_waits [2] = '{0, 0};
+
+  // obj_ray_ready falls for one cycle after every transfer, so only a second cycle shows a full skid entry
+  always @(posedge clk) begin
+    if (flood_on && rst_n) begin
+      if (node_res_valid && !node_res_ready) begin
+        flood_waits[0]++;
+      end
+      if (obj_ray_valid && !obj_ray_ready && flood_held) begin
+        flood_waits[1]++;
+      end
+    end
+    flood_held = obj_ray_valid && !obj_ray_ready;
+  end
+
+  task automatic flood_reset(int port, int lane, int edges);
+    result_t result;
+    object_t item;
+    string name;
+    int accepted;
+    int answers;
+    int tag;
+    longint first;
+    name = "node results";
+    for (int i = 0; i < FLOOD_TRANSFERS; i++) begin
+      tag = lane * SLOTS + i;
+      if (port == 0) begin
+        result.due = cycle;
+        result.data = '0;
+        result.data[7:0] = tag[7:0];
+        result.data[9:8] = RES_LEAF_MISS;
+        result.data[16 + i % 16] = 1'b1;
+        result.tag = tag;
+        result.injected = 1'b1;
+        result.entry = -1;
+        result.nested = 1'b0;
+        results.push_back(result);
+      end else begin
+        name = "object rays";
+        item.due = cycle;
+        item.data = '0;
+        item.data[7:0] = tag[7:0];
+        item.data[8 + i % 24] = 1'b1;
+        item.tag = tag;
+        item.injected = 1'b1;
+        item.entry = -1;
+        objects.push_back(item);
+      end
+    end
+
+    // rst_n first sampled low the given number of edges after the first transfer
+    accepted = injected_accepted;
+    flood_on = 1'b1;
+    while (injected_accepted == accepted) begin
+      @(negedge clk);
+    end
+    first = cycle;
+    while (cycle < first + edges - 1) begin
+      @(negedge clk);
+    end
+    after_drives();
+    minimum_reset();
+    flood_on = 1'b0;
+
+    answers = status_answers + 1;
+    push(kind_packet(KIND_STATUS), -1);
+    first_access = 3'b001;
+    check_cleared(answers, 0, $sformatf("edge %0d after the first of %0d %s with a reserved bit set for lane %0d",
+                                        edges, FLOOD_TRANSFERS, name, lane));
+  endtask
+
+  task automatic test_reset_errors();
+    start(4);
+    outside_defaults();
+    ready_after_reset = 1'b1;
+    for (int port = 0; port < 2; port++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int edges = 1; edges <= FLOOD_EDGES; edges++) begin
+          flood_reset(port, lane, edges);
+        end
+      end
+    end
+    ready_after_reset = 1'b0;
+    if (flood_waits[0] == 0 || flood_waits[1] == 0) begin
+      fail($sformatf("no flood filled a skid entry: node_res waited %0d cycles and obj_ray %0d", flood_waits[0],
+                     flood_waits[1]));
+    end
+    $display("%0d minimum resets 1 to %0d edges into %0d node results or object rays with a reserved bit set for one lane, with node_res held back for %0d cycles and obj_ray for %0d",
+             2 * LANES * FLOOD_EDGES, FLOOD_EDGES, FLOOD_TRANSFERS, flood_waits[0], flood_waits[1]);
+    configure();
+    finish_run(1'b0, '0);
+  endtask
+
+  // The first step and the hit record of every ray, counted from its transfer on sh_in. A step is
+  // seen when both of its halves have been taken.
+  bit watch_on = 1'b0;
+  int watch_rays = 0;
+  int watch_step_bound = 0;
+  int watch_record_bound = 0;
+  int watch_count = 0;
+  int watch_stepped = 0;
+  longint watch_sent [MAX_RAYS];
+  int watch_order [MAX_RAYS];
+  int watch_before [MAX_RAYS];
+  bit watch_moved [MAX_RAYS];
+  int watch [$];
+  int step_worst = 0;
+  int record_worst = 0;
+  int ahead_worst = 0;
+
+  always @(negedge clk) begin
+    int r;
+    int age;
+    int ahead;
+    if (watch_on && rst_n) begin
+      foreach (unbound[i]) begin
+        r = unbound[i];
+        if (watch_sent[r] < 0) begin
+          watch_sent[r] = cycle;
+          watch_order[r] = watch_count++;
+          watch_before[r] = records_total;
+          watch_moved[r] = 1'b0;
+          watch.push_back(r);
+        end
+        age = int'(cycle + 1 - watch_sent[r]);
+        if (watch_order[r] < watch_rays && age > step_worst) begin
+          step_worst = age;
+        end
+        if (watch_order[r] < watch_rays && watch_step_bound > 0 && age > watch_step_bound) begin
+          watch_on = 1'b0;
+          stop($sformatf("ray %0d, taken on sh_in in cycle %0d, has made no step %0d cycles later, bound %0d",
+                         ray_id(r), watch_sent[r], age, watch_step_bound));
+          break;
+        end
+      end
+      for (int i = watch.size() - 1; i >= 0 && watch_on; i--) begin
+        r = watch[i];
+        if (!watch_moved[r] && ray_phase[r] != SENT) begin
+          watch_moved[r] = 1'b1;
+          watch_stepped += watch_order[r] < watch_rays;
+        end
+        ahead = records_total - watch_before[r];
+        if (ray_phase[r] == DONE) begin
+          if (ahead - 1 > ahead_worst) begin
+            ahead_worst = ahead - 1;
+          end
+          if (int'(cycle - watch_sent[r]) > record_worst) begin
+            record_worst = int'(cycle - watch_sent[r]);
+          end
+          watch.delete(i);
+        end else if (watch_record_bound > 0 && ahead > watch_record_bound) begin
+          watch_on = 1'b0;
+          stop($sformatf("ray %0d, taken on sh_in in cycle %0d, has no hit record after %0d records of other rays in %0d cycles, bound %0d records",
+                         ray_id(r), watch_sent[r], ahead, cycle - watch_sent[r], watch_record_bound));
+          break;
+        end
+      end
+    end
+  end
+
+  function automatic void watch_start(int rays, int step_bound, int record_bound);
+    for (int r = 0; r < ray_count; r++) begin
+      watch_sent[r] = -1;
+    end
+    watch.delete();
+    watch_count = 0;
+    watch_stepped = 0;
+    watch_rays = rays;
+    watch_step_bound = step_bound;
+    watch_record_bound = record_bound;
+    step_worst = 0;
+    record_worst = 0;
+    ahead_worst = 0;
+    watch_on = 1'b1;
+  endfunction
+
+  // the other 63 slots of a lane take at most 3 steps each ahead of a new two-step ray, at a grant every 4 cycles: 756, and 44 for admission
+  localparam int FIRST_STEP_BOUND = 800;
+  // the other 63 done slots of a lane go first, each after a record of each other lane: 63 + 3 * 64 = 255, and 65 for the buffers and the ray's step
+  localparam int RECORD_BOUND = 320;
+  localparam int STREAM_LATENCY = 20;
+
+  // Rays of two steps, back to back from a reset, keep every slot of every lane in use. A new ray takes
+  // the lowest free slot of its lane, so the lane's ready slots must take turns for a ray in a high
+  // slot to get its first step while new rays keep arriving.
+  task automatic test_stream();
+    longint begun;
+    int count;
+    start(4);
+    outside_defaults();
+    latency_min = STREAM_LATENCY;
+    latency_max = STREAM_LATENCY;
+    wait_packets();
+    begun = cycle;
+    count = 0;
+    watch_start(MAX_RAYS, FIRST_STEP_BOUND, 0);
+    for (int r = 0; r < ray_count; r++) begin
+      if (ray_word(r, 16) == 2) begin
+        push_ray(r);
+        count++;
+      end
+    end
+    wait_rays();
+    watch_on = 1'b0;
+    $display("%0d rays of two steps in %0d cycles, each with its first step within %0d cycles of its transfer, bound %0d",
+             count, cycle - begun, step_worst, FIRST_STEP_BOUND);
+    finish_run(1'b0, '0);
+  endtask
+
+  // Rays through the whole tree keep sh_in busy from a reset. The rays that fill the slots must each
+  // make a first step within the bound of the two-step rays. Later rays wait on sh_in for a ray to
+  // finish, which takes far longer, so the run ends with a reset once the first ones have all stepped.
+  task automatic test_tree();
+    longint begun;
+    int count;
+    int steps;
+    start(4);
+    outside_defaults();
+    latency_min = STREAM_LATENCY;
+    latency_max = STREAM_LATENCY;
+    wait_packets();
+    begun = cycle;
+    steps = steps_total;
+    count = 0;
+    watch_start(TAGS, FIRST_STEP_BOUND, 0);
+    for (int r = 0; r < ray_count; r++) begin
+      if (ray_word(r, 16) > 2) begin
+        push_ray(r);
+        count++;
+      end
+    end
+    if (count <= TAGS) begin
+      stop($sformatf("%s has %0d rays through the whole tree, too few to keep sh_in busy", case_path, count));
+    end
+    while (watch_stepped < TAGS) begin
+      @(negedge clk);
+    end
+    watch_on = 1'b0;
+    $display("%0d rays through the whole tree sent, the first %0d each with its first step within %0d cycles of its transfer, bound %0d, %0d steps in %0d cycles",
+             count, TAGS, step_worst, FIRST_STEP_BOUND, steps_total - steps, cycle - begun);
+    apply_reset(1);
+    configure();
+    finish_run(1'b0, '0);
+  endtask
+
+  // Rays of one step, with hit_ready high in one cycle of ten at random, fill every slot with finished
+  // rays, and each freed slot takes a new ray that soon finishes too, so the lane's done slots must
+  // take turns.
+  task automatic test_throttle();
+    longint begun;
+    int count;
+    start(4);
+    outside_defaults();
+    ready_mode = READY_RANDOM;
+    hit_ready_percent = 10;
+    latency_max = 4;
+    wait_packets();
+    begun = cycle;
+    count = 0;
+    watch_start(MAX_RAYS, 0, RECORD_BOUND);
+    for (int r = 0; r < ray_count; r++) begin
+      if (ray_word(r, 16) == 1) begin
+        push_ray(r);
+        count++;
+      end
+    end
+    wait_rays();
+    watch_on = 1'b0;
+    $display("%0d rays of one step in %0d cycles, each with its hit record within %0d records of other rays and %0d cycles of its transfer, bound %0d records",
+             count, cycle - begun, ahead_worst, record_worst, RECORD_BOUND);
+    finish_run(1'b0, '0);
+  endtask
+
+  function automatic string_queue_t split_names(string list);
+    string_queue_t names;
+    int start_at;
+    start_at = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start_at) begin
+          names.push_back(list.substr(start_at, i - 1));
+        end
+        start_at = i + 1;
+      end
+    end
+    return names;
+  endfunction
+
   // run
 
   initial begin
@@ -2658,6 +3112,8 @@ module rtu_tb;
     void'($value$plusargs("rays=%d", ray_limit));
     void'($value$plusargs("inject=%s", inject));
     void'($value$plusargs("then=%s", then_name));
+    followers = split_names(then_name);
+    then_name = followers.size() > 0 ? followers[0] : "";
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     case (test_name)
@@ -2672,6 +3128,9 @@ module rtu_tb;
       "limit": default_case = "limit";
       "deadlock": default_case = "workload";
       "backlog": default_case = "workload";
+      "stream": default_case = "stream";
+      "tree": default_case = "stream";
+      "throttle": default_case = "stream";
       default: default_case = "small";
     endcase
     if (!$value$plusargs("case=%s", case_path)) begin
@@ -2725,19 +3184,49 @@ module rtu_tb;
       "deadlock": test_deadlock();
       "counters": test_counters();
       "backlog": test_backlog();
+      "duplicate": test_duplicate();
+      "reset_errors": test_reset_errors();
+      "stream": test_stream();
+      "tree": test_tree();
+      "throttle": test_throttle();
       default: stop($sformatf("unknown test %s", test_name));
     endcase
 
-    // a second test in the same run (+then=NAME), from a reset and with its own case file
-    if (then_name != "") begin
-      test_name = then_name;
-      then_name = "";
+    // more tests in the same run (+then=NAME,NAME), each from a reset and with its own case file
+    while (followers.size() > 0) begin
+      test_name = followers.pop_front();
+      then_name = followers.size() > 0 ? followers[0] : "";
       ray_limit = 0;
       case (test_name)
         "backlog": begin
           case_path = "tests/cases/workload.mem";
           load_case();
           test_backlog();
+        end
+        "duplicate": begin
+          case_path = "tests/cases/small.mem";
+          load_case();
+          test_duplicate();
+        end
+        "reset_errors": begin
+          case_path = "tests/cases/small.mem";
+          load_case();
+          test_reset_errors();
+        end
+        "stream": begin
+          case_path = "tests/cases/stream.mem";
+          load_case();
+          test_stream();
+        end
+        "tree": begin
+          case_path = "tests/cases/stream.mem";
+          load_case();
+          test_tree();
+        end
+        "throttle": begin
+          case_path = "tests/cases/stream.mem";
+          load_case();
+          test_throttle();
         end
         default: stop($sformatf("unknown test %s to follow", test_name));
       endcase
