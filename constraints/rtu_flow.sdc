@@ -20,3 +20,13 @@ set_multicycle_path -hold 8 -from [get_ports scan_en]
 if {![info exists ::rtu_extracted]} {
   set_input_delay {*}$outside -min -50 $object_inputs
 }
+
+# The scan ports keep margin in the flow for the lanes' abstract. In the
+# twelfth pass, flat timing found scan_out setup down to -12.3 ps where the
+# top's own run on the lanes' views found -0.1 ps at worst, and hold from
+# scan_in into a lane's SI pin at -0.9 ps where that run found +5.8 ps at
+# worst. The flow and the ECO therefore time scan_out with 20 ps more of
+# output delay, and scan_in with 10 ps less of minimum input delay, than
+# sign-off.
+set_output_delay {*}$outside -max [expr {[dict get $budget control] + 20}] [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
