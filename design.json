@@ -61,7 +61,7 @@
       "+test=bist +inject=all",
       "+test=special +then=duplicate",
       "+test=limit",
-      "+test=deadlock +then=backlog",
+      "+test=deadlock +then=backlog,picks",
       "+test=counters +then=reset_errors"
     ],
     "timescale": "1ns/1ps",

@@ -3083,6 +3083,338 @@ module rtu_tb;
     finish_run(1'b0, '0);
   endtask
 
+  // Every slot of every lane holds a ray of two steps whose results wait outside, so the bench sets which
+  // slots are ready and which are done when a lane picks. A round gives the same slots in every lane. Their
+  // first results arrive while the step outputs are full, after slot 63 was the last slot issued, and their
+  // second results while the hit outputs are full, behind slot 63, or behind slot 0 when the round holds
+  // slot 63. Each lane's first pick then takes the lowest slot of the round, or the lowest above slot 0, and
+  // every later pick the next one up. A lane that picks two slots at once loses a ray, which then makes no
+  // further step or sends no hit record.
+  localparam int PICK_GROUP = 8;
+  localparam int PICK_SHAPES = PICK_GROUP * (PICK_GROUP - 1) / 2;
+  localparam int PICK_BOUND = 2000;
+
+  typedef bit [SLOTS-1:0] slot_set_t;
+
+  int pick_rays [$];
+  int pick_next = 0;
+  slot_set_t pick_rounds [$];
+
+  function automatic void pick_shape(int shape, output int low, output int high);
+    int n;
+    n = 0;
+    low = 0;
+    high = 1;
+    for (int a = 0; a < PICK_GROUP; a++) begin
+      for (int b = a + 1; b < PICK_GROUP; b++) begin
+        if (n == shape) begin
+          low = a;
+          high = b;
+        end
+        n++;
+      end
+    end
+  endfunction
+
+  function automatic slot_set_t pick_pair(slot_set_t slots, int group, int shape);
+    int low;
+    int high;
+    pick_shape(shape, low, high);
+    slots[PICK_GROUP * group + low] = 1'b1;
+    slots[PICK_GROUP * group + high] = 1'b1;
+    return slots;
+  endfunction
+
+  // The picks find the lowest set slot in groups of eight. Over the rounds, each pick meets every pair of
+  // slots in a group and every pair of groups as the two lowest it chooses from, and every slot alone in its
+  // group below a higher group. Slot 63 is kept out above a round's lowest slots, so that the done picks of
+  // such a round start from slot 63.
+  function automatic void pick_plan();
+    slot_set_t above;
+    int groups;
+    int n;
+    int low;
+    int high;
+    int group;
+    int offset;
+    int next;
+    groups = SLOTS / PICK_GROUP;
+    pick_rounds.delete();
+
+    // each pair of a group, a pair of the next group in another shape, and one slot further up
+    for (int lowest = 0; lowest < groups; lowest++) begin
+      for (int shape = 0; shape < PICK_SHAPES; shape++) begin
+        n = pick_rounds.size();
+        above = '0;
+        if (lowest + 1 < groups) begin
+          above = pick_pair(above, lowest + 1, (n + 5 * (lowest + 1)) % PICK_SHAPES);
+        end
+        if (lowest + 2 < groups) begin
+          above[PICK_GROUP * (lowest + 2 + n % (groups - 2 - lowest)) + n % PICK_GROUP] = 1'b1;
+        end
+        above[SLOTS-1] = 1'b0;
+        pick_rounds.push_back(pick_pair(above, lowest, shape));
+      end
+    end
+
+    // slot 0 below each pair of group 0 that leaves it out, and a pair of one group above
+    for (int shape = 0; shape < PICK_SHAPES; shape++) begin
+      pick_shape(shape, low, high);
+      if (low > 0) begin
+        n = pick_rounds.size();
+        above = pick_pair('0, 1 + n % (groups - 1), n % PICK_SHAPES);
+        above[SLOTS-1] = 1'b0;
+        above[0] = 1'b1;
+        pick_rounds.push_back(pick_pair(above, 0, shape));
+      end
+    end
+
+    // each slot below group 7 alone in its group, below one slot in each of two groups above
+    for (int slot = 0; slot < SLOTS - PICK_GROUP; slot++) begin
+      group = slot / PICK_GROUP;
+      offset = slot % PICK_GROUP;
+      next = group + 1 + offset % (groups - 1 - group);
+      above = '0;
+      above[PICK_GROUP * next + offset % (PICK_GROUP - 1)] = 1'b1;
+      if (next + 1 < groups) begin
+        above[PICK_GROUP * (next + 1) + (offset + 1) % PICK_GROUP] = 1'b1;
+      end
+      above[SLOTS-1] = 1'b0;
+      above[slot] = 1'b1;
+      pick_rounds.push_back(above);
+    end
+
+    // slot 63 above each other slot of its group, and a slot of a lower group
+    for (int slot = SLOTS - PICK_GROUP; slot < SLOTS - 1; slot++) begin
+      offset = slot % PICK_GROUP;
+      above = '0;
+      above[PICK_GROUP * offset + (offset + 3) % PICK_GROUP] = 1'b1;
+      above[slot] = 1'b1;
+      above[SLOTS-1] = 1'b1;
+      pick_rounds.push_back(above);
+    end
+  endfunction
+
+  // rays of two steps that share nothing with another ray, in turn
+  task automatic pick_push(int count);
+    int r;
+    while (count > 0) begin
+      r = pick_rays[pick_next];
+      pick_next = (pick_next + 1) % pick_rays.size();
+      if (ray_phase[r] == IDLE || ray_phase[r] == DONE) begin
+        push_ray(r);
+        count--;
+      end
+    end
+  endtask
+
+  // every tag holds a ray waiting for its first result
+  task automatic pick_park();
+    int waited;
+    waited = 0;
+    while (packets.size() > 0 || sh_shown_valid || unbound.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > PICK_BOUND) begin
+        stop($sformatf("%0d rays sent made no first step in %0d cycles", unbound.size(), PICK_BOUND));
+      end
+    end
+    for (int t = 0; t < TAGS; t++) begin
+      if (tag_ray[t] < 0 || !tag_result_pending[t] || ray_steps[tag_ray[t]] != 1) begin
+        stop($sformatf("lane %0d slot %0d holds no ray waiting for its first result", t / SLOTS, t % SLOTS));
+      end
+    end
+  endtask
+
+  // results for the tags until each is taken, or until each ray has ended, then held again
+  task automatic pick_release(int tags [$], bit to_end, string what);
+    int rays [$];
+    bit waiting;
+    int waited;
+    foreach (tags[i]) begin
+      rays.push_back(tag_ray[tags[i]]);
+      tag_hold[tags[i]] = cycle;
+    end
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      waiting = 1'b0;
+      foreach (tags[i]) begin
+        if (tag_result_pending[tags[i]] || (to_end && ray_steps[rays[i]] != ray_word(rays[i], 16))) begin
+          waiting = 1'b1;
+          if (waited > PICK_BOUND) begin
+            stop($sformatf("lane %0d slot %0d: ray %0d still waits for a result %0d cycles after the %s were released",
+                           tags[i] / SLOTS, tags[i] % SLOTS, ray_id(rays[i]), waited, what));
+          end
+        end
+      end
+    end while (waiting);
+    foreach (tags[i]) begin
+      tag_hold[tags[i]] = cycle + 100000000;
+    end
+  endtask
+
+  // the step after the ready pick, whose result stays outside
+  task automatic pick_steps(int tags [$], string what);
+    int waited;
+    bit waiting;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      waiting = 1'b0;
+      foreach (tags[i]) begin
+        if (!tag_result_pending[tags[i]]) begin
+          waiting = 1'b1;
+          if (waited > PICK_BOUND) begin
+            stop($sformatf("lane %0d slot %0d: ray %0d made no second step %0d cycles after nc_req_ready rose, with %s ready",
+                           tags[i] / SLOTS, tags[i] % SLOTS, ray_id(tag_ray[tags[i]]), waited, what));
+          end
+        end
+      end
+    end while (waiting);
+  endtask
+
+  // a hit record for each ray and each status read
+  task automatic pick_records(int tags [$], int rays [$], string what);
+    int waited;
+    bit waiting;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      waiting = status_sent.size() > 0;
+      foreach (rays[i]) begin
+        if (ray_phase[rays[i]] != DONE) begin
+          waiting = 1'b1;
+          if (waited > PICK_BOUND) begin
+            stop($sformatf("lane %0d slot %0d: ray %0d has no hit record %0d cycles after hit_ready rose, with %s done",
+                           tags[i] / SLOTS, tags[i] % SLOTS, ray_id(rays[i]), waited, what));
+          end
+        end
+      end
+    end while (waiting);
+  endtask
+
+  task automatic pick_round(slot_set_t slots);
+    int lead;
+    int round [$];
+    int leads [$];
+    int fillers [$];
+    int top_fillers [$];
+    int lead_rays [$];
+    int round_rays [$];
+    int filler_rays [$];
+    int count;
+    string what;
+    lead = slots[SLOTS-1] ? 0 : SLOTS - 1;
+    what = "";
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slots[s]) begin
+        what = {what, what == "" ? "slots " : " ", $sformatf("%0d", s)};
+      end
+    end
+
+    // rays for each lane's step register and spare entry and for the top's step buffers, from the highest
+    // slots outside the round
+    for (int lane = 0; lane < LANES; lane++) begin
+      leads.push_back(lane * SLOTS + lead);
+      count = 0;
+      for (int s = SLOTS - 2; s > 0 && count < (lane < 2 ? 3 : 2); s--) begin
+        if (!slots[s]) begin
+          if (count < 2) begin
+            fillers.push_back(lane * SLOTS + s);
+          end else begin
+            top_fillers.push_back(lane * SLOTS + s);
+          end
+          count++;
+        end
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slots[s]) begin
+          round.push_back(lane * SLOTS + s);
+        end
+      end
+    end
+
+    foreach (leads[i]) begin
+      lead_rays.push_back(tag_ray[leads[i]]);
+    end
+    foreach (round[i]) begin
+      round_rays.push_back(tag_ray[round[i]]);
+    end
+    foreach (fillers[i]) begin
+      filler_rays.push_back(tag_ray[fillers[i]]);
+    end
+    foreach (top_fillers[i]) begin
+      filler_rays.push_back(tag_ray[top_fillers[i]]);
+    end
+
+    // ready slots
+    ready_percent = 0;
+    pick_release(top_fillers, 1'b0, "steps for the top's buffers");
+    pick_release(fillers, 1'b0, "steps for the lanes' step registers");
+    pick_release(round, 1'b0, what);
+    tick(PIPE_CLEAR);
+    ready_percent = 100;
+    pick_steps({top_fillers, fillers, round}, what);
+
+    // done slots, after two status records fill the hit buffer
+    pick_release({fillers, top_fillers}, 1'b1, "rays that filled the step outputs");
+    pick_records({fillers, top_fillers}, filler_rays, "rays that filled the step outputs");
+    hit_ready_percent = 0;
+    push(kind_packet(KIND_STATUS), -1);
+    push(kind_packet(KIND_STATUS), -1);
+    wait_packets();
+    pick_release(leads, 1'b1, $sformatf("rays in slot %0d", lead));
+    pick_release(round, 1'b1, what);
+    tick(PIPE_CLEAR);
+    hit_ready_percent = 100;
+    pick_records({leads, round}, {lead_rays, round_rays}, what);
+
+    pick_push(leads.size() + round.size() + fillers.size() + top_fillers.size());
+    pick_park();
+  endtask
+
+  task automatic test_picks();
+    longint begun;
+    int records;
+    start(4);
+    outside_defaults();
+    ready_mode = READY_RANDOM;
+    pick_rays.delete();
+    for (int r = 0; r < ray_count; r++) begin
+      if (!ray_shared[r] && !enters_instance(r) && ray_word(r, 16) == 2) begin
+        pick_rays.push_back(r);
+      end
+    end
+    if (pick_rays.size() < 2 * TAGS) begin
+      stop($sformatf("%s has %0d rays of two steps, too few to refill every slot", case_path, pick_rays.size()));
+    end
+
+    pick_plan();
+
+    wait_packets();
+    begun = cycle;
+    records = records_total;
+    for (int t = 0; t < TAGS; t++) begin
+      tag_hold[t] = cycle + 100000000;
+    end
+    pick_push(TAGS);
+    pick_park();
+    foreach (pick_rounds[i]) begin
+      pick_round(pick_rounds[i]);
+    end
+    for (int t = 0; t < TAGS; t++) begin
+      tag_hold[t] = 0;
+    end
+    wait_rays();
+    $display("%0d rounds of ready and done slots in set patterns in every lane, %0d rays in %0d cycles",
+             pick_rounds.size(), records_total - records, cycle - begun);
+    finish_run(1'b0, '0);
+  endtask
+
   function automatic string_queue_t split_names(string list);
     string_queue_t names;
     int start_at;
@@ -3131,6 +3463,7 @@ module rtu_tb;
       "stream": default_case = "stream";
       "tree": default_case = "stream";
       "throttle": default_case = "stream";
+      "picks": default_case = "stream";
       default: default_case = "small";
     endcase
     if (!$value$plusargs("case=%s", case_path)) begin
@@ -3189,6 +3522,7 @@ module rtu_tb;
       "stream": test_stream();
       "tree": test_tree();
       "throttle": test_throttle();
+      "picks": test_picks();
       default: stop($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3227,6 +3561,11 @@ module rtu_tb;
           case_path = "tests/cases/stream.mem";
           load_case();
           test_throttle();
+        end
+        "picks": begin
+          case_path = "tests/cases/stream.mem";
+          load_case();
+          test_picks();
         end
         default: stop($sformatf("unknown test %s to follow", test_name));
       endcase
