@@ -151,7 +151,7 @@ proc nets_in_windows {windows} {
 }
 
 # Names the nets that the next try routes afresh. A try that would route no
-# more nets afresh would repeat this one exactly, and from the third try on
+# more nets afresh would repeat this one exactly, and from the fifth try on
 # the neighbours have had their chance, so the next try routes every net
 # afresh, on the guides, as the ECO did before it routed incrementally.
 proc route_again {nets reason} {
@@ -161,7 +161,7 @@ proc route_again {nets reason} {
     exit
   }
   set nets [lmap name $nets {expr {[dict exists $afresh $name] ? [continue] : $name}}]
-  if {[llength $nets] == 0 || $::env(ECO_TRY) >= 3} {
+  if {[llength $nets] == 0 || $::env(ECO_TRY) >= 5} {
     utl::warn FLW 9636 "eco: detailed routing of round $round is tried again with every signal wire removed: $reason"
     foreach name {all retry} {
       close [open $results/eco_${round}_$name.txt w]
@@ -231,6 +231,8 @@ if {$step eq "route"} {
   set log [utl::teeStringEnd]
   if {$failed} {
     set nets {}
+    set windows {}
+    set margin [expr {[$block getDbUnitsPerMicron] / 2}]
     foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
       set pin [string map {PIN/ {}} $pin]
       set term [$block findITerm $pin]
@@ -245,11 +247,19 @@ if {$step eq "route"} {
         utl::error FLW 9629 "eco: pin $pin has no access point, though its net [$net getName] was routed afresh"
       }
       lappend nets [$net getName]
+      set box [$term getBBox]
+      lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
     if {[llength $nets] == 0} {
       utl::error FLW 9622 "eco: detailed routing stopped: $message"
     }
-    route_again $nets "pins without an access point"
+    # In the lane's thirteenth pass the pins were on cells that repair had
+    # not moved, and a route of every net afresh reached them, so their
+    # access points were blocked by the kept wires of other nets. The nets
+    # with a wire within 0.5 um of the pin are routed afresh too.
+    set nets [concat $nets [nets_in_windows $windows]]
+    route_again [lsort -unique $nets] "pins without an access point"
   }
 
   # The count comes from the router's own report. On the routed top,

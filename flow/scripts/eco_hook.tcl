@@ -98,7 +98,7 @@ foreach round {1 2} {
   # A try that stops on a net which the next try can mend names that net,
   # and the next try starts again in a new session: repair on a net whose
   # guides miss a pin (RSZ-0074), the detailed route on a pin without an
-  # access point (DRT-1231) or on violations that it leaves. The fourth try
+  # access point (DRT-1231) or on violations that it leaves. The sixth try
   # of the route at the latest routes every net afresh.
   for {set try 1} {$try <= 8} {incr try} {
     file delete $results/eco_${round}_retry.txt
@@ -114,7 +114,7 @@ foreach round {1 2} {
   }
 
   set input eco_${round}_placed.odb
-  for {set try 1} {$try <= 4} {incr try} {
+  for {set try 1} {$try <= 6} {incr try} {
     file delete $results/eco_${round}_retry.txt
     if {![eco_step route $round $input $try] || ![file exists $results/eco_${round}_retry.txt]} {
       break
