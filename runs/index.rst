@@ -412,15 +412,45 @@ are propagated, and the routed lane's figures are those of
      - 0
      - 0 (route 20 minutes; ECO rounds of 225 nets and fewer)
      - 4,701 um2 cells, 29,497 cells; port registers 48.9 ps, clock-pin slew 38.3 ps at TT, 74 supply pins on no net
+   * - lane, thirteenth pass, rebuilt on the mended RTL, routed
+     - ``rtu_lane``
+     - 17430cd
+     - detailed route
+     - -16.7 (ECO's own extraction)
+     - -246.8
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 57,290 cells at synthesis, 67,245 routed
+   * - lane, thirteenth pass, final stage with the ECO
+     - ``rtu_lane``
+     - 17430cd
+     - final stage; round 1 rerouted every net and was not kept
+     - -16.7 (round 1: -26.9)
+     - -246.8
+     - +3.5 (FF)
+     - 0
+     - 0 (whole-lane reroute, 65 minutes)
+     - collar of ``u_stack`` at two levels, the merge being in the unkept round
+   * - lane, thirteenth pass, final stage with the widened retry
+     - ``rtu_lane``
+     - decb93a
+     - stopped in the ECO's route, fifth try
+     - 
+     - 
+     - 
+     - 
+     - ``DRT-1231`` on a new flop pin at each try
+     - 
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,
 ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``,
 ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``,
 ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``,
-``eleventh_pass.rst`` and ``twelfth_pass.rst``.
+``eleventh_pass.rst``, ``twelfth_pass.rst`` and ``thirteenth_pass.rst``.
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
-``rtu_lane_route.png`` (the routed lane, twelfth pass), ``rtu_cts.png``
+``rtu_lane_route.png`` (the routed lane of the thirteenth pass, before the ECO), ``rtu_cts.png``
 (the top after its clock tree, first pass), ``rtu_grt.png`` (the top after
 global routing, second pass) and ``rtu_route.png`` (the routed top, trial ``rtu_t12``
 of the twelfth pass).

@@ -18,39 +18,42 @@ the notes for chip integration (views, budgets, BIST map) are in
 
 ## Targets and results
 
-Figures of the RTL and the bench are from the runs of the commits named.
-The layout figures are those of this pass's databases (`runs/twelfth_pass.rst`):
-the lane rebuilt through the flow's final stage with the incremental ECO,
-and the top from trial `rtu_t12` of the banded tree, also through the ECO,
-each judged by a complete `signoff run`. Figures marked (estimate) rest on
-the typical-only model of the ray-store SRAMs, which sign-off derates by
-10% at every corner, or, at the top, on the lane's Liberty abstract.
+Figures of the RTL and the bench are from the runs of the thirteenth pass
+(`runs/thirteenth_pass.rst`) on the RTL of 2f47ac1 and the bench of 24673a5.
+Layout figures marked "twelfth pass" are those of the databases built on
+the RTL before it (aab18c1), the lane through the flow's final stage and
+the top from trial `rtu_t12`, each judged by a complete `signoff run`. Both
+levels must be built again on the present RTL and constraints, and only the
+lane has been routed so far. Figures marked (estimate) rest on the
+typical-only model of the ray-store SRAMs, which sign-off derates by 10% at
+every corner, or, at the top, on the lane's Liberty abstract.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| node steps a cycle, sustained | at least 0.95 | 0.958 | bench `test=workload` |
+| node steps a cycle, sustained | at least 0.95 | 0.961 | bench `test=workload`, thirteenth pass |
 | result to next request, no contention | at most 10 cycles | 10 (world-space step), 9 otherwise | bench `test=workload` |
 | March C- of all 14 macros | at most 6,000 cycles | 2,564 | bench `test=bist` |
-| collar logic on SRAM pins | none on read data, one mux level on address, enable and write data | 0 on read data and 1 on address, enable and write data at both levels | `make collar-levels`, twelfth pass |
-| bench runs passing | every run | 15 of 15 at both levels on the RTL; 12 runs, the reset run among them, on the synthesized and on the routed netlist of each level (24 of 24) | sign-off runs, twelfth pass |
-| line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off runs, twelfth pass |
-| lane mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | lane sign-off run, twelfth pass |
-| top mutants caught | 26 of 30, 14 of 20 | 30 of 30 (1 set aside) and 20 of 20 | top sign-off run, twelfth pass |
-| lane cells (estimate) | about 24,000 | 55,798 at synthesis, 64,733 routed | `make slvt-share`, twelfth pass |
+| collar logic on SRAM pins | none on read data, one mux level on address, enable and write data | 0 on read data and 1 on address, enable and write data at both levels (twelfth pass); not measured on the rebuilt lane, whose ECO round with the merge on `u_stack` was not kept | `make collar-levels`, twelfth pass |
+| bench runs passing | every run | 15 of 15 at both levels on the RTL, with the tests `duplicate`, `reset_errors`, `stream`, `tree`, `throttle` and `picks` following existing runs; not run on netlists of the present RTL | `make function`, thirteenth pass |
+| line and branch coverage | at least 90% | 100% and 100% at both levels | `make function`, thirteenth pass |
+| lane mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | `make function`, thirteenth pass |
+| top mutants caught | 26 of 30, 14 of 20 | 30 of 30 (1 set aside) and 20 of 20, after `picks` caught the one survivor | `signoff run --only mutants`, thirteenth pass |
+| lane cells (estimate) | about 24,000 | 57,290 at synthesis, 67,245 routed before the ECO | lane flow, thirteenth pass |
 | lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.0%, 164.43 x 189.00 um die, 162.27 x 186.84 um core | `make lane-check` |
 | top outline | at most 1.3:1 | 1.02:1, 395.06 x 403.11 um die, core inset 1.08 um, spine 64 um | `make rtu-check` |
-| lane setup, SS | 0 ps or better | +15.8 ps (was -3.0 ps) | lane sign-off run, twelfth pass |
-| lane hold | 0 ps or better | +6.0 ps (FF), +7.6 ps (SS) | lane sign-off run, twelfth pass |
+| lane setup, SS | 0 ps or better | -16.7 ps on the rebuilt lane before the ECO (ECO's own extraction); +15.8 ps on the twelfth pass's lane | ECO measure, thirteenth pass; lane sign-off run, twelfth pass |
+| lane hold | 0 ps or better | +3.5 ps (FF) on the rebuilt lane before the ECO (ECO's own extraction); +6.0 ps (FF), +7.6 ps (SS) on the twelfth pass's lane | ECO measure, thirteenth pass; lane sign-off run, twelfth pass |
 | top setup, SS (estimate) | 0 ps or better | -0.1 ps on 1 endpoint, `u_lane3/scan_out[3]` to `scan_out[140]`; every register path met | top sign-off run, twelfth pass |
 | top hold (estimate) | 0 ps or better | +5.8 ps at FF, +28.7 ps at SS | top sign-off run, twelfth pass |
 | slew, SS | at most 0.32 ns, and 80 ps at a lane's data inputs and 60 ps at its clk | none over at either level; top worst 64.2 ps at a lane input | sign-off runs, twelfth pass |
 | register clock-pin slew, TT | at most 60 ps | lane 50.3 ps; top 38.3 ps | sign-off runs, twelfth pass |
 | port registers against the mean | within 55.6 ps | lane 22.6 ps; top 48.9 ps | sign-off runs, twelfth pass |
-| detailed routing | no violations | lane 0 (seventh pass's route and the ECO's 126 and 6 nets); top 0 in 20 minutes, and 0 in each ECO round | flow logs, twelfth pass |
+| detailed routing | no violations | rebuilt lane 0; its ECO round reached 0 only by routing every net afresh; top 0 in 20 minutes, and 0 in each ECO round (twelfth pass) | flow logs, thirteenth and twelfth passes |
 | DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass | sign-off runs, twelfth pass |
 | power grid | every supply pin on its net | lane passes; top: 74 supply pins of 37 trunk and pad buffers on no net, so the IR check could not run | sign-off runs, twelfth pass |
 | static IR drop (estimate) | lane 0.5%, top 2.0% | lane 0.45% on VDD, 0.33% on VSS; top not measured on a flow database this pass (1.48% on VDD and 1.62% on VSS on a copy of the trial with its 74 supply pins connected by script) | sign-off runs, twelfth pass |
 | flat timing across the levels (estimate) | 0 ps or better | func and bist SS setup -12.3 ps on 8 endpoints (6 `scan_out` ports, 2 intersection-ray FIFO registers); FF hold -0.9 ps in every mode, `scan_in[62]` into a lane's SI pin; shift SS passes | `make flat-timing`, twelfth pass |
+| BIST selects at the functional clock | a timed path into each select and from it into every macro that it steers, in func and bist | all timed at both levels, on the placed lane and the synthesized top | `make select-timing`, thirteenth pass and CI |
 | scan chains | at most 500 flip-flops | lane 43 of at most 465, top 180 of 449 to 472 with the lanes | scan stitching |
 | scan flush | every chain | 180 of 180 top chains and 43 of 43 lane chains, routed netlists | `make scan-flush-top SCAN_STAGE=6_final`, twelfth pass |
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state`, twelfth pass |
@@ -60,43 +63,35 @@ the typical-only model of the ray-store SRAMs, which sign-off derates by
 
 ## Status
 
-The lane passed every check of its complete `signoff run` but one: the
-record check, which holds the run's main figures to within 2% of
-`runs/signoff.csv`, found setup at +15.8 ps where the seventh pass had
-recorded -15.7 ps. The table now holds this run's figures. No run has yet
-given SIGNOFF PASS, so the lane is not signed off. The ECO stage took its setup from -14.9 ps to +15.8 ps,
-removed the slew misses, and made its collar one level on every SRAM pin.
+Neither level is signed off, and neither has been laid out on the present
+RTL and constraints.
 
-The top is not signed off. Its complete `signoff run` on trial `rtu_t12`
-ended SIGNOFF FAIL on five checks:
+This pass mended three faults at the ports of `rtu` and one in the
+constraints. A second node result for a slot that is still in the lane is
+now dropped and counted at any spacing. Ready and done slots are picked in
+turn, so that no ray is overtaken without bound. Format errors are counted
+only while the lane is out of reset, so none from before a reset is counted
+after it. The BIST selects are held in no mode, so that func and bist time
+the lane's `bist_en` port, the select registers and the paths through the
+collar muxes at 1.111 ns. A test for each fault fails on the RTL before
+the mends and passes on it now.
 
-- `scan_out[140]` misses its output budget by 0.1 ps at SS, from
-  `u_lane3/scan_out[3]`, whose pin is about 300 um from its port. Every
-  register path, hold, port skew, clock slew and pin slew passed.
-- Grid and IR: the 37 trunk and pad buffers of the clock bands were held
-  from repair before `global_connect` reached them, so their 74 supply pins
-  are on no net and the IR check could not count their current. The flow
-  now connects them before holding them (`flow/rtu/post_cts.tcl`); no top
-  has been rebuilt with that change.
-- Levels and record: the lane's sign-off run beside it was stopped by the
-  machine's memory limit, so the top's run found no lane report and counted
-  no lane power. The two runs must not run side by side, as `make signoff`
-  already orders them.
-
-Flat timing across both levels misses by 12.3 ps of setup on `scan_out`
-ports and by 0.9 ps of hold into a lane's scan input, which the top's own
-run on the lane's abstract does not show.
-
-The top was built on the views of the seventh pass's lane and judged with
-those of this pass's lane. `make signoff` has not run as a whole on the
-current flow, and the top must be rebuilt from its tree on for the supply
-fix and the new lane views. The open rows are in `signoff/pending`, and
-the known weaknesses are listed at the end of `runs/twelfth_pass.rst`.
+The lane was rebuilt from synthesis and routed with 0 violations, with
+setup at -16.7 ps and hold at +3.5 ps on the ECO's own extraction. The
+ECO's incremental route then stopped on flop pins without an access point
+that repair had not touched, and its whole-lane reroute left setup at
+-26.9 ps, so the round was not kept. A wider retry is in the flow
+(decb93a) but had not routed when the session's runs were stopped. The
+lane's views, the top's flow, and `signoff run` at both levels have not run
+on the present RTL. The top's figures above are those of the twelfth pass,
+on the RTL before the mends. The open rows are in `signoff/pending`, and
+the known weaknesses are listed at the end of `runs/thirteenth_pass.rst`.
 
 `signoff` is a tool that the project needs: only its SIGNOFF PASS signs a
 level off. The project's own checks cover only what it does not measure:
 scan flush, four-state reset, flat timing across the levels, SLVT share,
-idle power, collar levels, and the floorplan and scan rules.
+idle power, collar levels, BIST select timing, and the floorplan and scan
+rules.
 
 ## Building and testing
 
@@ -108,12 +103,12 @@ It runs, in three groups side by side, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels; the lane's flow through
 placement with its constraint, macro, supply, floorplan and scan checks,
 then `signoff run --early` on the placed lane and on the synthesized top,
-the scan flush of the placed lane, and the tests that show the project's
-own checks failing on bad inputs; and the reference model's tests with the
+the scan flush of the placed lane, the BIST select timing of the placed
+lane and the synthesized top with its fault case, and the tests that show
+the project's own checks failing on bad inputs; and the reference model's tests with the
 four-state reset run.
-A clean clone of 393b4d4 ran `.ci/run` in 32 min 43 s with at most
-15.3 GB in one process, against about 49 minutes when the groups ran one
-after another, and the landing CI of a8ab37f took 23 min 28 s. The lane's group is the longest: the lane's synthesis,
+A clean clone of 24673a5 ran `.ci/run` in 30 min 38 s, beside the lane's
+flow, and the landing CI of aab18c1 took 19 min 7 s. The lane's group is the longest: the lane's synthesis,
 floorplan and placement with their checks come before everything in it that
 reads the placed lane, so a CI much shorter than that would have to drop a
 check.
@@ -128,6 +123,7 @@ check.
 | `make scan-flush-top` | scan flush through every chain of the top with the lane's netlist |
 | `make four-state` | four-state reset run of the RTL |
 | `make flat-timing`, `make slvt-share`, `make idle-power`, `make collar-levels` | flat timing, SLVT share, idle power and collar levels on the routed levels |
+| `make select-timing`, `make select-timing-fault` | BIST select timing in func and bist on the placed or routed lane and the synthesized or routed top, and the same check failing on held selects |
 | `make own-faults` | each own check run on bad inputs, which it must fail |
 | `make rtu-check`, `make lane-check` | floorplan rules of the placed top, floorplan and scan rules of the placed lane |
 | `python3 -m pytest model/tests` | reference model tests |
