@@ -435,12 +435,12 @@ are propagated, and the routed lane's figures are those of
    * - lane, thirteenth pass, final stage with the widened retry
      - ``rtu_lane``
      - decb93a
-     - stopped in the ECO's route, fifth try
+     - stopped in the ECO's fifth try, a route of every net afresh
      - 
      - 
      - 
      - 
-     - ``DRT-1231`` on a new flop pin at each try
+     - ``DRT-1231`` on a new flop pin at each of four tries
      - 
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,

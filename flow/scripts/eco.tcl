@@ -254,10 +254,10 @@ if {$step eq "route"} {
     if {[llength $nets] == 0} {
       utl::error FLW 9622 "eco: detailed routing stopped: $message"
     }
-    # In the lane's thirteenth pass the pins were on cells that repair had
-    # not moved, and a route of every net afresh reached them, so their
-    # access points were blocked by the kept wires of other nets. The nets
-    # with a wire within 0.5 um of the pin are routed afresh too.
+    # The pins that stop the route can be on cells that repair neither moved
+    # nor placed anything beside, and a route of every net afresh reaches
+    # them. The nets with a wire within 0.5 um of the pin are routed afresh
+    # too, to clear the pin's surroundings in fewer tries.
     set nets [concat $nets [nets_in_windows $windows]]
     route_again [lsort -unique $nets] "pins without an access point"
   }

@@ -81,7 +81,8 @@ setup at -16.7 ps and hold at +3.5 ps on the ECO's own extraction. The
 ECO's incremental route then stopped on flop pins without an access point
 that repair had not touched, and its whole-lane reroute left setup at
 -26.9 ps, so the round was not kept. A wider retry is in the flow
-(decb93a) but had not routed when the session's runs were stopped. The
+(decb93a), but it too stopped on a new flop pin at each of four tries, and
+the run was stopped during its whole-lane route. The cause is open. The
 lane's views, the top's flow, and `signoff run` at both levels have not run
 on the present RTL. The top's figures above are those of the twelfth pass,
 on the RTL before the mends. The open rows are in `signoff/pending`, and
