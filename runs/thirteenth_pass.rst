@@ -131,10 +131,12 @@ net afresh::
 That route took 65 minutes, and the stage left the routed database as it
 was, so setup stayed at -16.7 ps and ``we_in`` of ``u_stack`` at two collar
 levels. The ECO now sends the nets with a wire within 0.5 um of such a pin
-to be routed afresh as well, and routes every net only at the sixth try
-(decb93a). In the final stage run again with that change, the route stopped
-on a new flop pin of ``u_table`` at each of four tries (40, 92 and 153 more
-nets routed afresh), and the fifth try routed every net afresh. The flops
+to be routed afresh as well, and routes every net afresh only from the
+sixth try, or earlier when a try has no net to add (decb93a). In the final
+stage run again with that change, the route stopped on a new flop pin of
+``u_table`` at each of four tries (40, 92 and 153 more nets routed afresh),
+the fourth left no net to add, and the fifth try routed every net afresh.
+The flops
 whose pins stopped the route (SDFHx1, on their D, SE or SI pins) were
 neither moved by repair nor given a new neighbour, every pin has a
 preferred access point in the database, and the first route used the same
