@@ -143,6 +143,17 @@ preferred access point in the database, and the first route used the same
 router options, so the cause is not yet understood. The run was stopped
 during that whole-lane route, before it ended.
 
+The stop does not come from the ECO's own ``pin_access`` step. A plain
+``detailed_route`` on the first round's placed database, which finds its
+own access points (372 unique instance patterns, as in the route stage),
+stopped on the same first pin after 140 nets without wires::
+
+    [ERROR DRT-1231] Pin u_table.inst_level\[0\]\[165\]$_DFF_P_/D does not have access point
+
+A pin stops the route while its own net keeps its wire, and is routed once
+that net is routed afresh, so the next step is to find such pins before
+the route rather than one a try.
+
 What was not run
 ----------------
 
