@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 foreach name {RCX_RULES CORNERS DONT_USE_CELLS REPORTS_DIR OBJECTS_DIR DESIGN_NAME LAYER_ADJUSTMENT
-              SIGNAL_LAYERS CLOCK_LAYERS ECO_STEP ECO_ROUND ECO_INPUT ECO_TRY} {
+              SIGNAL_LAYERS CLOCK_LAYERS ECO_STEP ECO_ROUND ECO_INPUT ECO_TRY ECO_REPAIR} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 9601 "eco: $name is not set"
   }
@@ -8,8 +8,8 @@ foreach name {RCX_RULES CORNERS DONT_USE_CELLS REPORTS_DIR OBJECTS_DIR DESIGN_NA
 set step $::env(ECO_STEP)
 set round $::env(ECO_ROUND)
 set results $::env(RESULTS_DIR)
-if {$step ni {measure repair route}} {
-  utl::error FLW 9618 "eco: ECO_STEP is $step, not measure, repair or route"
+if {$step ni {measure swap repair route}} {
+  utl::error FLW 9618 "eco: ECO_STEP is $step, not measure, swap, repair or route"
 }
 
 proc read_corners {spef} {
@@ -30,6 +30,10 @@ proc clock_pin_slew {pin scenes} {
 # Sign-off holds register clock pins to 60 ps at the typical corner. The ECO
 # applies that limit at the corners that it loads, which are slower.
 set clock_slew_limit 60
+# The leaf drivers that the ECO sizes. A clock pin over the limit counts as
+# a miss only behind one of them: on the lane every such pin hangs on a
+# clock gate, which the ECO leaves as it is, so sign-off judges those.
+set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
 # The routed database is read without its stage's constraints, which name
 # the register that the port budgets count from as it was chosen after the
@@ -83,21 +87,26 @@ if {$step eq "measure"} {
     }
 
     set over 0
+    set sizable 0
     set worst 0.0
     foreach pin [all_registers -clock_pins] {
       set slew [clock_pin_slew $pin [list $scene]]
       set worst [expr {max($worst, $slew)}]
       if {$slew > $clock_slew_limit} {
         incr over
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver ne "" && [get_property [get_cells -of_objects $driver] ref_name] in $clock_buffers} {
+          incr sizable
+        }
       }
     }
 
     utl::info FLW 9603 [format \
-      "eco %s, %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d slew and %d capacitance violators, %d clock pins over %g ps (worst %.1f)" \
+      "eco %s, %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d slew and %d capacitance violators, %d clock pins over %g ps (worst %.1f), %d of them behind a buffer that the ECO sizes" \
       $::env(ECO_INPUT) $corner $setup $setup_total $hold $hold_total \
-      $violators(max_slew) $violators(max_capacitance) $over $clock_slew_limit $worst]
+      $violators(max_slew) $violators(max_capacitance) $over $clock_slew_limit $worst $sizable]
     puts $channel [list $corner [format %.1f $setup] [format %.1f $hold] \
-      $violators(max_slew) $violators(max_capacitance) $over]
+      $violators(max_slew) $violators(max_capacitance) $sizable]
   }
   close $channel
   exit
@@ -152,8 +161,11 @@ proc nets_in_windows {windows} {
 
 # Names the nets that the next try routes afresh. A try that would route no
 # more nets afresh would repeat this one exactly, and from the fifth try on
-# the neighbours have had their chance, so the next try routes every net
-# afresh, on the guides, as the ECO did before it routed incrementally.
+# the neighbours have had their chance, so the round is then left unkept.
+# A route of every net afresh would change the timing of every net for a
+# few repairs: on the lane of the thirteenth pass it took 65 minutes and
+# setup at SS from -16.7 to -26.9 ps. Only a repair of over 1,000 nets
+# routes every net afresh, from its first try.
 proc route_again {nets reason} {
   global results round afresh everything
   if {$everything} {
@@ -162,10 +174,7 @@ proc route_again {nets reason} {
   }
   set nets [lmap name $nets {expr {[dict exists $afresh $name] ? [continue] : $name}}]
   if {[llength $nets] == 0 || $::env(ECO_TRY) >= 5} {
-    utl::warn FLW 9636 "eco: detailed routing of round $round is tried again with every signal wire removed: $reason"
-    foreach name {all retry} {
-      close [open $results/eco_${round}_$name.txt w]
-    }
+    utl::warn FLW 9636 "eco: round $round not kept, its incremental route left $reason at try $::env(ECO_TRY)"
     exit
   }
   utl::warn FLW 9623 "eco: detailed routing of round $round is tried again, with the wires of [llength $nets] more nets removed: $reason"
@@ -325,8 +334,159 @@ if {$step eq "route"} {
   exit
 }
 
+# A cell that repair swaps for another threshold voltage keeps its size,
+# pins and obstructions, and its nets keep their wires.
+proc footprint {master} {
+  global footprints footprint_ids
+  set name [$master getName]
+  if {![info exists footprints($name)]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [$mterm getName] [box_shape $box]
+        }
+      }
+    }
+    # Only metal and via obstructions count: the flavours of a cell differ
+    # in their threshold-voltage implant layers alone.
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] in {ROUTING CUT}} {
+        lappend shapes [box_shape $box]
+      }
+    }
+    if {![dict exists $footprint_ids $shapes]} {
+      dict set footprint_ids $shapes [dict size $footprint_ids]
+    }
+    set footprints($name) [dict get $footprint_ids $shapes]
+  }
+  return $footprints($name)
+}
+
+proc box_shape {box} {
+  set layer [$box getTechLayer]
+  set layer [expr {$layer eq "NULL" ? [[$box getTechVia] getName] : [$layer getName]}]
+  return [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set footprint_ids [dict create]
+
 # repair
 read_constraints $::env(OBJECTS_DIR)/eco_[expr {$round - 1}].spef
+
+# swap
+# A round of threshold-voltage swaps changes no cell's size, pins or
+# obstructions, so every wire stays and the round needs no route. Setup
+# repair swaps cells on the failing paths to a faster threshold voltage, and
+# each driver of a pin over its slew limit is swapped to the next faster
+# one until the pin meets the limit. Hold and the clock pins are left to the
+# routed rounds. On the routed lane of the thirteenth pass this took setup
+# at SS from -16.7 to +11.1 ps with 3 swaps, on the ECO's own estimate.
+if {$step eq "swap"} {
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
+  # The resizer's swap marks the cell's nets for the global router, which
+  # stops with a segmentation fault unless the incremental route is open.
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_corners $::env(OBJECTS_DIR)/eco_[expr {$round - 1}].spef
+
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [$inst getMaster]
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {[catch {repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose} message]} {
+    utl::error FLW 9645 "eco: threshold-voltage repair stopped: $message"
+  }
+
+  # slew: the violators at every corner that the session loads
+  proc slew_violators {} {
+    set pins [dict create]
+    foreach corner $::env(CORNERS) {
+      sta::redirect_string_begin
+      set failed [catch {report_check_types -scenes $corner -max_slew -violators} message]
+      set text [sta::redirect_string_end]
+      if {$failed} {
+        utl::error FLW 9646 "eco: max_slew report at $corner failed: $message"
+      }
+      foreach line [split $text \n] {
+        if {[string match {*(VIOLATED)*} $line]} {
+          dict set pins [lindex $line 0] 1
+        }
+      }
+    }
+    return [dict keys $pins]
+  }
+  set flavors {R L SL}
+  set swapped_for_slew 0
+  for {set pass 0} {$pass < [llength $flavors]} {incr pass} {
+    set drivers [dict create]
+    foreach name [slew_violators] {
+      set pin [get_pins $name]
+      if {$pin eq ""} {
+        utl::error FLW 9647 "eco: slew violator $name is no pin"
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver ne ""} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavor]} {
+        continue
+      }
+      foreach faster [lrange $flavors [expr {[lsearch -exact $flavors $flavor] + 1}] end] {
+        set candidate $stem$faster
+        set barred 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+          if {[string match $pattern $candidate]} {
+            set barred 1
+          }
+        }
+        set library_cell [lindex [get_lib_cells */$candidate] 0]
+        if {!$barred && $library_cell ne ""} {
+          replace_cell $cell $library_cell
+          utl::info FLW 9648 "eco: $name from $master to $candidate for slew"
+          incr changed
+          incr swapped_for_slew
+          break
+        }
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  set left [llength [slew_violators]]
+
+  set swapped 0
+  dict for {name master} $masters_before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 9649 "eco: threshold-voltage repair removed $name"
+    }
+    if {[$inst getMaster] ne $master} {
+      if {[footprint [$inst getMaster]] ne [footprint $master]} {
+        utl::error FLW 9650 "eco: threshold-voltage repair changed the footprint of $name"
+      }
+      incr swapped
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $masters_before]} {
+    utl::error FLW 9651 "eco: threshold-voltage repair added cells"
+  }
+  utl::info FLW 9652 "eco: round $round swapped $swapped cells ($swapped_for_slew for slew), $left slew violators left on the estimate"
+  if {$swapped == 0} {
+    exit
+  }
+  orfs_write_db $results/eco_$round.odb
+  exit
+}
 
 # FILL_CELLS is not passed to the final stage, so the fillers are taken from
 # the database.
@@ -348,37 +508,6 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
 global_route -start_incremental
 
-# A cell that repair swaps for another threshold voltage keeps its size,
-# pins and obstructions, and its nets keep their wires.
-proc footprint {master} {
-  global footprints footprint_ids
-  set name [$master getName]
-  if {![info exists footprints($name)]} {
-    set shapes [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          lappend shapes [$mterm getName] [box_shape $box]
-        }
-      }
-    }
-    foreach box [$master getObstructions] {
-      lappend shapes [box_shape $box]
-    }
-    if {![dict exists $footprint_ids $shapes]} {
-      dict set footprint_ids $shapes [dict size $footprint_ids]
-    }
-    set footprints($name) [dict get $footprint_ids $shapes]
-  }
-  return $footprints($name)
-}
-
-proc box_shape {box} {
-  set layer [$box getTechLayer]
-  set layer [expr {$layer eq "NULL" ? [[$box getTechVia] getName] : [$layer getName]}]
-  return [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
 # pins, with their cells' place and footprint
 proc net_signature {net} {
   set pins {}
@@ -393,7 +522,6 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
-set footprint_ids [dict create]
 set nets_before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -475,14 +603,13 @@ proc merge_collar_pins {pins} {
   return $merged
 }
 
-# The collar pins are merged in the first round only; the later rounds start
-# from its database. The merged cells' nets have no global route to the new
-# cell in the first round, nor in the second, and repair stops on such a net
-# (RSZ-0074), so repair leaves them alone in every round. Their slack is over
-# 400 ps.
+# The collar pins are merged in the first routed round (round 2) only; the
+# round after it starts from its database. The merged cells' nets have no
+# global route to the new cell in either round, and repair stops on such a
+# net (RSZ-0074), so repair leaves them alone. Their slack is over 400 ps.
 set collar_nets {}
 if {[env_var_exists_and_non_empty COLLAR_PINS]} {
-  if {$round == 1} {
+  if {$round == 2} {
     merge_collar_pins $::env(COLLAR_PINS)
   }
   foreach inst [$block getInsts] {
@@ -496,15 +623,18 @@ if {[env_var_exists_and_non_empty COLLAR_PINS]} {
   }
 }
 
+# A round with ECO_REPAIR 0 only merges the collar pins: the rounds before
+# it left no miss, and repair would touch nets that do not need it.
+set repair $::env(ECO_REPAIR)
+
 # clock leaf drivers, one size up until their clock pins meet the limit
 set scenes [lmap corner $::env(CORNERS) {sta::find_scene $corner}]
 set leaf_nets [dict create]
-foreach pin [all_registers -clock_pins] {
+foreach pin [expr {$repair ? [all_registers -clock_pins] : {}}] {
   if {[clock_pin_slew $pin $scenes] > $clock_slew_limit} {
     dict lappend leaf_nets [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
-set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 dict for {name pins} $leaf_nets {
   set net [get_nets -of_objects [lindex $pins 0]]
   set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -582,9 +712,15 @@ if {[llength $untouched]} {
 }
 utl::teeStringBegin
 set failed [catch {
-  repair_design_helper
-  repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin 5 -verbose
+  if {$repair} {
+    # Repair reads extracted wires here, so 5% of the slew and capacitance
+    # limits is margin enough: with the flow's 20%, the first round on the
+    # routed lane of the thirteenth pass inserted 65 buffers in 47 nets for
+    # pins on 1 net over the limit. With 5% it is that net alone.
+    repair_design -verbose -slew_margin 5 -cap_margin 5
+    repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin 5 -verbose
+  }
 } message]
 set log [utl::teeStringEnd]
 if {$failed} {

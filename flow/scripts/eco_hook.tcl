@@ -12,11 +12,12 @@ foreach name [glob -nocomplain -directory $results eco_*] {
 # round kept. On the trial top, the second round's repair stopped with
 # RSZ-0074 on a net routed globally again, after a first round had taken
 # setup from -75.0 to -2.6 ps.
-proc eco_step {step round input {try 1}} {
+proc eco_step {step round input {try 1} {repair 1}} {
   set ::env(ECO_STEP) $step
   set ::env(ECO_ROUND) $round
   set ::env(ECO_INPUT) $input
   set ::env(ECO_TRY) $try
+  set ::env(ECO_REPAIR) $repair
   if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads 6 [file dirname [info script]]/eco.tcl \
                 >@ stdout 2>@ stderr} message]} {
     utl::warn FLW 9638 "eco: $step of round $round (try $try) stopped: $message"
@@ -25,7 +26,8 @@ proc eco_step {step round input {try 1}} {
   return 1
 }
 
-# corner, setup and hold slack, slew, capacitance and clock-pin violators
+# corner, setup and hold slack, slew and capacitance violators, and clock
+# pins over the limit behind a buffer that the ECO sizes
 proc eco_figures {round} {
   set file $::env(RESULTS_DIR)/eco_$round.txt
   if {![file exists $file]} {
@@ -78,31 +80,57 @@ if {![eco_step measure 0 5_route.odb]} {
 }
 set kept_figures [eco_figures 0]
 set kept 5_route.odb
-# A level that names collar pins (COLLAR_PINS) runs the first round even
-# without a miss, since that round merges them.
+# A level that names collar pins (COLLAR_PINS) runs the first routed round
+# even without a miss, since that round merges them.
 set collar [env_var_exists_and_non_empty COLLAR_PINS]
 if {[eco_misses $kept_figures] == 0 && !$collar} {
   utl::info FLW 9604 "eco: no setup, hold, slew, capacitance or clock-pin slew miss, 6_1_fill.odb is the routed database unchanged"
 }
 
-# A round repairs on the extraction of the database before it, routes only
-# the nets that repair touched, and is kept if no figure came out worse. A
-# second round repairs the setup, hold, slew and capacitance misses that
-# the first round's route left. Clock pins on a gate's leaf are left to the
-# first round, since the ECO does not size the gates.
-foreach round {1 2} {
-  if {[eco_misses $kept_figures [expr {$round == 1}]] == 0 && !($round == 1 && $collar)} {
+# Round 1 swaps cells on failing paths to a faster threshold voltage, which
+# keeps every wire, so it needs no route. It is kept if no figure came out
+# worse.
+if {[eco_misses $kept_figures 0] > 0} {
+  if {[eco_step swap 1 $kept] && [file exists $results/eco_1.odb]} {
+    if {![eco_step measure 1 eco_1.odb]} {
+      utl::warn FLW 9612 "eco: round 1 not kept, it could not be measured"
+    } else {
+      set figures [eco_figures 1]
+      set worse [eco_worse $kept_figures $figures]
+      if {[llength $worse]} {
+        utl::warn FLW 9612 "eco: round 1 not kept, worse at [join $worse {, }]"
+      } else {
+        utl::info FLW 9617 "eco: round 1 kept"
+        set kept eco_1.odb
+        set kept_figures $figures
+      }
+    }
+  } else {
+    utl::info FLW 9654 "eco: round 1 swapped no cell"
+  }
+}
+
+# Rounds 2 and 3 repair on the extraction of the database before them,
+# route only the nets that repair touched, and are kept if no figure came
+# out worse. Round 2 merges the collar pins too; where nothing else misses,
+# it does only that. Round 3 repairs the setup, hold, slew and capacitance
+# misses that round 2's route left. Clock pins on a leaf that the ECO sizes
+# are left to round 2.
+foreach round {2 3} {
+  set misses [eco_misses $kept_figures [expr {$round == 2}]]
+  if {$misses == 0 && !($round == 2 && $collar)} {
     break
   }
+  set repair [expr {$misses > 0}]
 
   # A try that stops on a net which the next try can mend names that net,
   # and the next try starts again in a new session: repair on a net whose
   # guides miss a pin (RSZ-0074), the detailed route on a pin without an
-  # access point (DRT-1231) or on violations that it leaves. The sixth try
-  # of the route at the latest routes every net afresh.
+  # access point (DRT-1231) or on violations that it leaves. A route that
+  # has not ended clean by its fifth try leaves the round unkept.
   for {set try 1} {$try <= 8} {incr try} {
     file delete $results/eco_${round}_retry.txt
-    if {![eco_step repair $round $kept $try] || ![file exists $results/eco_${round}_retry.txt]} {
+    if {![eco_step repair $round $kept $try $repair] || ![file exists $results/eco_${round}_retry.txt]} {
       break
     }
   }
@@ -114,9 +142,9 @@ foreach round {1 2} {
   }
 
   set input eco_${round}_placed.odb
-  for {set try 1} {$try <= 6} {incr try} {
+  for {set try 1} {$try <= 5} {incr try} {
     file delete $results/eco_${round}_retry.txt
-    if {![eco_step route $round $input $try] || ![file exists $results/eco_${round}_retry.txt]} {
+    if {![eco_step route $round $input $try $repair] || ![file exists $results/eco_${round}_retry.txt]} {
       break
     }
     set input eco_${round}_pins.odb
@@ -143,4 +171,4 @@ foreach round {1 2} {
 
 file copy -force $results/$kept $results/6_1_fill.odb
 utl::info FLW 9627 "eco: 6_1_fill.odb is $kept"
-unset ::env(ECO_STEP) ::env(ECO_ROUND) ::env(ECO_INPUT) ::env(ECO_TRY)
+unset ::env(ECO_STEP) ::env(ECO_ROUND) ::env(ECO_INPUT) ::env(ECO_TRY) ::env(ECO_REPAIR)
