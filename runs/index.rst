@@ -442,13 +442,24 @@ are propagated, and the routed lane's figures are those of
      - 
      - ``DRT-1231`` on a new flop pin at each of four tries
      - 
+   * - lane, fourteenth pass, final stage, ECO round 1 of threshold-voltage swaps
+     - ``rtu_lane``
+     - 30737c5
+     - final stage, ECO round 1 kept (no route), round 2 stopped on ``DRT-1231``
+     - +11.0 (ECO's own extraction)
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 (round 1 keeps every wire)
+     - 4 cells swapped; 7 slew violators at FF on one net, up to 4.3 ps over
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,
 ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``,
 ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``,
 ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``,
-``eleventh_pass.rst``, ``twelfth_pass.rst`` and ``thirteenth_pass.rst``.
+``eleventh_pass.rst``, ``twelfth_pass.rst``, ``thirteenth_pass.rst`` and
+``fourteenth_pass.rst``.
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
 ``rtu_lane_route.png`` (the routed lane of the thirteenth pass, before the ECO), ``rtu_cts.png``
 (the top after its clock tree, first pass), ``rtu_grt.png`` (the top after

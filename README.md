@@ -41,14 +41,14 @@ every corner, or, at the top, on the lane's Liberty abstract.
 | lane cells (estimate) | about 24,000 | 57,290 at synthesis, 67,245 routed before the ECO | lane flow, thirteenth pass |
 | lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.0%, 164.43 x 189.00 um die, 162.27 x 186.84 um core | `make lane-check` |
 | top outline | at most 1.3:1 | 1.02:1, 395.06 x 403.11 um die, core inset 1.08 um, spine 64 um | `make rtu-check` |
-| lane setup, SS | 0 ps or better | -16.7 ps on the rebuilt lane before the ECO (ECO's own extraction); +15.8 ps on the twelfth pass's lane | ECO measure, thirteenth pass; lane sign-off run, twelfth pass |
-| lane hold | 0 ps or better | +3.5 ps (FF) on the rebuilt lane before the ECO (ECO's own extraction); +6.0 ps (FF), +7.6 ps (SS) on the twelfth pass's lane | ECO measure, thirteenth pass; lane sign-off run, twelfth pass |
+| lane setup, SS | 0 ps or better | +11.0 ps on the rebuilt lane after the ECO's round of threshold-voltage swaps (-16.7 ps before it), on the ECO's own extraction; not yet judged by sign-off | ECO measure, fourteenth pass |
+| lane hold | 0 ps or better | +3.5 ps (FF) on the rebuilt lane, before and after the ECO's round of threshold-voltage swaps (ECO's own extraction) | ECO measure, fourteenth pass |
 | top setup, SS (estimate) | 0 ps or better | -0.1 ps on 1 endpoint, `u_lane3/scan_out[3]` to `scan_out[140]`; every register path met | top sign-off run, twelfth pass |
 | top hold (estimate) | 0 ps or better | +5.8 ps at FF, +28.7 ps at SS | top sign-off run, twelfth pass |
-| slew, SS | at most 0.32 ns, and 80 ps at a lane's data inputs and 60 ps at its clk | none over at either level; top worst 64.2 ps at a lane input | sign-off runs, twelfth pass |
+| slew, SS | at most 0.32 ns, and 80 ps at a lane's data inputs and 60 ps at its clk | rebuilt lane: none over at SS, 7 loads of one net at FF up to 4.3 ps over 0.32 ns (ECO's own extraction, fourteenth pass); top: none over, worst 64.2 ps at a lane input (twelfth pass) | ECO measure, fourteenth pass; sign-off runs, twelfth pass |
 | register clock-pin slew, TT | at most 60 ps | lane 50.3 ps; top 38.3 ps | sign-off runs, twelfth pass |
 | port registers against the mean | within 55.6 ps | lane 22.6 ps; top 48.9 ps | sign-off runs, twelfth pass |
-| detailed routing | no violations | rebuilt lane 0; its ECO round reached 0 only by routing every net afresh; top 0 in 20 minutes, and 0 in each ECO round (twelfth pass) | flow logs, thirteenth and twelfth passes |
+| detailed routing | no violations | rebuilt lane 0; its routed ECO round stops on `DRT-1231` at a pin of a kept net, and its round of threshold-voltage swaps needs no route; top 0 in 20 minutes, and 0 in each ECO round (twelfth pass) | flow logs, fourteenth, thirteenth and twelfth passes |
 | DRC, LVS | no markers beyond the stock rules, LVS clean | both levels pass | sign-off runs, twelfth pass |
 | power grid | every supply pin on its net | lane passes; top: 74 supply pins of 37 trunk and pad buffers on no net, so the IR check could not run | sign-off runs, twelfth pass |
 | static IR drop (estimate) | lane 0.5%, top 2.0% | lane 0.45% on VDD, 0.33% on VSS; top not measured on a flow database this pass (1.48% on VDD and 1.62% on VSS on a copy of the trial with its 74 supply pins connected by script) | sign-off runs, twelfth pass |
@@ -76,17 +76,27 @@ the lane's `bist_en` port, the select registers and the paths through the
 collar muxes at 1.111 ns. A test for each fault fails on the RTL before
 the mends and passes on it now.
 
-The lane was rebuilt from synthesis and routed with 0 violations, with
-setup at -16.7 ps and hold at +3.5 ps on the ECO's own extraction. The
-ECO's incremental route then stopped on flop pins without an access point
-that repair had not touched, and its whole-lane reroute left setup at
--26.9 ps, so the round was not kept. A wider retry is in the flow
-(decb93a), but it too stopped on a new flop pin at each of four tries, and
-the run was stopped during its whole-lane route. The cause is open. The
-lane's views, the top's flow, and `signoff run` at both levels have not run
-on the present RTL. The top's figures above are those of the twelfth pass,
-on the RTL before the mends. The open rows are in `signoff/pending`, and
-the known weaknesses are listed at the end of `runs/thirteenth_pass.rst`.
+The lane was rebuilt from synthesis and routed with 0 violations. On the
+ECO's own extraction, setup read -16.7 ps and hold +3.5 ps.
+
+The ECO now starts with a round that only swaps threshold voltages, which
+keeps every wire (30737c5). That round took setup to +11.0 ps with 4 swaps.
+Seven loads of one net stay up to 4.3 ps over the slew limit at FF. The
+wire makes that ramp, so the mend needs a buffer and therefore a route.
+
+The ECO's routed round still stops on `DRT-1231`, at the same pin of a kept
+net whether it routes 25 nets afresh or 140. The cause is open. So the
+routed round is not kept, and `we_in` of `u_stack` keeps two collar levels.
+
+Not yet run on the present RTL:
+- the lane's views;
+- the top's flow;
+- `signoff run` at either level.
+
+The top's figures above are those of the twelfth pass, on the RTL before
+the mends. The open rows are in `signoff/pending`. The known weaknesses are
+listed at the end of `runs/thirteenth_pass.rst` and
+`runs/fourteenth_pass.rst`.
 
 `signoff` is a tool that the project needs: only its SIGNOFF PASS signs a
 level off. The project's own checks cover only what it does not measure:
