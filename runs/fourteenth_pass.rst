@@ -93,6 +93,12 @@ stopped with ``DRT-1231`` on
 ``u_table.inst_level[0][165]$_DFF_P_/D``. That is the same pin on which
 the thirteenth pass's first try stopped with 140 nets.
 
+Tries 2 to 4 each stopped on other pins of kept nets, and each time more
+nets were routed afresh. The fifth try, with 471 nets routed afresh, got
+past the stops and was still in its first iteration, with 1,933 violations
+at 80%, when this record was committed. Its outcome and the lane's views are
+not in this record.
+
 The ``DRT-1231`` stops
 ----------------------
 
@@ -118,7 +124,7 @@ The layout and sign-off work not run:
   on the routed levels.
 
 When this record was written, the final stage had not ended. So the lane's
-views and the outcome of round 2's later tries are not in it.
+views and the outcome of round 2's fifth try are not in it.
 
 Known weaknesses
 ----------------
