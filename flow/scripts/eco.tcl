@@ -8,8 +8,8 @@ foreach name {RCX_RULES CORNERS DONT_USE_CELLS REPORTS_DIR OBJECTS_DIR DESIGN_NA
 set step $::env(ECO_STEP)
 set round $::env(ECO_ROUND)
 set results $::env(RESULTS_DIR)
-if {$step ni {measure swap repair route}} {
-  utl::error FLW 9618 "eco: ECO_STEP is $step, not measure, swap, repair or route"
+if {$step ni {measure swap apply repair route}} {
+  utl::error FLW 9618 "eco: ECO_STEP is $step, not measure, swap, apply, repair or route"
 }
 
 proc read_corners {spef} {
@@ -49,7 +49,7 @@ proc read_constraints {spef} {
   read_corners $spef
 }
 
-if {$step eq "route"} {
+if {$step in {route apply}} {
   read_db $results/$::env(ECO_INPUT)
 } else {
   close [open $results/eco_none.sdc w]
@@ -57,10 +57,29 @@ if {$step eq "route"} {
 }
 set block [ord::get_db_block]
 
+# The nets that need a wire and have none: every net of more than one
+# terminal that no abutment connects.
+proc unrouted_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1
+        && ![$net isConnectedByAbutment]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # measure
 # Extraction rewrites every wire and drops the detailed router's patches, so
-# a session that extracts never routes or writes its database.
+# a session that extracts never routes or writes its database. A database
+# with a net that has no wire is refused, since extraction gives that net no
+# parasitics and its paths would read faster than they are.
 if {$step eq "measure"} {
+  set unrouted [unrouted_nets $block]
+  if {[llength $unrouted]} {
+    utl::error FLW 9655 "eco: [llength $unrouted] nets of $::env(ECO_INPUT) have no wire, among them [join [lrange $unrouted 0 4] {, }]"
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(OBJECTS_DIR)/eco_$round.spef
@@ -186,6 +205,111 @@ proc route_again {nets reason} {
   exit
 }
 
+# The routed database stores a wire cut where it crosses a line of the
+# global-routing grid. Where such a cut lies on one of the net's own pins,
+# and the pin's access points all lie across the line, the detailed router
+# stops with DRT-1231 once a worker on the cut's side takes the net up: the
+# worker holds the end of the wire on the pin, but none of its access
+# points. This names the nets that have such a cut, so that the route
+# removes their wires first.
+proc nets_cut_on_pins {block} {
+  set grid [$block getGCellGrid]
+  set lines(x) [dict create]
+  foreach x [$grid getGridX] {
+    dict set lines(x) $x 1
+  }
+  set lines(y) [dict create]
+  foreach y [$grid getGridY] {
+    dict set lines(y) $y 1
+  }
+  set found {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach term [$net getITerms] {
+      set points [$term getPrefAccessPoints]
+      if {[llength $points] == 0} {
+        continue
+      }
+      lassign [[$term getInst] getLocation] origin_x origin_y
+      set access(x) {}
+      set access(y) {}
+      foreach point $points {
+        lassign [$point getPoint] x y
+        lappend access(x) [expr {$origin_x + $x}]
+        lappend access(y) [expr {$origin_y + $y}]
+      }
+      set box [$term getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $access(x) $access(y)]
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    # the ends of each piece, with the side on which the piece lies: +1
+    # above or right of the end, -1 below or left; an end is taken at the
+    # edge of the piece and at its centre line, since the cut has no
+    # extension and the far end has half the width
+    set ends {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          continue
+        }
+        set box [$shape getBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        if {$x1 - $x0 >= $y1 - $y0} {
+          set half [expr {($y1 - $y0) / 2}]
+          set y [expr {($y0 + $y1) / 2}]
+          lappend ends [list x $x0 $y 1] [list x [expr {$x0 + $half}] $y 1] \
+            [list x $x1 $y -1] [list x [expr {$x1 - $half}] $y -1]
+        } else {
+          set half [expr {($x1 - $x0) / 2}]
+          set x [expr {($x0 + $x1) / 2}]
+          lappend ends [list y $x $y0 1] [list y $x [expr {$y0 + $half}] 1] \
+            [list y $x $y1 -1] [list y $x [expr {$y1 - $half}] -1]
+        }
+      }
+    }
+    set cut 0
+    foreach end $ends {
+      lassign $end axis x y side
+      set at [expr {$axis eq "x" ? $x : $y}]
+      if {![dict exists $lines($axis) $at]} {
+        continue
+      }
+      foreach pin $pins {
+        lassign $pin px0 py0 px1 py1 access(x) access(y)
+        if {$x < $px0 || $x > $px1 || $y < $py0 || $y > $py1} {
+          continue
+        }
+        foreach point $access($axis) {
+          if {($point - $at) * $side < 0} {
+            set cut 1
+          }
+        }
+      }
+      if {$cut} {
+        break
+      }
+    }
+    if {$cut} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
 # route
 # The first try finds the access points and keeps them in
 # eco_ROUND_pins.odb, from which the later tries start.
@@ -200,6 +324,13 @@ if {$step eq "route"} {
     close $channel
   }
   set everything [file exists $results/eco_${round}_all.txt]
+  if {$::env(ECO_INPUT) ne "eco_${round}_pins.odb"} {
+    set cut [nets_cut_on_pins $block]
+    foreach name $cut {
+      dict set rerouted $name 1
+    }
+    utl::info FLW 9661 "eco: wires of [llength $cut] nets removed, each cut on a grid line across one of its pins, away from the pin's access points"
+  }
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL" && ($everything || [dict exists $rerouted [$net getName]])} {
       odb::dbWire_destroy [$net getWire]
@@ -228,10 +359,10 @@ if {$step eq "route"} {
   utl::info FLW 9621 "eco: detailed routing of [dict size $afresh] nets without wires, [dict size $wires] routed nets kept"
 
   # The router keeps the wires that it finds, so only the nets without wires
-  # are routed, and their neighbours where they meet. It can stop with
-  # DRT-1231 on a pin of a routed net that repair did not touch, and the
-  # next try routes that net afresh. Where such a route converged, it did so
-  # by the 21st iteration, so it is stopped at the 30th.
+  # are routed, and their neighbours where they meet. Should it still stop
+  # with DRT-1231 on a pin of a kept net, the next try routes that net
+  # afresh. Where such a route converged, it did so by the 21st iteration,
+  # so it is stopped at the 30th.
   set iterations [expr {$everything ? 64 : 30}]
   set report_file $::env(REPORTS_DIR)/eco_route_drc_$round.rpt
   file delete $report_file
@@ -372,6 +503,53 @@ proc box_shape {box} {
 
 set footprint_ids [dict create]
 
+# apply
+# Makes the swaps that the swap step chose, each from one threshold voltage
+# to another with the same footprint, and writes the database only if every
+# wire is as it was.
+if {$step eq "apply"} {
+  set wires [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set wires [$net getName] [[$net getWire] length]
+    }
+  }
+  set channel [open $results/eco_${round}_swaps.txt]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  foreach line $lines {
+    # the instance name may hold spaces escaped by the database, so only the
+    # first word is split off
+    if {![regexp {^(\S+) (.+)$} $line -> master_name name]} {
+      utl::error FLW 9656 "eco: unreadable line in eco_${round}_swaps.txt: $line"
+    }
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      utl::error FLW 9657 "eco: swap of $name to $master_name names no instance or no master"
+    }
+    if {[footprint $master] ne [footprint [$inst getMaster]]} {
+      utl::error FLW 9650 "eco: the swap of $name to $master_name changes its footprint"
+    }
+    if {![$inst swapMaster $master]} {
+      utl::error FLW 9660 "eco: the database refused the swap of $name to $master_name"
+    }
+  }
+  set changed {}
+  dict for {name length} $wires {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [$wire length] != $length} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed]} {
+    utl::error FLW 9658 "eco: the swaps of round $round changed the wires of [llength $changed] nets, among them [join [lrange $changed 0 4] {, }]"
+  }
+  utl::info FLW 9659 "eco: round $round applied [llength $lines] swaps, every wire kept"
+  orfs_write_db $results/eco_$round.odb
+  exit
+}
+
 # repair
 read_constraints $::env(OBJECTS_DIR)/eco_[expr {$round - 1}].spef
 
@@ -484,7 +662,18 @@ if {$step eq "swap"} {
   if {$swapped == 0} {
     exit
   }
-  orfs_write_db $results/eco_$round.odb
+  # The resizer's own swaps removed the wires of the swapped cells' nets (7
+  # nets on the lane of the fifteenth pass), so this session's database is
+  # not written. The apply step makes the same swaps on the routed database
+  # in a session of its own.
+  set channel [open $results/eco_${round}_swaps.txt w]
+  dict for {name master} $masters_before {
+    set inst [$block findInst $name]
+    if {[$inst getMaster] ne $master} {
+      puts $channel "[[$inst getMaster] getName] $name"
+    }
+  }
+  close $channel
   exit
 }
 

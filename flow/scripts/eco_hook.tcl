@@ -88,11 +88,14 @@ if {[eco_misses $kept_figures] == 0 && !$collar} {
 }
 
 # Round 1 swaps cells on failing paths to a faster threshold voltage, which
-# keeps every wire, so it needs no route. It is kept if no figure came out
-# worse.
+# keeps every wire, so it needs no route. The swap step chooses the swaps,
+# and the apply step makes them on the routed database and checks that
+# every wire is kept. The round is kept if no figure came out worse.
 if {[eco_misses $kept_figures 0] > 0} {
-  if {[eco_step swap 1 $kept] && [file exists $results/eco_1.odb]} {
-    if {![eco_step measure 1 eco_1.odb]} {
+  if {[eco_step swap 1 $kept] && [file exists $results/eco_1_swaps.txt]} {
+    if {![eco_step apply 1 $kept] || ![file exists $results/eco_1.odb]} {
+      utl::warn FLW 9612 "eco: round 1 not kept, its swaps could not be applied with every wire kept"
+    } elseif {![eco_step measure 1 eco_1.odb]} {
       utl::warn FLW 9612 "eco: round 1 not kept, it could not be measured"
     } else {
       set figures [eco_figures 1]
