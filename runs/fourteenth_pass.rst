@@ -1,6 +1,14 @@
 Fourteenth pass: an ECO round of threshold-voltage swaps on the routed lane
 ==========================================================================
 
+.. note::
+
+   The resizer's swaps in this round removed the wires of the 7 nets of the
+   three cells that it swapped, so the +11.0 ps below was read with those
+   nets unrouted. With the same swaps and every wire kept, setup at SS reads
+   -1.7 ps. The fifteenth pass (``fifteenth_pass.rst``) found this and
+   mended the round.
+
 The routed lane of the thirteenth pass (``5_route.odb`` of 17430cd, kept in
 the build folder) missed setup by 16.7 ps, and the ECO's routed round could
 not route incrementally. This pass adds a first ECO round that needs no

@@ -446,12 +446,22 @@ are propagated, and the routed lane's figures are those of
      - ``rtu_lane``
      - 30737c5
      - final stage, ECO round 1 kept (no route), round 2 stopped on ``DRT-1231``
-     - +11.0 (ECO's own extraction)
+     - +11.0 (ECO's own extraction, with 7 nets that the swaps left without wires; -1.7 with them kept, fifteenth pass)
      - 0
      - +3.5 (FF)
      - 0
-     - 0 (round 1 keeps every wire)
+     - 0, but 7 nets open
      - 4 cells swapped; 7 slew violators at FF on one net, up to 4.3 ps over
+   * - lane, fifteenth pass, first final stage and ``signoff run``
+     - ``rtu_lane``
+     - 94a15cf
+     - final stage as in the fourteenth pass; sign-off stopped after its coverage check
+     - sign-off's slack check passed, on 7 nets without parasitics
+     - 
+     - 
+     - 0
+     - sign-off: 7 nets open, 7 slew violators at FF
+     - the resizer's swaps had removed the wires of 7 nets
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,
