@@ -462,16 +462,36 @@ are propagated, and the routed lane's figures are those of
      - 0
      - sign-off: 7 nets open, 7 slew violators at FF
      - the resizer's swaps had removed the wires of 7 nets
+   * - lane, fifteenth pass, final stage with the ECO of 9512ac2, and ``signoff run --record``
+     - ``rtu_lane``
+     - 9512ac2
+     - final stage, ECO rounds 1 and 2 kept; SIGNOFF PASS
+     - +5.0
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 67,251 cells placed, 13,178 um2; collar one level on every SRAM pin
+   * - top, fifteenth pass, on the lane's new views
+     - ``rtu``
+     - 9512ac2
+     - stopped in the clock-tree stage, global route of the post-CTS hook
+     - 
+     - 
+     - 
+     - 121 (M4 16, M6 64, M7 40, M3 1), in one patch near the lanes' port buses
+     - 
+     - 
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,
 ``second_pass.rst``, ``third_pass.rst``, ``fourth_pass.rst``,
 ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``,
 ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``,
-``eleventh_pass.rst``, ``twelfth_pass.rst``, ``thirteenth_pass.rst`` and
-``fourteenth_pass.rst``.
+``eleventh_pass.rst``, ``twelfth_pass.rst``, ``thirteenth_pass.rst``,
+``fourteenth_pass.rst`` and ``fifteenth_pass.rst``.
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
-``rtu_lane_route.png`` (the routed lane of the thirteenth pass, before the ECO), ``rtu_cts.png``
+``rtu_lane_route.png`` (the lane after its final stage, fifteenth pass), ``rtu_cts.png``
 (the top after its clock tree, first pass), ``rtu_grt.png`` (the top after
 global routing, second pass) and ``rtu_route.png`` (the routed top, trial ``rtu_t12``
 of the twelfth pass).

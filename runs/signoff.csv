@@ -19,23 +19,23 @@ rtu,setup_slack_ns,-0.000125
 rtu,synth_cells,16768
 rtu,timed_endpoints,37275
 rtu,wire_length_um,927363
-rtu_lane,bench_cycles,35594
-rtu_lane,bench_idle_end_ns,39488.3
-rtu_lane,bench_idle_start_ns,38821.7
+rtu_lane,bench_cycles,35224
+rtu_lane,bench_idle_end_ns,39077.2
+rtu_lane,bench_idle_start_ns,38410.6
 rtu_lane,bench_latency_cycles,10
 rtu_lane,bench_march_cycles,2564
-rtu_lane,bench_steps_per_cycle,0.9583
-rtu_lane,bench_workload_end_ns,32950.6
+rtu_lane,bench_steps_per_cycle,0.9607
+rtu_lane,bench_workload_end_ns,33408.3
 rtu_lane,bench_workload_start_ns,4527.88
-rtu_lane,cell_area_um2,12877.9
+rtu_lane,cell_area_um2,13177.8
 rtu_lane,core_area_um2,30318.5
 rtu_lane,die_area_um2,31077.3
 rtu_lane,excepted_endpoints,0
-rtu_lane,exceptions,5
-rtu_lane,hold_slack_ns,0.006031
+rtu_lane,exceptions,3
+rtu_lane,hold_slack_ns,0.005409
 rtu_lane,period_ns,1.111
-rtu_lane,power_mw,31.0931
-rtu_lane,setup_slack_ns,0.015757
-rtu_lane,synth_cells,55798
-rtu_lane,timed_endpoints,132788
-rtu_lane,wire_length_um,781323
+rtu_lane,power_mw,31.5412
+rtu_lane,setup_slack_ns,0.004974
+rtu_lane,synth_cells,57287
+rtu_lane,timed_endpoints,133650
+rtu_lane,wire_length_um,804323
