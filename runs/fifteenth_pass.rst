@@ -181,6 +181,7 @@ ran, in 69 min 7 s. The ECO's measure, on its own extraction:
 - **Round 1** applied its 4 swaps with every wire kept.
 - **Round 2** merged the collar gates on ``we_in`` of ``u_stack`` into one
   ``AOI22x1``.
+
   - Its repair buffered ``net13440`` (1 buffer), resized 3 cells on the
     setup paths (2 threshold-voltage swaps, 1 upsize) and added 5 hold
     buffers.
@@ -188,6 +189,7 @@ ran, in 69 min 7 s. The ECO's measure, on its own extraction:
     route try removed those of 559 nets cut on a pin.
   - The route of the 583 nets without wires ended with 0 violations in its
     seventh iteration. It changed 93 of the nets that it kept.
+
 - **Round 3** did not run, since round 2 left no miss.
 
 ``6_1_fill.odb`` is ``eco_2.odb``. The layout picture ``rtu_lane_route.png``

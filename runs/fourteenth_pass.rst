@@ -1,5 +1,5 @@
 Fourteenth pass: an ECO round of threshold-voltage swaps on the routed lane
-==========================================================================
+===========================================================================
 
 .. note::
 
@@ -27,6 +27,7 @@ The change (30737c5)
   ``LVTN``/``SLVTN`` in ``BUFx6f``), so a swap used to count as a new
   footprint.
 - **Rounds 2 and 3 are the routed repair.**
+
   - They repair only where a figure misses.
   - ``repair_design`` uses 5% margins on extracted wires. On this lane, 5%
     reaches 1 net; the flow's 20% buffered 47 nets in the thirteenth pass.
