@@ -103,8 +103,16 @@ export CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # Kept back from every layer in global routing: 25% in the platform, and
 # 130 tracks of overflow beside the ray-store SRAMs with it. At 20% the top
 # with the lanes' ramp limits in repair overflowed by 181 tracks after
-# placement, at x 180 to 240 um and y 60 to 160 um; at 15%, by none.
-export LAYER_ADJUSTMENT = 0.15
+# placement, at x 180 to 240 um and y 60 to 160 um. At 15% the global route
+# after the clock tree overflowed by 121 (GRT-0116), all in one column of
+# cells at the high SRAM's east edge, y 88 to 144 um: the SRAMs block M1 to
+# M4 across the south lanes' pin band, so the wires between the spine and
+# those pins, the shared admission and object-ray buses among them, cross
+# the SRAMs on M6, which had 7 tracks a routing cell for a demand of 8 to 9.
+# At 10% M6 has 8 there. Over the SRAMs the layer has no pins to reach, and
+# the top's layers are 28% used overall. One value serves every layer, since
+# the ECO's incremental route needs the adjustment of the flow's own.
+export LAYER_ADJUSTMENT = 0.10
 
 export NUM_CORES = 8
 
