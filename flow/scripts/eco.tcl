@@ -18,6 +18,24 @@ proc read_corners {spef} {
   }
 }
 
+# The extraction of the step's input, which the measure of that database
+# wrote: eco_0.spef for the routed database, eco_N.spef for round N's. A
+# round's input is the last round kept, which is not always the round
+# before it.
+proc input_spef {} {
+  set input $::env(ECO_INPUT)
+  if {$input eq "5_route.odb"} {
+    set measured 0
+  } elseif {![regexp {^eco_([0-9]+)\.odb$} $input -> measured]} {
+    utl::error FLW 9662 "eco: no extraction is kept for $input"
+  }
+  set spef $::env(OBJECTS_DIR)/eco_$measured.spef
+  if {![file exists $spef]} {
+    utl::error FLW 9663 "eco: $input has no extraction ($spef)"
+  }
+  return $spef
+}
+
 proc clock_pin_slew {pin scenes} {
   set vertex [lindex [$pin vertices] 0]
   set worst 0.0
@@ -551,7 +569,7 @@ if {$step eq "apply"} {
 }
 
 # repair
-read_constraints $::env(OBJECTS_DIR)/eco_[expr {$round - 1}].spef
+read_constraints [input_spef]
 
 # swap
 # A round of threshold-voltage swaps changes no cell's size, pins or
@@ -568,13 +586,46 @@ if {$step eq "swap"} {
   # stops with a segmentation fault unless the incremental route is open.
   global_route -start_incremental
   estimate_parasitics -global_routing
-  read_corners $::env(OBJECTS_DIR)/eco_[expr {$round - 1}].spef
+  read_corners [input_spef]
 
   set masters_before [dict create]
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [$inst getMaster]
   }
   set_dont_use $::env(DONT_USE_CELLS)
+  # A cell whose faster flavours are all barred is held. The resizer
+  # otherwise swaps it to a cell of another footprint: on the top of the
+  # sixteenth pass it took 7 HB4xp67_ASAP7_75t_R hold delay cells, whose
+  # faster flavours the platform bars, to BUFx4_ASAP7_75t_SL, and the
+  # footprint check below stopped the round.
+  set held 0
+  set has_faster [dict create]
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavor]} {
+      continue
+    }
+    if {![dict exists $has_faster $master_name]} {
+      set faster 0
+      foreach candidate [lrange {R L SL} [expr {[lsearch -exact {R L SL} $flavor] + 1}] end] {
+        set barred 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+          if {[string match $pattern $stem$candidate]} {
+            set barred 1
+          }
+        }
+        if {!$barred && [get_lib_cells -quiet */$stem$candidate] ne ""} {
+          set faster 1
+        }
+      }
+      dict set has_faster $master_name $faster
+    }
+    if {![dict get $has_faster $master_name] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  utl::info FLW 9664 "eco: $held cells with no faster flavour allowed are held in the swaps"
   if {[catch {repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose} message]} {
     utl::error FLW 9645 "eco: threshold-voltage repair stopped: $message"
   }
@@ -886,7 +937,7 @@ utl::teeStringBegin
 estimate_parasitics -global_routing
 set log [utl::teeStringEnd]
 route_globally_again [lsort -unique [lmap {line name} [regexp -all -inline {EST-0026\] Missing route to pin \S+ in net (\S+)\.} $log] {set name}]]
-read_corners $::env(OBJECTS_DIR)/eco_[expr {$round - 1}].spef
+read_corners [input_spef]
 
 # repair, with the HB delay cells for hold as after the tree
 # Setup repair keeps every buffer. On the routed lane, with buffer removal,
