@@ -1,24 +1,24 @@
 name,figure,value
-rtu,bench_cycles,35594
-rtu,bench_idle_end_ns,39488.3
-rtu,bench_idle_start_ns,38821.7
+rtu,bench_cycles,35224
+rtu,bench_idle_end_ns,39077.2
+rtu,bench_idle_start_ns,38410.6
 rtu,bench_latency_cycles,10
 rtu,bench_march_cycles,2564
-rtu,bench_steps_per_cycle,0.9583
-rtu,bench_workload_end_ns,32950.6
+rtu,bench_steps_per_cycle,0.9607
+rtu,bench_workload_end_ns,33408.3
 rtu,bench_workload_start_ns,4527.88
-rtu,cell_area_um2,4701.25
+rtu,cell_area_um2,4703.35
 rtu,core_area_um2,157535
 rtu,die_area_um2,159254
 rtu,excepted_endpoints,344
-rtu,exceptions,8
-rtu,hold_slack_ns,0.005789
+rtu,exceptions,4
+rtu,hold_slack_ns,0.004839
 rtu,period_ns,1.111
-rtu,power_mw,151.137
-rtu,setup_slack_ns,-0.000125
-rtu,synth_cells,16768
-rtu,timed_endpoints,37275
-rtu,wire_length_um,927363
+rtu,power_mw,153.743
+rtu,setup_slack_ns,0.005415
+rtu,synth_cells,16709
+rtu,timed_endpoints,37294
+rtu,wire_length_um,913127
 rtu_lane,bench_cycles,35224
 rtu_lane,bench_idle_end_ns,39077.2
 rtu_lane,bench_idle_start_ns,38410.6
