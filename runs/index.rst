@@ -482,6 +482,36 @@ are propagated, and the routed lane's figures are those of
      - 121 (M4 16, M6 64, M7 40, M3 1), in one patch near the lanes' port buses
      - 
      - 
+   * - top, sixteenth pass, 10% of each layer kept back in global routing
+     - ``rtu``
+     - 044c9ac
+     - final stage; both ECO rounds stopped (``FLW-9650``, then no ``eco_1.spef``)
+     - -15.7 (ECO's own extraction)
+     - -261.7
+     - 0.0 (FF)
+     - 0
+     - 0 in 36 minutes
+     - 
+   * - top, sixteenth pass, final stage with the ECO of f798091, and ``signoff run --record``
+     - ``rtu``
+     - f798091
+     - final stage, ECO rounds 1 and 2 kept; SIGNOFF PASS
+     - +5.4
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 29,330 cells, 4,703 um2; 913,130 um of wire
+   * - lane, sixteenth pass, final stage again with the ECO of f798091, and a plain ``signoff run``
+     - ``rtu_lane``
+     - f798091 (final stage), 044c9ac (sign-off)
+     - the same database as the fifteenth pass's; SIGNOFF PASS with ``record`` compared
+     - +5.0
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,
@@ -489,9 +519,9 @@ The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``,
 ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``,
 ``eleventh_pass.rst``, ``twelfth_pass.rst``, ``thirteenth_pass.rst``,
-``fourteenth_pass.rst`` and ``fifteenth_pass.rst``.
+``fourteenth_pass.rst``, ``fifteenth_pass.rst`` and ``sixteenth_pass.rst``.
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
 ``rtu_lane_route.png`` (the lane after its final stage, fifteenth pass), ``rtu_cts.png``
 (the top after its clock tree, first pass), ``rtu_grt.png`` (the top after
-global routing, second pass) and ``rtu_route.png`` (the routed top, trial ``rtu_t12``
-of the twelfth pass).
+global routing, second pass) and ``rtu_route.png`` (the routed top after its
+final stage, sixteenth pass).

@@ -22,20 +22,21 @@ Figures of the RTL and the bench are from the runs of the thirteenth pass
 (`runs/thirteenth_pass.rst`) on the RTL of 2f47ac1 and the bench of 24673a5.
 Lane layout figures marked "fifteenth pass" are those of the lane built on
 that RTL through the flow's final stage, with the ECO of 9512ac2
-(`runs/fifteenth_pass.rst`). Figures marked "twelfth pass" are those of the
-databases built on the RTL before it (aab18c1), the top from trial
-`rtu_t12`, judged by a complete `signoff run`. The top must be built again
-on the present RTL and constraints. Figures marked (estimate) rest on the
-typical-only model of the ray-store SRAMs, which sign-off derates by 10% at
-every corner, or, at the top, on the lane's Liberty abstract.
+(`runs/fifteenth_pass.rst`); the lane's final stage gave the same database
+with the ECO of f798091 (sixteenth pass). Top layout figures marked
+"sixteenth pass" are those of the top built on the same RTL with the ECO of
+f798091, judged by a complete `signoff run` (`runs/sixteenth_pass.rst`).
+Figures marked (estimate) rest on the typical-only model of the ray-store
+SRAMs, which sign-off derates by 10% at every corner, or, at the top, on the
+lane's Liberty abstract.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | node steps a cycle, sustained | at least 0.95 | 0.961 | bench `test=workload`, thirteenth pass |
 | result to next request, no contention | at most 10 cycles | 10 (world-space step), 9 otherwise | bench `test=workload` |
 | March C- of all 14 macros | at most 6,000 cycles | 2,564 | bench `test=bist` |
-| collar logic on SRAM pins | none on read data, one mux level on address, enable and write data | 0 on read data and 1 on address, enable and write data: lane, fifteenth pass; top, twelfth pass | `scripts/collar_levels.py` on the lane's routed netlist, fifteenth pass; `make collar-levels`, twelfth pass |
-| bench runs passing | every run | 15 of 15 at both levels on the RTL, with the tests `duplicate`, `reset_errors`, `stream`, `tree`, `throttle` and `picks` following existing runs; the lane's routed netlist passes 24 of 24 gate-level runs (fifteenth pass); the top's netlist is not built on the present RTL | `make function`, thirteenth pass; lane sign-off run, fifteenth pass |
+| collar logic on SRAM pins | none on read data, one mux level on address, enable and write data | 0 on read data and 1 on address, enable and write data, at both levels | `make collar-levels` on both routed netlists, sixteenth pass |
+| bench runs passing | every run | 15 of 15 at both levels on the RTL, with the tests `duplicate`, `reset_errors`, `stream`, `tree`, `throttle` and `picks` following existing runs; the routed netlists pass 24 of 24 gate-level runs at both levels | `make function`, thirteenth pass; sign-off runs, fifteenth pass (lane) and sixteenth pass (top) |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | `make function`, thirteenth pass |
 | lane mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | `make function`, thirteenth pass |
 | top mutants caught | 26 of 30, 14 of 20 | 30 of 30 (1 set aside) and 20 of 20, after `picks` caught the one survivor | `signoff run --only mutants`, thirteenth pass |
@@ -44,34 +45,44 @@ every corner, or, at the top, on the lane's Liberty abstract.
 | top outline | at most 1.3:1 | 1.02:1, 395.06 x 403.11 um die, core inset 1.08 um, spine 64 um | `make rtu-check` |
 | lane setup, SS | 0 ps or better | +5.0 ps after the ECO's two rounds (-16.7 ps before them, on the ECO's own extraction) | lane sign-off run, fifteenth pass |
 | lane hold | 0 ps or better | +5.4 ps (FF), +19.2 ps (SS) | lane sign-off run, fifteenth pass |
-| top setup, SS (estimate) | 0 ps or better | -0.1 ps on 1 endpoint, `u_lane3/scan_out[3]` to `scan_out[140]`; every register path met | top sign-off run, twelfth pass |
-| top hold (estimate) | 0 ps or better | +5.8 ps at FF, +28.7 ps at SS | top sign-off run, twelfth pass |
-| slew, SS | at most 0.32 ns, and 80 ps at a lane's data inputs and 60 ps at its clk | lane: none over at SS or FF after the ECO (ECO's own extraction, fifteenth pass); top: none over, worst 64.2 ps at a lane input (twelfth pass) | ECO measure, fifteenth pass; sign-off run, twelfth pass |
-| register clock-pin slew, TT | at most 60 ps | lane 50.4 ps (fifteenth pass); top 38.3 ps (twelfth pass) | sign-off runs |
-| port registers against the mean | within 55.6 ps | lane 29.6 ps at SS (fifteenth pass); top 48.9 ps (twelfth pass) | sign-off runs |
-| detailed routing | no violations | lane 0, and 0 in the ECO's routed round (fifteenth pass); top 0 in 20 minutes, and 0 in each ECO round (twelfth pass) | flow logs, fifteenth and twelfth passes |
-| DRC, LVS | no markers beyond the stock rules, LVS clean | lane passes (fifteenth pass); top passes (twelfth pass) | sign-off runs |
-| power grid | every supply pin on its net | lane passes (fifteenth pass); top: 74 supply pins of 37 trunk and pad buffers on no net, so the IR check could not run (twelfth pass) | sign-off runs |
-| static IR drop (estimate) | lane 0.5%, top 2.0% | lane 0.34% on VDD, 0.33% on VSS (fifteenth pass); top not measured on a flow database (1.48% on VDD and 1.62% on VSS on a copy of trial `rtu_t12` with its 74 supply pins connected by script, twelfth pass) | sign-off runs |
-| flat timing across the levels (estimate) | 0 ps or better | func and bist SS setup -12.3 ps on 8 endpoints (6 `scan_out` ports, 2 intersection-ray FIFO registers); FF hold -0.9 ps in every mode, `scan_in[62]` into a lane's SI pin; shift SS passes | `make flat-timing`, twelfth pass |
-| BIST selects at the functional clock | a timed path into each select and from it into every macro that it steers, in func and bist | all timed at both levels, on the placed lane and the synthesized top (thirteenth pass and CI), and on the routed lane in func and bist with 271.4 ps or more of slack (fifteenth pass) | `make select-timing` and CI; the lane's half of it on `6_final.odb`, fifteenth pass |
-| scan chains | at most 500 flip-flops | lane 43 chains of 449 to 468 (fifteenth pass), top 180 of 449 to 472 with the lanes (twelfth pass) | scan stitching |
-| scan flush | every chain | lane: 43 of 43 chains, 20,105 flip-flops, routed lane (fifteenth pass); top: 180 of 180 chains with the lanes, routed netlists (twelfth pass) | `make scan-flush-lane SCAN_STAGE=6_final`, fifteenth pass; `make scan-flush-top SCAN_STAGE=6_final`, twelfth pass |
-| control outputs after reset | never unknown | none unknown in 300 edges | `make four-state`, twelfth pass |
-| resets at the minimum length | every channel, mid-traffic, first cycle after | `test=reset`: six resets in full traffic, one at each of 115 edges of the lanes' transfers, busy and idle lanes, random traffic, from random register and SRAM contents; passes at both levels on the RTL (thirteenth pass), on the routed lane's netlist (fifteenth pass) and on the routed top's netlist of the twelfth pass | sign-off runs |
-| SLVT share | at most 25% a level | lane 0.20% (134 of 67,251), fifteenth pass; top 9.27% (2,734 of 29,497), twelfth pass | `scripts/slvt_share.tcl` on the routed lane, fifteenth pass; `make slvt-share`, twelfth pass |
+| top setup, SS (estimate) | 0 ps or better | +5.4 ps, `obj_ray_data[88]` into `u_obj_steer`; +14.9 ps on outputs; -15.7 ps before the ECO's two rounds, on the ECO's own extraction | top sign-off run, sixteenth pass |
+| top hold (estimate) | 0 ps or better | +4.8 ps at FF, +25.9 ps at SS | top sign-off run, sixteenth pass |
+| slew, SS | at most 0.32 ns, and 80 ps at a lane's data inputs and 60 ps at its clk | lane: none over at SS or FF after the ECO (ECO's own extraction, fifteenth pass); top: none over, worst 71.8 ps at a lane input (sixteenth pass) | ECO measure, fifteenth pass; top sign-off run, sixteenth pass |
+| register clock-pin slew, TT | at most 60 ps | lane 50.4 ps (fifteenth pass); top 37.0 ps (sixteenth pass) | sign-off runs |
+| port registers against the mean | within 55.6 ps | lane 29.6 ps at SS (fifteenth pass); top 54.2 ps at SS (sixteenth pass) | sign-off runs |
+| detailed routing | no violations | lane 0, and 0 in the ECO's routed round (fifteenth pass); top 0 in 36 minutes, and 0 in the ECO's routed round (sixteenth pass) | flow logs, fifteenth and sixteenth passes |
+| DRC, LVS | no markers beyond the stock rules, LVS clean | lane passes (fifteenth pass); top passes (sixteenth pass) | sign-off runs |
+| power grid | every supply pin on its net | lane passes (fifteenth pass); top passes (sixteenth pass) | sign-off runs |
+| static IR drop (estimate) | lane 0.5%, top 2.0% | lane 0.34% on VDD, 0.33% on VSS (fifteenth pass); top 1.43% on VDD, 1.64% on VSS (sixteenth pass) | sign-off runs |
+| flat timing across the levels (estimate) | 0 ps or better | func and bist SS setup -1.2 ps on 6 endpoints (TNS -4.1 ps), from `u_lane1/step_valid` into the step arbiter's intersection-ray FIFO and the ray-store SRAMs; FF hold +0.1 ps; shift passes | `make flat-timing`, sixteenth pass |
+| BIST selects at the functional clock | a timed path into each select and from it into every macro that it steers, in func and bist | all timed at both levels, on the placed lane and the synthesized top (thirteenth pass and CI), and on both routed levels in func and bist (sixteenth pass) | `make select-timing` and CI; `make select-timing` on both `6_final.odb`, sixteenth pass |
+| scan chains | at most 500 flip-flops | lane 43 chains of 449 to 468, top 180 of 449 to 472 with the lanes (sixteenth pass) | scan stitching |
+| scan flush | every chain | lane: 43 of 43 chains, 20,105 flip-flops; top: 180 of 180 chains with the lanes, 84,191 flip-flops; routed databases | `make scan-flush-lane` and `make scan-flush-top` with `SCAN_STAGE=6_final`, sixteenth pass |
+| control outputs after reset | never unknown | none unknown in 300 edges | `make four-state`, sixteenth pass |
+| resets at the minimum length | every channel, mid-traffic, first cycle after | `test=reset`: six resets in full traffic, one at each of 115 edges of the lanes' transfers, busy and idle lanes, random traffic, from random register and SRAM contents; passes at both levels on the RTL (thirteenth pass), on the routed lane's netlist (fifteenth pass) and on the routed top's netlist (sixteenth pass) | sign-off runs |
+| SLVT share | at most 25% a level | lane 0.20% (134 of 67,251), top 9.43% (2,767 of 29,330) | `make slvt-share`, sixteenth pass |
 | idle power | at most 15% of the workload's | not run on this pass's databases; 3.24% on the eighth pass's | `make idle-power` |
 
 ## Status
 
-The lane is built on the present RTL and constraints through the flow's
-final stage, and signed off: `signoff run` with `--record` ended SIGNOFF PASS
-(fifteenth pass, `runs/fifteenth_pass.rst`).
+Both levels are built on the present RTL and constraints through the
+flow's final stage, and signed off:
+- the lane: `signoff run` ended SIGNOFF PASS, with `--record` in the
+  fifteenth pass (`runs/fifteenth_pass.rst`), and as a plain run, whose
+  `record` check passed, in the sixteenth (`runs/sixteenth_pass.rst`);
+- the top: `signoff run --record` ended SIGNOFF PASS in the sixteenth pass
+  (`runs/sixteenth_pass.rst`).
 
-The top is not. Its flow on the lane's new views stopped in its clock-tree
-stage: the global route that `flow/rtu/post_cts.tcl` runs ended with
-congestion (`GRT-0116`). So the top's figures above are those of the twelfth
-pass, on the RTL before the mends, and the top is not signed off.
+Flat timing across the levels, which the project checks itself, misses
+setup at SS by 1.2 ps on 6 endpoints in func and bist, from a lane's
+`step_valid` into the step arbiter and the ray store, where the top's
+sign-off on the lane's abstract reads +5.4 ps. It stays open in
+`signoff/pending`.
+
+The top's global routing keeps back 10% of each layer. At 15% the route
+after the clock tree overflowed at the high ray-store SRAM's east edge,
+where M6 is the only horizontal layer over the SRAMs across the south
+lanes' pin band.
 
 The thirteenth pass mended three faults at the ports of `rtu` and one in the
 constraints. A second node result for a slot that is still in the lane is
@@ -83,20 +94,24 @@ the lane's `bist_en` port, the select registers and the paths through the
 collar muxes at 1.111 ns. A test for each fault fails on the RTL before
 the mends and passes on it now.
 
-The lane's ECO (`flow/scripts/eco.tcl`) runs in rounds on the routed lane:
+The ECO (`flow/scripts/eco.tcl`) runs in rounds on each routed level:
 - Round 1 swaps threshold voltages on the failing paths. It chooses the
   swaps in one session and makes them in another, and keeps the round only
   if every wire is as it was.
-- Round 2 repairs what is left, merges the collar gates on `u_stack`'s
-  `we_in`, and routes only the nets that it touched. Its first route try
+- Round 2 repairs what is left, merges the lane's collar gates on
+  `u_stack`'s `we_in`, and routes only the nets that it touched. Its first route try
   also routes afresh the kept nets whose stored wire is cut on a pin, which
   had stopped the router with `DRT-1231`.
-- On the lane, the ECO took setup at SS from -16.7 to +5.0 ps, and left no
-  slew violator.
+- The swap round holds cells whose faster flavours are all barred, such as
+  the hold delay cells, and each step reads the extraction of its own input
+  (f798091).
+- On the lane, the ECO took setup at SS from -16.7 to +5.0 ps, and on the
+  top from -15.7 to +4.6 ps, on its own extraction, and left no slew
+  violator at either level.
 
 The open rows are in `signoff/pending`. The known weaknesses are listed at
-the end of `runs/thirteenth_pass.rst`, `runs/fourteenth_pass.rst` and
-`runs/fifteenth_pass.rst`.
+the end of `runs/thirteenth_pass.rst`, `runs/fourteenth_pass.rst`,
+`runs/fifteenth_pass.rst` and `runs/sixteenth_pass.rst`.
 
 `signoff` is a tool that the project needs: only its SIGNOFF PASS signs a
 level off. The project's own checks cover only what it does not measure:
