@@ -6,6 +6,7 @@ top_netlist=${FLAT_TOP_NETLIST:-build/rtu/results/asap7/rtu/base/6_final.v}
 lane_netlist=${FLAT_LANE_NETLIST:-build/rtu_lane/results/asap7/rtu_lane/base/6_final.v}
 top_parasitics=${FLAT_TOP_PARASITICS:-build/signoff/rtu/parasitics}
 top_db=${SLVT_TOP_DB:-build/rtu/results/asap7/rtu/base/6_final.odb}
+lane_placed=${ECO_LANE_DB:-build/rtu_lane/results/asap7/rtu_lane/base/3_place.odb}
 out=${FAULT_OUT:-build/flat/faults}
 mkdir -p "$out"
 missed=0
@@ -46,9 +47,26 @@ flat() {
     sta -no_init -exit scripts/flat_timing.tcl
 }
 
+# One step of the ECO (flow/scripts/eco.tcl) on a copy of the lane's placed
+# database, named as the step's input, in a work folder of its own. The
+# flow's run target pipes the session through tee, so its shell is given
+# pipefail, else a stopped session would end the target with 0.
+eco() {
+  local work="$out/eco_$1" input=$2
+  local results="$work/results/asap7/rtu_lane/base"
+  rm -rf "$work"
+  mkdir -p "$results"
+  cp "$lane_placed" "$results/$input" || return 0
+  env ECO_STEP=repair ECO_ROUND=1 ECO_INPUT="$input" ECO_TRY=1 ECO_REPAIR=1 \
+    SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M2-M6 LAYER_ADJUSTMENT=0.15 \
+    make --no-print-directory -f "${FLOW_HOME:-/opt/orfs/flow}/Makefile" \
+      DESIGN_CONFIG="$PWD/flow/rtu_lane/config.mk" WORK_HOME="$PWD/$work" \
+      SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run RUN_SCRIPT="$PWD/flow/scripts/eco.tcl"
+}
+
 which=${1:-all}
-if [[ ! $which =~ ^(flat|slvt|power|all)$ ]]; then
-  echo "usage: $0 [flat|slvt|power|all]"
+if [[ ! $which =~ ^(flat|slvt|power|eco|all)$ ]]; then
+  echo "usage: $0 [flat|slvt|power|eco|all]"
   exit 2
 fi
 
@@ -89,6 +107,15 @@ if [[ $which == power || $which == all ]]; then
   expect_failure power_unannotated "FAIL parasitics incomplete" \
     python3 scripts/idle_power.py --top-netlist "$top_netlist" --lane-netlist "$lane_netlist" \
       ${POWER_OPTIONS:-} --top-spef "$out/top_cut.spef" --out "${POWER_OUT:-build/flat/power}"
+fi
+
+if [[ $which == eco || $which == all ]]; then
+  # a step whose input is no database that the ECO measured, and a round's
+  # database whose extraction is missing
+  expect_failure eco_unmeasured_input "FLW-9662" \
+    eco unmeasured placed.odb
+  expect_failure eco_missing_extraction "FLW-9663" \
+    eco missing eco_7.odb
 fi
 
 echo "$((checked - missed)) of $checked faults caught, $((controls - controls_failed)) of $controls controls passed"
