@@ -512,6 +512,26 @@ are propagated, and the routed lane's figures are those of
      - 0
      - 0
      - 
+   * - lane, seventeenth pass, ``make signoff`` from an empty build folder
+     - ``rtu_lane``
+     - 43ebdf9
+     - views and a plain ``signoff run``; SIGNOFF PASS with ``record`` compared
+     - +5.0
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - every figure as in the fifteenth pass; lane flow 2 h 16 min
+   * - top, seventeenth pass, in the same ``make signoff``
+     - ``rtu``
+     - 43ebdf9
+     - final stage, stopped by hand after the ECO's round 2 route; no sign-off
+     - +0.1 (ECO's estimate after round 1)
+     - 0
+     - 0.0 (FF, ECO's estimate before round 2)
+     - 0
+     - 0 in the ECO's round 2
+     - every figure as in the sixteenth pass up to ``eco_2.odb``; 913,127 um of wire
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,
@@ -519,7 +539,8 @@ The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``,
 ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``,
 ``eleventh_pass.rst``, ``twelfth_pass.rst``, ``thirteenth_pass.rst``,
-``fourteenth_pass.rst``, ``fifteenth_pass.rst`` and ``sixteenth_pass.rst``.
+``fourteenth_pass.rst``, ``fifteenth_pass.rst``, ``sixteenth_pass.rst`` and
+``seventeenth_pass.rst``.
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
 ``rtu_lane_route.png`` (the lane after its final stage, fifteenth pass), ``rtu_cts.png``
 (the top after its clock tree, first pass), ``rtu_grt.png`` (the top after

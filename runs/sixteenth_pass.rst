@@ -297,7 +297,9 @@ GDS aside, which none of them reads) passed every check:
   a scan input of ``u_lane0``. The twelfth pass's trial read -12.3 ps of
   setup and -0.9 ps of hold. The row ``flat_timing`` of
   ``signoff/pending`` now gives these figures.
-- **Idle power.** It had not ended when this record was written.
+- **Idle power.** It did not end: the session's runs stopped during its
+  power step, after the bench had been built in 55 min. It has not run on
+  these databases.
 
 Known weaknesses
 ----------------

@@ -61,7 +61,7 @@ lane's Liberty abstract.
 | control outputs after reset | never unknown | none unknown in 300 edges | `make four-state`, sixteenth pass |
 | resets at the minimum length | every channel, mid-traffic, first cycle after | `test=reset`: six resets in full traffic, one at each of 115 edges of the lanes' transfers, busy and idle lanes, random traffic, from random register and SRAM contents; passes at both levels on the RTL (thirteenth pass), on the routed lane's netlist (fifteenth pass) and on the routed top's netlist (sixteenth pass) | sign-off runs |
 | SLVT share | at most 25% a level | lane 0.20% (134 of 67,251), top 9.43% (2,767 of 29,330) | `make slvt-share`, sixteenth pass |
-| idle power | at most 15% of the workload's | not run on this pass's databases; 3.24% on the eighth pass's | `make idle-power` |
+| idle power | at most 15% of the workload's | not run on the databases of the sixteenth pass, whose run stopped before its power step ended; 3.24% on the eighth pass's | `make idle-power` |
 
 ## Status
 
@@ -77,7 +77,22 @@ Flat timing across the levels, which the project checks itself, misses
 setup at SS by 1.2 ps on 6 endpoints in func and bist, from a lane's
 `step_valid` into the step arbiter and the ray store, where the top's
 sign-off on the lane's abstract reads +5.4 ps. It stays open in
-`signoff/pending`.
+`signoff/pending`. The cause is in the lane's views: each output has one
+clock-to-output table, written with an ideal ramp at `clk`, while the top
+drives each lane's `clk` with a ramp of 24 to 28 ps. That puts the paths
+from a lane up to about 8.8 ps later at SS than the views say, and clocks
+the lane's registers later than its input arcs assume
+(`runs/seventeenth_pass.rst`). The views are to be written so that they
+hold over a band of ramps that the top is held to, and the top built
+again on them.
+
+The seventeenth pass rebuilt both levels from an empty build folder with
+`make signoff`. The lane came out with the same figures, and its
+`signoff run` ended SIGNOFF PASS with its `record` check passing 22 of 22
+items. The top repeated every figure through the ECO's second routed
+round, but its final stage was stopped by hand before it ended, so its
+sign-off, the own checks that read the routed top, and the hand-off did
+not run in that pass.
 
 The top's global routing keeps back 10% of each layer. At 15% the route
 after the clock tree overflowed at the high ray-store SRAM's east edge,
@@ -111,7 +126,8 @@ The ECO (`flow/scripts/eco.tcl`) runs in rounds on each routed level:
 
 The open rows are in `signoff/pending`. The known weaknesses are listed at
 the end of `runs/thirteenth_pass.rst`, `runs/fourteenth_pass.rst`,
-`runs/fifteenth_pass.rst` and `runs/sixteenth_pass.rst`.
+`runs/fifteenth_pass.rst`, `runs/sixteenth_pass.rst` and
+`runs/seventeenth_pass.rst`.
 
 `signoff` is a tool that the project needs: only its SIGNOFF PASS signs a
 level off. The project's own checks cover only what it does not measure:
@@ -150,7 +166,7 @@ check.
 | `make four-state` | four-state reset run of the RTL |
 | `make flat-timing`, `make slvt-share`, `make idle-power`, `make collar-levels` | flat timing, SLVT share, idle power and collar levels on the routed levels |
 | `make select-timing`, `make select-timing-fault` | BIST select timing in func and bist on the placed or routed lane and the synthesized or routed top, and the same check failing on held selects |
-| `make own-faults` | each own check run on bad inputs, which it must fail |
+| `make own-faults` | each own check, and the ECO's two extraction errors, run on bad inputs, which each must fail |
 | `make rtu-check`, `make lane-check` | floorplan rules of the placed top, floorplan and scan rules of the placed lane |
 | `python3 -m pytest model/tests` | reference model tests |
 | `python3 -m model.make_cases` | regenerates `tests/cases` |
