@@ -525,13 +525,13 @@ are propagated, and the routed lane's figures are those of
    * - top, seventeenth pass, in the same ``make signoff``
      - ``rtu``
      - 43ebdf9
-     - final stage, stopped by hand after the ECO's round 2 route; no sign-off
-     - +0.1 (ECO's estimate after round 1)
+     - final stage, stopped by hand, then ``make rtu-final`` alone; no sign-off
+     - +4.6 (ECO's own extraction)
      - 0
-     - 0.0 (FF, ECO's estimate before round 2)
+     - +5.1 (FF, ECO's own extraction)
      - 0
      - 0 in the ECO's round 2
-     - every figure as in the sixteenth pass up to ``eco_2.odb``; 913,127 um of wire
+     - every figure as in the sixteenth pass's flow and ECO; 913,127 um of wire
 
 The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``top_placement.rst``, ``lane_first_pass.rst``, ``top_first_pass.rst``,

@@ -138,10 +138,14 @@ top:
 - the hand-off stopped, having no top views.
 
 ``make signoff`` ended after 4 h 5 min with status 2. ``make rtu-final`` was
-started again at 19:13; it had not ended when this record was written. The
-top signed off is therefore still that of the sixteenth pass. Every figure
-of the top that this pass reached is the same as that pass's, to the ECO's
-second routed round.
+started again at 19:13 and ended in 39 min 16 s. Its ECO gave the sixteenth
+pass's figures: round 1 the same 17 swaps, to +0.1 ps; round 2 221 nets
+routed afresh with 0 violations, to +4.6 ps setup at SS, +25.9 ps hold at
+SS and +5.1 ps at FF, with no slew violator; ``6_1_fill.odb`` is
+``eco_2.odb``. The top's sign-off, the own checks on it and the hand-off
+did not run on this database in this pass, so the top signed off is still
+that of the sixteenth pass, whose figures this build repeats wherever both
+give one.
 
 The ramp at the lanes' ``clk`` on the top
 -----------------------------------------

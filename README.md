@@ -89,10 +89,10 @@ again on them.
 The seventeenth pass rebuilt both levels from an empty build folder with
 `make signoff`. The lane came out with the same figures, and its
 `signoff run` ended SIGNOFF PASS with its `record` check passing 22 of 22
-items. The top repeated every figure through the ECO's second routed
-round, but its final stage was stopped by hand before it ended, so its
-sign-off, the own checks that read the routed top, and the hand-off did
-not run in that pass.
+items. The top's final stage was stopped by hand and run again
+on its own; it repeated every figure of the sixteenth pass's flow and ECO,
+but the top's sign-off, the own checks that read the routed top, and the
+hand-off did not run in that pass.
 
 The top's global routing keeps back 10% of each layer. At 15% the route
 after the clock tree overflowed at the high ray-store SRAM's east edge,
