@@ -56,7 +56,7 @@
       "+test=instance",
       "+test=stalls +then=stream,tree,throttle",
       "+test=reset +verilator+rand+reset+2",
-      "+test=gating",
+      "+test=gating +then=admissions",
       "+test=bist",
       "+test=bist +inject=all",
       "+test=special +then=duplicate",

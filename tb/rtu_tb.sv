@@ -255,6 +255,8 @@ module rtu_tb;
   bit quiet_check = 1'b0;
 
   // reset tests
+  bit flood_on = 1'b0;
+  longint flood_taken [$];
   bit ready_after_reset = 1'b0;
   bit scramble_on = 1'b0;
   logic [2:0] first_access = '0;
@@ -866,6 +868,9 @@ module rtu_tb;
     returned_count++;
     if (result.injected) begin
       injected_accepted++;
+      if (flood_on) begin
+        flood_taken.push_back(cycle);
+      end
       return;
     end
     tag_busy[result.tag] = 1'b0;
@@ -901,6 +906,9 @@ module rtu_tb;
   function automatic void take_object(object_t item);
     if (item.injected) begin
       injected_accepted++;
+      if (flood_on) begin
+        flood_taken.push_back(cycle);
+      end
       return;
     end
     tag_await_object[item.tag] = 1'b0;
@@ -2805,10 +2813,19 @@ module rtu_tb;
   // Node results or object rays with a reserved bit set, sent back to back for free slots of one lane,
   // fill the lane's buffer and the steer's skid entry, and a minimum reset meets them 1 to 20 edges
   // after the first one is taken. The first status record after the reset counts none of them.
+  //
+  // The top sends to a lane only while it holds a credit for the lane's buffer (specification, Credits
+  // and grants), so a flood is taken at the port's full rate (node_res at every edge, obj_ray at every
+  // second one) for as many transfers as the top holds credits for the lane, and one more into the
+  // skid entry. A reset sets the credits again and keeps no credit that a lane returns after edge 2
+  // (specification, Reset), so every flood has the run of the first flood of its port and lane, which
+  // is let run to its end after a reset of an idle unit, or as much of that run as comes before its own
+  // reset. A last flood, also let run to its end, follows the last reset. Only the run is compared: the
+  // edges after it move by one with the phase that the lane's SRAM schedule had when its clock
+  // stopped, which differs after a reset that met the lane busy.
   localparam int FLOOD_TRANSFERS = 14;
   localparam int FLOOD_EDGES = 20;
 
-  bit flood_on = 1'b0;
   bit flood_held = 1'b0;
   int flood_waits [2] = '{0, 0};
 
@@ -2825,7 +2842,8 @@ module rtu_tb;
     flood_held = obj_ray_valid && !obj_ray_ready;
   end
 
-  task automatic flood_reset(int port, int lane, int edges);
+  // edges 0 lets the flood run to its end, and the reset then meets an idle unit
+  task automatic flood_reset(int port, int lane, int edges, output int taken [$], output int cut);
     result_t result;
     object_t item;
     string name;
@@ -2862,17 +2880,31 @@ module rtu_tb;
 
     // rst_n first sampled low the given number of edges after the first transfer
     accepted = injected_accepted;
+    flood_taken.delete();
     flood_on = 1'b1;
     while (injected_accepted == accepted) begin
       @(negedge clk);
     end
     first = cycle;
-    while (cycle < first + edges - 1) begin
-      @(negedge clk);
+    if (edges > 0) begin
+      while (cycle < first + edges - 1) begin
+        @(negedge clk);
+      end
+    end else begin
+      while (injected_accepted < accepted + FLOOD_TRANSFERS) begin
+        @(negedge clk);
+      end
+      tick(DROP_SETTLE);
     end
     after_drives();
     minimum_reset();
     flood_on = 1'b0;
+    // the edge at which rst_n is first sampled low, counted from the first transfer
+    cut = int'(cycle - first);
+    taken.delete();
+    foreach (flood_taken[i]) begin
+      taken.push_back(int'(flood_taken[i] - first));
+    end
 
     answers = status_answers + 1;
     push(kind_packet(KIND_STATUS), -1);
@@ -2881,14 +2913,71 @@ module rtu_tb;
                                         edges, FLOOD_TRANSFERS, name, lane));
   endtask
 
+  function automatic string flood_name(int port);
+    if (port == 0) begin
+      return "node results";
+    end
+    return "object rays";
+  endfunction
+
+  function automatic string edge_list(int edges [$]);
+    string text;
+    text = "";
+    foreach (edges[i]) begin
+      if (i > 0) begin
+        text = {text, " "};
+      end
+      text = {text, $sformatf("%0d", edges[i])};
+    end
+    return text;
+  endfunction
+
+  // transfers taken at the port's full rate from the first one of a flood
+  function automatic int flood_run(int port, int taken [$]);
+    int run;
+    run = 0;
+    while (run < taken.size() && taken[run] == run * (port + 1)) begin
+      run++;
+    end
+    return run;
+  endfunction
+
+  // the run of a flood cut by the reset at edge cut, against the run of the first flood
+  function automatic void flood_compare(int port, int lane, int first_run, int taken [$], int cut);
+    int expected;
+    expected = 0;
+    for (int i = 0; i < first_run; i++) begin
+      expected += i * (port + 1) < cut;
+    end
+    if (flood_run(port, taken) != expected) begin
+      fail($sformatf("flood of %s for lane %0d before a reset at edge %0d: %0d taken at full rate, at edges %s; the first flood, after a reset of an idle unit, had %0d",
+                     flood_name(port), lane, cut, flood_run(port, taken), edge_list(taken), first_run));
+    end
+  endfunction
+
   task automatic test_reset_errors();
+    int reference [$];
+    int taken [$];
+    int cut;
+    int compared;
+    int first_run [2];
     start(4);
     outside_defaults();
     ready_after_reset = 1'b1;
+    compared = 0;
     for (int port = 0; port < 2; port++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int edges = 1; edges <= FLOOD_EDGES; edges++) begin
-          flood_reset(port, lane, edges);
+        flood_reset(port, lane, 0, reference, cut);
+        first_run[port] = flood_run(port, reference);
+        if (reference.size() != FLOOD_TRANSFERS || first_run[port] == 0 || first_run[port] >= FLOOD_TRANSFERS) begin
+          fail($sformatf("first flood of %s for lane %0d: %0d of %0d transfers taken, %0d at full rate, at edges %s",
+                         flood_name(port), lane, reference.size(), FLOOD_TRANSFERS, first_run[port],
+                         edge_list(reference)));
+        end
+        for (int edges = 1; edges <= FLOOD_EDGES + 1; edges++) begin
+          flood_reset(port, lane, edges <= FLOOD_EDGES ? edges : 0, taken, cut);
+          flood_compare(port, lane, first_run[port], taken, cut);
+          compared++;
         end
       end
     end
@@ -2899,7 +2988,100 @@ module rtu_tb;
     end
     $display("%0d minimum resets 1 to %0d edges into %0d node results or object rays with a reserved bit set for one lane, with node_res held back for %0d cycles and obj_ray for %0d",
              2 * LANES * FLOOD_EDGES, FLOOD_EDGES, FLOOD_TRANSFERS, flood_waits[0], flood_waits[1]);
+    $display("%0d floods after a reset, each with as many node results (%0d) or object rays (%0d) taken at full rate as the first flood of its port and lane",
+             compared, first_run[0], first_run[1]);
     configure();
+    finish_run(1'b0, '0);
+  endtask
+
+  // Minimum resets 1 to ADMIT_EDGES edges after the first of four rays, one for each lane, is taken on
+  // sh_in meet each lane's admissions and the credits that it returns for them. A lane's clock gate
+  // stays open while a credit to or from the lane is pending (specification, Clocks), so it closes only
+  // once the top holds every credit for the lane, and a stopped lane keeps the phase of its SRAM
+  // schedule. After each of these resets a ray alone in each lane therefore shows the same port timing
+  // after an idle gap of IDLE_GAP cycles as after one a cycle longer. A credit that the top kept from
+  // before the reset would hold the lane's clock running and move its timing with the gap. Both passes
+  // at a reset edge begin with a reset of an idle unit, so that nothing else differs.
+  localparam int ADMIT_EDGES = 12;
+
+  task automatic admission_pass(int rays [$], int edges, int gap, output int trace [$]);
+    longint first;
+    tick(IDLE_GAP);
+    after_drives();
+    minimum_reset();
+    configure();
+    wait_packets();
+    tick(IDLE_GAP);
+    foreach (rays[i]) begin
+      push_ray(rays[i]);
+    end
+    while (rays_active == 0) begin
+      @(negedge clk);
+    end
+    first = cycle;
+    while (cycle < first + edges - 1) begin
+      @(negedge clk);
+    end
+    after_drives();
+    minimum_reset();
+    configure();
+    wait_packets();
+    tick(gap);
+    trace_events.delete();
+    trace_on = 1'b1;
+    foreach (rays[i]) begin
+      push_ray(rays[i]);
+      wait_rays();
+      tick(IDLE_GAP);
+    end
+    trace_on = 1'b0;
+    trace = trace_events;
+  endtask
+
+  task automatic test_admissions();
+    int rays [$];
+    int trace [2][$];
+    logic [31:0] outcome;
+    int timed;
+    outside_defaults();
+    latency_min = 3;
+    latency_max = 3;
+    obj_delay_min = 2;
+    obj_delay_max = 2;
+    for (int r = 0; r < ray_count && rays.size() < LANES; r++) begin
+      outcome = ray_word(r, 10);
+      if (!ray_shared[r] && outcome[0] && ray_word(r, 16) >= SWEEP_MIN_STEPS && ray_word(r, 16) <= SWEEP_MAX_STEPS) begin
+        rays.push_back(r);
+      end
+    end
+    if (rays.size() < LANES) begin
+      fail($sformatf("%s has fewer than %0d rays with a hit in %0d to %0d steps", case_path, LANES, SWEEP_MIN_STEPS,
+                     SWEEP_MAX_STEPS));
+      finish_run(1'b0, '0);
+      return;
+    end
+    timed = 0;
+    for (int edges = 1; edges <= ADMIT_EDGES; edges++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        admission_pass(rays, edges, IDLE_GAP + pass, trace[pass]);
+      end
+      if (trace[0].size() == 0 || trace[0].size() != trace[1].size()) begin
+        fail($sformatf("reset %0d edges after the first ray was taken: %0d and %0d transfers of the rays alone after idle gaps of %0d and %0d cycles",
+                       edges, trace[0].size(), trace[1].size(), IDLE_GAP, IDLE_GAP + 1));
+      end else begin
+        for (int i = 0; i < trace[0].size(); i++) begin
+          if (trace[0][i] != trace[1][i]) begin
+            fail($sformatf("reset %0d edges after the first ray was taken: transfer %0d of the rays alone, kind %0d in cycle %0d after an idle gap of %0d cycles, kind %0d in cycle %0d after one of %0d",
+                           edges, i, trace[0][i] % 8, trace[0][i] / 8, IDLE_GAP, trace[1][i] % 8, trace[1][i] / 8,
+                           IDLE_GAP + 1));
+            break;
+          end
+        end
+      end
+      timed += trace[0].size();
+    end
+    $display("%0d minimum resets, two at each edge 1 to %0d after the first of rays %0d %0d %0d %0d was taken; %0d transfers of the rays alone after them timed against an idle gap a cycle longer",
+             2 * ADMIT_EDGES, ADMIT_EDGES, ray_id(rays[0]), ray_id(rays[1]), ray_id(rays[2]), ray_id(rays[3]), timed);
     finish_run(1'b0, '0);
   endtask
 
@@ -3464,6 +3646,7 @@ module rtu_tb;
       "tree": default_case = "stream";
       "throttle": default_case = "stream";
       "picks": default_case = "stream";
+      "admissions": default_case = "workload";
       default: default_case = "small";
     endcase
     if (!$value$plusargs("case=%s", case_path)) begin
@@ -3523,6 +3706,7 @@ module rtu_tb;
       "tree": test_tree();
       "throttle": test_throttle();
       "picks": test_picks();
+      "admissions": test_admissions();
       default: stop($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3566,6 +3750,11 @@ module rtu_tb;
           case_path = "tests/cases/stream.mem";
           load_case();
           test_picks();
+        end
+        "admissions": begin
+          case_path = "tests/cases/workload.mem";
+          load_case();
+          test_admissions();
         end
         default: stop($sformatf("unknown test %s to follow", test_name));
       endcase
