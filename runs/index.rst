@@ -539,8 +539,8 @@ The records are ``lane_first_synthesis.rst``, ``lane_placement.rst``,
 ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``,
 ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``,
 ``eleventh_pass.rst``, ``twelfth_pass.rst``, ``thirteenth_pass.rst``,
-``fourteenth_pass.rst``, ``fifteenth_pass.rst``, ``sixteenth_pass.rst`` and
-``seventeenth_pass.rst``.
+``fourteenth_pass.rst``, ``fifteenth_pass.rst``, ``sixteenth_pass.rst``,
+``seventeenth_pass.rst`` and ``eighteenth_pass.rst`` (bench tests only).
 The pictures are ``rtu_lane_place.png``, ``rtu_place.png``,
 ``rtu_lane_route.png`` (the lane after its final stage, fifteenth pass), ``rtu_cts.png``
 (the top after its clock tree, first pass), ``rtu_grt.png`` (the top after

@@ -36,10 +36,10 @@ lane's Liberty abstract.
 | result to next request, no contention | at most 10 cycles | 10 (world-space step), 9 otherwise | bench `test=workload` |
 | March C- of all 14 macros | at most 6,000 cycles | 2,564 | bench `test=bist` |
 | collar logic on SRAM pins | none on read data, one mux level on address, enable and write data | 0 on read data and 1 on address, enable and write data, at both levels | `make collar-levels` on both routed netlists, sixteenth pass |
-| bench runs passing | every run | 15 of 15 at both levels on the RTL, with the tests `duplicate`, `reset_errors`, `stream`, `tree`, `throttle` and `picks` following existing runs; the routed netlists pass 24 of 24 gate-level runs at both levels | `make function`, thirteenth pass; sign-off runs, fifteenth pass (lane) and sixteenth pass (top) |
-| line and branch coverage | at least 90% | 100% and 100% at both levels | `make function`, thirteenth pass |
-| lane mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | `make function`, thirteenth pass |
-| top mutants caught | 26 of 30, 14 of 20 | 30 of 30 (1 set aside) and 20 of 20, after `picks` caught the one survivor | `signoff run --only mutants`, thirteenth pass |
+| bench runs passing | every run | 15 of 15 at both levels on the RTL, with the tests `duplicate`, `reset_errors`, `stream`, `tree`, `throttle`, `picks` and `admissions` following existing runs; the routed netlists passed 24 of 24 gate-level runs at both levels on the bench before the eighteenth pass | `make function`, eighteenth pass; sign-off runs, fifteenth pass (lane) and sixteenth pass (top) |
+| line and branch coverage | at least 90% | 100% and 100% at both levels | `make function`, eighteenth pass |
+| lane mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | `make function`, eighteenth pass |
+| top mutants caught | 26 of 30, 14 of 20 | 30 of 30 (1 set aside) and 20 of 20 | `make function`, eighteenth pass |
 | lane cells (estimate) | about 24,000 | 57,290 at synthesis, 67,245 routed before the ECO, 67,251 after it | lane flow, thirteenth and fifteenth passes |
 | lane outline | at most 1.5:1, 52% at start | 1.15:1, 52.0%, 164.43 x 189.00 um die, 162.27 x 186.84 um core | `make lane-check` |
 | top outline | at most 1.3:1 | 1.02:1, 395.06 x 403.11 um die, core inset 1.08 um, spine 64 um | `make rtu-check` |
@@ -94,6 +94,20 @@ on its own; it repeated every figure of the sixteenth pass's flow and ECO,
 but the top's sign-off, the own checks that read the routed top, and the
 hand-off did not run in that pass.
 
+The eighteenth pass adds bench tests for a reset that meets a credit on its
+way back from a lane, and changes no RTL. Before it, the whole bench passed
+on copies of the RTL that leave the lane's `obj_credit`, `res_credit` or
+`adm_credit` register out of reset. Each such copy keeps a credit pulse
+that the lane sent at edge 3 of a reset, so that the top then holds a
+credit too many for the lane. Now:
+- `reset_errors` times every flood of node results or object rays against
+  a first flood after a reset of an idle unit, and fails on the first two;
+- a new test, `admissions`, requires a ray alone in each lane to keep its
+  port timing when the idle gap before it grows by a cycle, and fails on the
+  third.
+
+Every run passes on the RTL (`runs/eighteenth_pass.rst`).
+
 The top's global routing keeps back 10% of each layer. At 15% the route
 after the clock tree overflowed at the high ray-store SRAM's east edge,
 where M6 is the only horizontal layer over the SRAMs across the south
@@ -126,8 +140,8 @@ The ECO (`flow/scripts/eco.tcl`) runs in rounds on each routed level:
 
 The open rows are in `signoff/pending`. The known weaknesses are listed at
 the end of `runs/thirteenth_pass.rst`, `runs/fourteenth_pass.rst`,
-`runs/fifteenth_pass.rst`, `runs/sixteenth_pass.rst` and
-`runs/seventeenth_pass.rst`.
+`runs/fifteenth_pass.rst`, `runs/sixteenth_pass.rst`,
+`runs/seventeenth_pass.rst` and `runs/eighteenth_pass.rst`.
 
 `signoff` is a tool that the project needs: only its SIGNOFF PASS signs a
 level off. The project's own checks cover only what it does not measure:
