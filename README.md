@@ -19,7 +19,9 @@ the notes for chip integration (views, budgets, BIST map) are in
 ## Targets and results
 
 Figures of the RTL and the bench are from the runs of the thirteenth pass
-(`runs/thirteenth_pass.rst`) on the RTL of 2f47ac1 and the bench of 24673a5.
+(`runs/thirteenth_pass.rst`) on the RTL of 2f47ac1 and the bench of 24673a5,
+except in rows marked "eighteenth pass": those are from `make function` on
+the same RTL with the bench of abc9d08 (`runs/eighteenth_pass.rst`).
 Lane layout figures marked "fifteenth pass" are those of the lane built on
 that RTL through the flow's final stage, with the ECO of 9512ac2
 (`runs/fifteenth_pass.rst`); the lane's final stage gave the same database
@@ -94,19 +96,9 @@ on its own; it repeated every figure of the sixteenth pass's flow and ECO,
 but the top's sign-off, the own checks that read the routed top, and the
 hand-off did not run in that pass.
 
-The eighteenth pass adds bench tests for a reset that meets a credit on its
-way back from a lane, and changes no RTL. Before it, the whole bench passed
-on copies of the RTL that leave the lane's `obj_credit`, `res_credit` or
-`adm_credit` register out of reset. Each such copy keeps a credit pulse
-that the lane sent at edge 3 of a reset, so that the top then holds a
-credit too many for the lane. Now:
-- `reset_errors` times every flood of node results or object rays against
-  a first flood after a reset of an idle unit, and fails on the first two;
-- a new test, `admissions`, requires a ray alone in each lane to keep its
-  port timing when the idle gap before it grows by a cycle, and fails on the
-  third.
-
-Every run passes on the RTL (`runs/eighteenth_pass.rst`).
+The bench's `reset_errors` and `admissions` tests check that after every
+reset the top holds each lane's full credits, seen in the run of a flood at
+full rate and in the lanes' clock gates closing when the unit is idle.
 
 The top's global routing keeps back 10% of each layer. At 15% the route
 after the clock tree overflowed at the high ray-store SRAM's east edge,
